@@ -1,0 +1,190 @@
+==========================
+Larkana-UOC design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and
+who worked concrete cases through it. Each row below is a fault they showed, with its failing case, the
+fix now in "Larkana-UOC plan" and "Larkana-UOC interface", and the run that covers it. Testbench runs are
+named by their ``test`` setting.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - Lookups A (hit), B (miss) and C (hit) in consecutive cycles put C's micro-ops on ``rn_uop`` ahead
+       of B's decoded ones, with no way to cancel them. A domain with quota 0 never installs, so its
+       decoded micro-ops had no path to rename. A mispredict could not be flushed.
+     - high
+     - A miss kills the younger lookups in flight. Every beat is delivered through the lookup pipeline in
+       its own slot, installed or not, so hits and decoded lines keep acceptance order. ``fe_flush``
+       kills lookups and deliveries in flight and empties the queue.
+     - test=order (A, B, C and a flush in mid-traffic), test=alloc (a loop in a domain with quota 0)
+   * - DR-2
+     - Lines keyed by VA[47:5]: after a fill from 0x1000, a branch to 0x1010 hits and delivers the
+       micro-ops of 0x1000 to 0x100F. A window of 11 micro-ops was cut to 8 and the rest lost.
+     - high
+     - The tag holds the entry offset VA[4:0] and the compare uses it. A line runs from its entry point to
+       the end of its window, and a beat of a longer window is delivered but never installed.
+     - test=entry (fill 0x1000, look up 0x1010, and an 11 micro-op window)
+   * - DR-3
+     - An empty usable mask (ALLOW 0x00, or 0x08 with way 3 disabled, or 0xF0 with ways 4-7 off) still
+       let the tree walk end on a way, evicting another domain's line or filling a failed or unpowered
+       way.
+     - high
+     - A beat with an empty usable mask is dropped and counted at any quota. The walk runs only on a
+       non-empty mask.
+     - test=alloc (the three masks), with an assertion that every installed way lies in the usable mask
+   * - DR-4
+     - ``power.macro_mw`` is added to the macro's Liberty power (about 2.95 mW), so adding 4 mW counted
+       about 7 mW a macro. With four VDD_SW bumps even the right figure left no margin under 2.4%.
+     - high
+     - ``power.macro_mw`` of about 1.05 mW makes each macro's total at least 4 mW. Six of the region's
+       eight bump sites carry VDD_SW, and each bump feeds its M9 straps across its pad.
+     - sign-off groups power and ir on the first routed database with the real bump sites, drop of each
+       net recorded
+   * - DR-5
+     - ``pm_iso_en`` (430 ps input delay) drove about 550 clamps directly and, through the upper group's
+       domain bits, sat on the fill's victim-and-merge cycle, about -290 ps at RVT. That cycle from the
+       tag macro was the longest in the block.
+     - high
+     - ``pm_iso_en`` is registered at its pin and only the copy is used. The fill's domain compare is in
+       the way group, so 4 bits cross. The victim is registered before the merge, so a fill takes four
+       slots.
+     - placed-timing report at SS from ``pm_iso_en`` and from the tag macros to the staging flops,
+       sign-off group timing
+   * - DR-6
+     - ``pm_iso_en`` raised in cycle 3 of a hit on way 5 let the clamp's zeros go to rename as eight valid
+       micro-ops. Isolation also left the upper occupancy counted, so a domain stayed at quota with half
+       its lines gone.
+     - medium
+     - The registered isolation enable is taken with the line register, and a hit on ways 4-7 under
+       isolation becomes a miss. The response moved to cycle 4. Isolation clears the upper valid bits
+       and occupancy.
+     - test=iso (isolation raised in each of cycles 1 to 6 of a way-5 hit and in each slot of a fill into
+       way 6, then a quota check)
+   * - DR-7
+     - With ``rst_n`` first sampled low at an edge, a registered ready still accepted there, and the AXI
+       ready on aclk accepted one core cycle after the configuration entered reset. Gating ready from
+       the pin misses timing by 40 to 270 ps.
+     - medium
+     - Each reset is registered once at its pin, and the copy resets the logic and clears the ready flops
+       on the same edge. A pulse of ``rst_n`` lasts at least two core cycles, so the AXI side sees it at
+       an aclk edge.
+     - test=reset_core and test=reset_axi (each reset alone for 1 to 3 cycles at both aclk phases with
+       every valid held high, and an access in the first cycle after)
+   * - DR-8
+     - A path launched on ``clk`` between two aclk edges to an AXI output has 952 - 760 - 30 = 162 ps.
+     - medium
+     - Every ``s_axi_`` input and output is registered on aclk, and transfers to the core are register
+       to register.
+     - sign-off group timing, from ``clk`` registers to the ``s_axi_`` outputs at SS
+   * - DR-9
+     - During a domain switch for domain 3, a domain-3 beat accepted at walk cycle 10 waited in the fill
+       buffer and was installed after ``dc_done``.
+     - medium
+     - Beats of the domain accepted from the command's handshake until ``dc_done`` are delivered and never
+       installed.
+     - test=domain (a domain-3 beat at the handshake and at walk cycle 10, then a lookup after
+       ``dc_done`` that must miss)
+   * - DR-10
+     - Flat synthesis could dissolve ``u_wg_hi``, leaving the UPF element empty, or merge equal logic of
+       the two groups into one copy inside the fence that feeds ways 0-3 unclamped. Forcing only the
+       clamp inputs in the power-down simulation would not show it.
+     - medium
+     - ``uoc_way_group`` and ``uoc_clamp`` keep their hierarchy, the fence is filled by query, and tree and
+       repair buffers on its nets join it. The power-down simulation forces every output of every cell
+       and macro of ``u_wg_hi`` unknown and fills its state with unknowns.
+     - clamp check on the netlist and the placed design, power-down simulation on the final netlist, and
+       its variant without the clear of ways 4-7, which must fail
+   * - DR-11
+     - Queue space is reserved at acceptance and freed at read-out seven cycles later, so at a depth of
+       32 only about 4.6 micro-ops a cycle flow.
+     - medium
+     - The minimum depth is derived (8 x 7 = 56, and one more lookup for the registered ready, so 64),
+       and QUEUE_DEPTH is chosen within 64 to 160.
+     - test=workload at the chosen depth
+   * - DR-12
+     - 32 rename credits exactly cover the four-cycle credit loop, and one more cycle in rename gives 6.4
+       micro-ops a cycle.
+     - medium
+     - RENAME_CREDITS is 48, and the loop is stated.
+     - test=workload with the rename model at its stated latency, test=backpressure
+   * - DR-13
+     - The locked cell ceiling of 164,000 lets 246,000 synthesized cells pass, more than twice what
+       sign-off handles on our machine, and the queue estimate was low (about 30,000 cells at 128
+       entries, not 20,000).
+     - medium
+     - The ceiling stays at twice the planned size, since synthesis settings alone move the count by half.
+       The project bounds synthesized cells at 110,000, and the estimates are corrected.
+     - cell count of the trial synthesis, recorded with the QUEUE_DEPTH it sets
+
+Three smaller points were fixed without a row: a hit's pseudo-LRU update writes only the bits on its
+way's path, so back-to-back hits to one set keep both updates, the first micro-op leaves in cycle 7, not
+6, and the middle channel can shrink below what the clamps need when there are fewer cells. The register
+map was written after this review and was not part of it.
+
+Second review
+=============
+
+The plan with the fixes above was reviewed again, and six more cases failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - SR-1
+     - A line runs to the end of its window, so a hit delivered the micro-ops after a predicted-taken
+       branch inside the window, and so did the decoder's beat.
+     - high
+     - ``fe_req_limit`` caps what a hit delivers at min(count, limit), and ``fl_deliver`` caps what a beat
+       delivers at min(``fl_count``, ``fl_deliver``). The line keeps the whole window.
+     - test=entry
+   * - SR-2
+     - The last beat of a long window has ``fl_last`` high and was installed as if it were a complete
+       line starting at the window's entry point.
+     - high
+     - ``fl_first`` marks the first beat, and a beat is installed only with ``fl_first`` and ``fl_last``
+       both high.
+     - test=entry
+   * - SR-3
+     - A lookup accepted in the cycle of a miss response could escape the kill and overtake the miss's
+       decoded lines.
+     - high
+     - A miss kills the lookups accepted up to and including the cycle of its response (a+1 to a+4).
+       ``fe_flush`` in cycle t kills everything accepted up to t, and requests from t+1 on are live.
+     - test=order, test=random
+   * - SR-4
+     - A core reset while VDD_SW was off reset the isolation register, which opened the clamps, and reset
+       the power controller, which dropped the acknowledge.
+     - high
+     - The isolation register has no reset, and during a core reset the power controller loads its off
+       state and the acknowledge from it, then runs the restore if the request is low.
+     - test=reset_core with the domain off, test=power
+   * - SR-5
+     - In scan shift, data passing through the isolation-enable register clamped the VDD_SW scan outputs,
+       and a shift with constant data did not show it.
+     - medium
+     - The clamp enable is ``iso_q & ~test_mode``. The shift simulation loads random data into all 18
+       chains at once.
+     - scan shift simulation
+   * - SR-6
+     - Lines in a way kept hitting after the way was disabled, because the disable mask applied only to
+       victims.
+     - high
+     - The disable mask also masks hits and duplicate matches, a change of WAY_DISABLE flushes all lines,
+       and the allowed-way masks reset to 0xFF.
+     - test=alloc, test=axi

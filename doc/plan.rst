@@ -1,0 +1,685 @@
+=================
+Larkana-UOC plan
+=================
+
+Larkana-UOC is the micro-op cache of our server core. One instance sits in each of the processor's 96
+cores. It holds 4,096 decoded micro-ops in 64 sets of 8 ways, each line up to eight 64-bit micro-ops, and
+on hits it delivers eight micro-ops a cycle to rename through an op queue. Every line is tagged with its
+virtual address, context, domain and privilege, and a lookup must match all four, so one tenant never hits
+the lines of another. Per-domain allowed-way masks and line quotas divide the capacity between domains, and
+per-domain hit and fill counters let software set the quotas from measured use, much as the capacity
+monitoring in "StimulusCache: Boosting Performance of Chip Multiprocessors with Excess Cache", Section 3.1,
+uses hit and access counts. Ways 4 to 7 sit on a supply, VDD_SW, that the chip switches off in low-load
+states.
+
+The block is one flat level, ``larkana_uoc``, in ASAP7 at 1.05 GHz (952 ps) at the slow corner (SS,
+0.63 V, 100 C). What is seen at its ports and registers, and the order of events, is specified in
+"Larkana-UOC interface".
+
+Units
+=====
+
+Every unit is one module in one file, named ``uoc_*``. Cell counts are estimates, to be replaced by the
+trial synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 52 16
+
+   * - unit
+     - module
+     - function
+     - estimated cells
+   * - top
+     - ``larkana_uoc``
+     - wiring, clamps, reset and isolation-enable registers, clock gates
+     - 1,000
+   * - lookup
+     - ``uoc_lookup``
+     - request register, valid and LRU rows, hit decision, kills, flush, response, counter increments
+     - 3,000
+   * - way group (2)
+     - ``uoc_way_group``
+     - tag macro, eight data macros, staging flops, 4-way compare, domain compare, way select, tag merge
+     - 4,000 each
+   * - clamp
+     - ``uoc_clamp``
+     - one AND cell per bit leaving the switched domain
+     - 600
+   * - fill
+     - ``uoc_fill_buffer``
+     - two-line buffer for decoder beats, delivery and install
+     - 3,500
+   * - allocator
+     - ``uoc_allocator``
+     - victim choice, quotas, occupancy, way disable
+     - 2,500
+   * - invalidate
+     - ``uoc_invalidate``
+     - domain walk, flush-all, drains
+     - 600
+   * - power
+     - ``uoc_power_ctrl``
+     - power handshake, clock gate enable and reset of the switched domain
+     - 200
+   * - queue
+     - ``uoc_op_queue``
+     - rotation to the tail, 8 banks of QUEUE_DEPTH/8 entries, read rotation, credits
+     - 30,000 at 128
+   * - registers
+     - ``uoc_axi_regs``
+     - AXI4-Lite slave, configuration and counters
+     - 4,500
+
+The SRAMs, clock gates and clamp cells stand behind the wrappers ``uoc_sram_64x256``,
+``uoc_clock_gate`` (ICGx1) and ``uoc_clamp_cell`` (AND2x2). There is no asynchronous input, so there is
+no synchronizer.
+
+Memories
+========
+
+All 18 macros are ``fakeram7_64x256``: 64 words of 256 bits, 33.25 x 46.8 um, one port, no write mask,
+with every pin on the left edge on M4. The kit gives only a typical view (218 ps clock to output, 50 ps
+setup and hold), so every figure below that rests on it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - macros
+     - contents
+     - word
+   * - 2 tag
+     - ways 0-3 in ``u_wg_lo``, ways 4-7 in ``u_wg_hi``, addressed by set
+     - four 64-bit entries, way w in bits 64(w mod 4)+63 down to 64(w mod 4)
+   * - 16 data
+     - two per way, half 0 holds slots 0-3 and half 1 slots 4-7
+     - four 64-bit slots
+
+A tag entry is ``{count[3:0], entry[4:0], priv[1:0], dom[3:0], ctx[11:0], vtag[36:0]}``, where vtag is
+VA[47:11], the set index is VA[10:5] and the entry is VA[4:0]. A line holds the micro-ops of the
+instructions from its entry point to the end of its 32-byte fetch window, filled from slot 0, and count
+says how many there are. Valid bits (64 x 8) and pseudo-LRU state (64 x 7) are flops. The macro has no
+write mask, so a fill reads the tag word and writes it back merged.
+
+Lookup pipeline
+===============
+
+A lookup runs through eight cycles, counted from the cycle in which the request is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - cycle
+     - action
+   * - 0
+     - request accepted into the input register at the west edge
+   * - 1
+     - set index to both tag macros, valid and LRU rows read from flops and registered
+   * - 2
+     - tag compare on all eight ways, the hit way's two data macros get their enable in the same cycle,
+       hit, way and count registered
+   * - 3
+     - 4:1 way select inside each group, clamp on the upper group, merge into the line register together
+       with the registered isolation enable
+   * - 4
+     - response on ``fe_rsp_*``, line register to the queue's edge register
+   * - 5
+     - rotation to the queue tail and bank write
+   * - 6
+     - bank read, read rotation, output register
+   * - 7
+     - micro-ops on ``rn_uop``
+
+The first micro-op of a hit into an empty queue therefore leaves in cycle 7, one cycle inside the limit
+of 8. One lookup a cycle on full lines gives eight micro-ops a cycle. Because only the hit way's two data
+macros are enabled, the enable has to be derived from the registered tag output within cycle 2, and this
+compare-to-enable cycle spans the whole macro field (see `Timing budgets`_).
+
+A miss kills the lookups accepted after it up to and including the cycle of its response, so that hits
+never overtake the decoded lines of an older miss. ``fe_flush`` kills lookups and deliveries in flight
+and empties the queue. A hit on ways 4-7 that meets the registered isolation enable in cycle 3 is turned
+into a miss. The exact windows are given in "Larkana-UOC interface", section Ordering.
+
+Fills
+=====
+
+The decoder's beats land in a two-line fill buffer. Each accepted beat is then run through the lookup
+pipeline in a slot of its own, so that its micro-ops reach the queue in acceptance order whether or not
+the beat is installed. A beat takes four slots of the tag stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - slot
+     - action
+   * - k
+     - tag read of the set in both groups
+   * - k+1
+     - duplicate compare, domain compare and victim choice, registered
+   * - k+2
+     - tag merge and staging of tag word and data, line register loaded from the fill buffer (delivery)
+   * - k+3
+     - tag macro and the victim way's two data macros written
+
+No lookup reads the tags in k+1 to k+3, so a lookup in flight has read its data before the write, and
+one accepted after the beat sees the new line. The tag word read in k is still on the macro output in
+k+2, because the model of the macro holds its read data between reads. The victim choice is registered
+before the merge so that the tag macro's output and the allocator are not on one path (DR-5).
+
+Op queue, reservations and credits
+==================================
+
+The queue has eight banks of QUEUE_DEPTH/8 entries. A delivery of up to eight micro-ops is rotated to the
+tail and written in one cycle, and eight micro-ops are read and rotated to the lanes in the next, lane 0
+the oldest.
+
+A lookup reserves eight entries when it is accepted, because its count is not known until cycle 2. The
+entries come free when its micro-ops leave in cycle 7. ``fe_req_ready`` is registered, so entries that
+leave in cycle 7 can be reserved again by a lookup accepted in cycle 8 at the earliest. The seven cycles
+from acceptance to read-out hold 8 x 7 = 56 entries at full rate, and the registered ready adds the
+eight of one more lookup, so 64 entries is the smallest depth at which hits flow at eight micro-ops a
+cycle (DR-11). At 32 entries only 32/7, about 4.6 micro-ops a cycle, would flow.
+
+Credits run from rename back to the queue. The queue starts with RENAME_CREDITS credits (48) and spends
+one on every micro-op that it puts on ``rn_uop``. The credit loop is four cycles when rename frees an
+entry in the cycle after it takes it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - t
+     - micro-op on ``rn_uop``, taken by rename
+   * - t+1
+     - rename returns the credit on ``rn_credit``
+   * - t+2
+     - credit registered at the pin
+   * - t+3
+     - credit counted, output register loaded
+   * - t+4
+     - the credit pays for another micro-op on ``rn_uop``
+
+Four cycles at eight micro-ops need 32 credits. We give 48, which covers a loop of six cycles, because
+with 32 a single extra cycle in rename would cut the rate to 32/5 = 6.4 micro-ops a cycle (DR-12).
+
+Sizing
+======
+
+QUEUE_DEPTH is the parameter that moves the size. Throughput does not depend on it above 64. It is a
+multiple of 8, and it is set by the trial synthesis within 64 to 160 to come nearest the planned 82,000
+cells, with synthesized cells bounded by 110,000, the most that sign-off handles in one level on our
+machine. The estimates above give about 24,000 cells outside the queue and about 235 cells a queue
+entry (ASAP7 has no enable flop, so each stored bit costs a flop and a gate), which makes about 61,500
+cells at 160 entries. If the trial confirms that, the depth goes to 160 and the planned size is
+corrected rather than logic added. The chosen value is set by the trial synthesis and recorded with its
+cell count.
+
+Switched domain
+===============
+
+VDD_SW holds ``u_wg_hi``: the upper tag macro, the eight data macros of ways 4-7, the staging flops that
+feed them (address, enables and write data), and the compare and way select of those four ways. The
+header switches are outside the block and are driven by the SoC.
+
+Every signal that leaves ``u_wg_hi`` passes through ``u_clamp`` in the always-on domain, 530 bits in
+all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - signal
+     - bits
+     - use
+   * - ``line``
+     - 512
+     - the hit way's eight slots
+   * - ``match``
+     - 4
+     - hit per way
+   * - ``dom_match``
+     - 4
+     - ways that belong to the filling domain
+   * - ``victim_owner``
+     - 4
+     - domain of the evicted line
+   * - ``hit_count``
+     - 4
+     - count of the hit way
+   * - ``scan_out``
+     - 2
+     - the two chains of the domain
+
+Each clamp is an AND2 cell, and its output is low while the clamp enable is high. The clamp enable is
+``iso_q & ~test_mode``, where ``iso_q`` is ``pm_iso_en`` registered once at its pin. That register has no
+reset, so a core reset while the domain is off never opens the clamps, and ``test_mode`` keeps scan data
+shifted through it from clamping the domain's scan outputs. Inputs into the domain are not clamped.
+
+``uoc_way_group`` and ``uoc_clamp`` keep their hierarchy through synthesis, so that nothing of
+``u_wg_hi`` is merged with always-on logic and the UPF element names a real instance. The UPF declares
+PD_AON (VDD, VSS) and PD_SW (VDD_SW, VSS, element ``u_wg_hi``), with an isolation strategy on the PD_SW
+outputs that uses ``pm_iso_en``, clamps to 0, sits in the parent and maps to the instantiated clamps.
+
+Power-down and restore
+======================
+
+The SoC and the block step through the following sequence. The cycle counts and the rules for traffic in
+flight are given in "Larkana-UOC interface", section Power handshake.
+
+#. The SoC raises ``pm_sw_off_req``.
+#. The block lets the lookups, beats and command already accepted finish, clears the valid bits of ways
+   4-7 and the occupancy held there in one cycle, stops the upper clock gate, holds the domain's reset and
+   raises ``pm_sw_off_ack``. From then on hits come from ways 0-3 and fills use ways 0-3 only.
+#. The SoC raises ``pm_iso_en``, waits at least two core cycles and opens the header switches.
+#. To restore, the SoC closes the switches, waits for the rail and drops ``pm_sw_off_req``.
+#. The block runs the upper clock with the domain held in reset for four cycles and then drops
+   ``pm_sw_off_ack``.
+#. The SoC drops ``pm_iso_en``, and ways 4-7 are used again.
+
+The SoC must wait two cycles after raising ``pm_iso_en`` because the clamps use the registered copy.
+Isolation raised out of this order is a SoC error, but the block stays safe. It masks ways 4-7, turns a
+hit in flight on them into a miss, and clears their valid bits and occupancy, so it never delivers
+clamped data or hits a stale line.
+
+Clocks, resets and modes
+========================
+
+``clk`` is the only clock input. ``aclk`` (1.904 ns) is a generated clock at the output of
+``u_aclk_gate``, which passes every second rising edge of ``clk`` because ``aclk_en`` from the SoC is
+high in each core cycle that ends in an aclk rising edge. The AXI4-Lite port runs on ``aclk`` with every
+input and output registered there, and the configuration and counters run on ``clk``. The upper group
+has its own gate, ``u_hi_gate``, enabled by ``uoc_power_ctrl``. Both gates take ``test_mode`` on their
+test enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - core reset, synchronous, active low, registered once at the pin. Resets the core logic,
+       configuration and counters, and with it the AXI side's open transfers.
+   * - ``s_axi_aresetn``
+     - AXI reset, synchronous, active low, registered once on ``aclk``. Resets the AXI interface alone.
+       Configuration, counters and cache contents keep their values.
+   * - domain reset
+     - internal, held on ``u_wg_hi`` while the domain is off and for four cycles after it is restored
+
+What each reset does at the ports, cycle by cycle, is given in "Larkana-UOC interface", section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 48 24
+
+   * - mode
+     - supplies
+     - case analysis
+     - clocks
+   * - ``func``
+     - both on
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``pm_iso_en`` free
+     - clk 0.952 ns, aclk 1.904 ns
+   * - ``func_sw_off``
+     - VDD_SW off
+     - as ``func``, and ``pm_iso_en`` = 1, ``pm_sw_off_req`` = 1, ``iso_q`` = 1
+     - clk 0.952 ns, aclk 1.904 ns
+   * - ``scan_shift``
+     - both on
+     - ``test_mode`` = 1, ``pm_iso_en`` = 0, ``scan_en`` free
+     - clk 10.0 ns
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. Setup is checked at SS and hold at FF, with 5% OCV
+on cells and nets and 10% on the macros, which have a typical view only.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline follows from the macros and the cells at the fixed utilization of 62%, in a rectangle 1.5
+wide by 1 tall with west and east as the short edges. Cell figures are estimates until the trial
+synthesis replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area
+   * - 18 macros, 18 x 33.25 x 46.8 um
+     - 28,010 um2
+   * - cells, 82,000 at about 0.146 um2 each (estimate)
+     - 12,000 um2
+   * - tap cells, 772 rows of about 18 (estimate)
+     - 400 um2
+   * - sum
+     - 40,410 um2
+   * - core at 62%, 40,410 / 0.62
+     - 65,177 um2
+
+For a 1.5:1 core, the height is the square root of 65,177 / 1.5, which is 208.45 um. We round it to
+772 rows of 0.27 um, so the core is 312.66 x 208.44 um (65,171 um2, 62.0%). The die adds 3.24 um of
+margin west and east and 2.16 um south and north, which keeps it at 1.5:1 as well, 319.14 x 212.76 um.
+All coordinates below are in the core, with the origin at its south-west corner.
+
+Macro field
+-----------
+
+The data flow west to east, from the fetch unit to rename, so the macros fill the middle of the block
+between a west strip for the request side and an east section for the queue. The two way groups are
+mirror images about the horizontal centre line. ``u_wg_lo`` fills the north half and ``u_wg_hi`` the
+south half, each as two rows of macros flush with its core edge. In each group the tag macro stands at
+the west end of the outer row with its pins facing west, and the data macros stand in four columns,
+half 0 in the outer row and half 1 in the inner row. The columns go in pairs whose pin edges face a
+shared channel, which holds their staging flops and the way select. Ways 1 and 2 stand back to back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - column
+     - x (um)
+     - south group
+     - north group
+   * - tag channel
+     - 20.52 to 31.32
+     - cells
+     - cells
+   * - tag macro (outer row)
+     - 31.32 to 64.57
+     - R0
+     - MX
+   * - way 0 and way 4
+     - 64.57 to 97.82
+     - MY
+     - R180
+   * - channel A
+     - 97.82 to 114.02
+     - cells
+     - cells
+   * - way 1 and way 5
+     - 114.02 to 147.27
+     - R0
+     - MX
+   * - way 2 and way 6
+     - 147.27 to 180.52
+     - MY
+     - R180
+   * - channel B
+     - 180.52 to 196.72
+     - cells
+     - cells
+   * - way 3 and way 7
+     - 196.72 to 229.97
+     - R0
+     - MX
+   * - keep-out
+     - 229.97 to 232.13
+     - 
+     - 
+
+The south rows span y 0 to 46.8 (outer) and 46.8 to 93.6 (inner), and the north rows 114.84 to 161.64
+(inner) and 161.64 to 208.44 (outer). R0 and MX put the pins on the west edge, MY and R180 on the east
+edge. The tag channel, beside the tag macro's pins, and the slot next to the tag macro in the inner row
+hold the compare, the tag merge and the tag's staging flops.
+
+The channels are 16.2 um wide. Each holds about 520 staging flops (write data, address and enables for
+its two ways), 512 select cells and their buffers, about 300 um2 in 1,516 um2, so the channel is mostly
+there for pin access. Four macro edges of 256 read and 256 write pins face each channel on M4, and the
+vertical layers M3 and M5 give about 450 and 340 tracks across it. Buses that run along the group, such
+as the fill data and the way-select results, go over the macros on M5 and M6, since the macros block only
+M1 to M4.
+
+The VDD_SW region is the south group's footprint with a keep-out of 2.16 um on its open sides, x 20.52 to
+232.13 and y 0 to 95.76 (211.6 x 95.8 um). It is a fence with its own grid. Its clamps stand just
+outside it, those of the 512 line bits on the east edge, where the line leaves channel B towards the line
+register, and the 16 control bits and 2 scan bits on the north edge, where they turn west to the lookup logic.
+
+Middle channel, west strip and east section
+-------------------------------------------
+
+Between the inner rows lies a middle channel from y 93.6 to 114.84, 21.24 um high, of which 19.08 um
+lies outside the fence. It holds the north clamps and the nets between the west strip, the two groups
+and the east section. The west strip, x 0 to 20.52, holds the request pipeline, the fill buffer, the
+allocator, the valid and LRU flops, the invalidate engine and the power controller, with the AXI
+registers at its north end under their pins. Its cells come to about 2,200 um2 in 4,280 um2. The east
+section, x 232.13 to 312.66, holds the line register, the rotation crossbars and the queue banks, about
+8,500 um2 of cells at 82,000 cells in 16,800 um2. That density leaves room for the eight 64-bit lanes,
+which cross each other twice, once into the banks and once out of them.
+
+With fewer cells the outline shrinks, and the middle channel takes the loss. At 61,500 cells (about
+9,000 um2) the core would be about 301 x 200 um and the channel about 13.3 um high. The trial placement
+must show that the clamps and the crossing nets fit there, and if they do not, the macro arrangement is
+redesigned rather than the utilization changed.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 56 12 20
+
+   * - edge
+     - ports
+     - pins
+     - spacing
+   * - west
+     - ``fe_*``, ``fl_*``, ``dc_*``
+     - 677
+     - about 0.31 um
+   * - east
+     - ``rn_*``
+     - 524
+     - about 0.40 um
+   * - north
+     - ``s_axi_*``, ``pm_*``, ``clk``, ``rst_n``, ``aclk_en``
+     - 119
+     - at the AXI registers and the west strip
+   * - south
+     - ``scan_*``, ``test_mode``
+     - 38
+     - east of the VDD_SW region
+
+The west and east pins use M4 and M6, the north and south pins M5 and M7. Port registers sit next to
+their pins.
+
+Timing budgets
+==============
+
+The two cycles that cross the macro field set the floorplan. Both are worked at SS with 30 ps setup
+uncertainty, 5% OCV on cells and nets and 10% on the macros. The logic and wire figures are estimates
+for RVT cells, to be replaced by the placed-timing report.
+
+Compare to enable (cycle 2) runs from the tag macro's read data through the 60-bit compare to the enable
+pins of the hit way's data macros. The farthest column, way 3 or 7, lies about 170 um east of the
+compare and up to 47 um above or below it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - clock period
+     - 952.0
+   * - setup uncertainty
+     - -30.0
+   * - tag macro clock to output, 218 + 10%
+     - -239.8
+   * - data macro enable setup, 50 + 10%
+     - -55.0
+   * - clock OCV on the branches below the group's gate, 5% each way of about 100 ps (estimate)
+     - -10.0
+   * - left for compare and wire, derated
+     - 617.2
+   * - the same before the 5% derate (divided by 1.05)
+     - 587.8
+   * - compare, five gate levels (estimate)
+     - 180
+   * - enable net of about 220 um, buffered (estimate)
+     - 200
+   * - margin (estimate)
+     - about 200
+
+The hit path (cycle 3) runs from the data macros' read data through the selects in channels A and B,
+the clamp and the merge into the line register at the west edge of the east section. The longest route
+starts at half 0 of way 0 or 4 in channel A, about 135 um west and 100 um south or north of the line
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - clock period
+     - 952.0
+   * - setup uncertainty
+     - -30.0
+   * - data macro clock to output, 218 + 10%
+     - -239.8
+   * - clock OCV (estimate)
+     - -10.0
+   * - line register setup, about 20 + 5%
+     - -21.0
+   * - left for logic and wire, derated
+     - 651.2
+   * - the same before the 5% derate
+     - 620.2
+   * - two selects, clamp and merge, four gate levels (estimate)
+     - 180
+   * - net of about 235 um, buffered (estimate)
+     - 210
+   * - margin (estimate)
+     - about 230
+
+The margins look large because the real risk is elsewhere, in the routing of 512 bits per group into the
+east section and in the buffers that hold time at the macro pins need (50 ps plus 8 ps of uncertainty at
+every input). The port budgets leave the following inside the block before derates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - ports
+     - external delay
+     - left inside
+   * - west and north inputs (``fe_``, ``fl_``, ``dc_``, ``pm_``, resets, ``aclk_en``)
+     - 430 ps
+     - 492 ps
+   * - west outputs, ``pm_sw_off_ack``
+     - 480 ps, 430 ps
+     - 442 ps, 492 ps
+   * - east inputs and outputs (``rn_``)
+     - 480 ps
+     - 442 ps
+   * - AXI4-Lite, on aclk
+     - 760 ps
+     - 1,114 ps
+   * - scan ports in ``scan_shift``
+     - 4.0 ns
+     - 5.97 ns
+
+Every output is launched from a register at its edge, so the 442 ps of an output covers the clock
+insertion, the register and the wire to the pin. ``pm_iso_en`` feeds one register only, because driving
+the 530 clamps and the fill's masks straight from the pin would miss by about 290 ps (DR-5). Every
+``s_axi_`` input and output is registered on aclk, because a path launched on ``clk`` between two aclk
+edges would have only 952 - 760 - 30 = 162 ps (DR-8).
+
+Power grid and IR drop
+======================
+
+The requirement is a static drop of at most 3% on VDD, VDD_SW and VSS at 1.25 times the power of the
+peak workload (back-to-back hits with fills into ways 4-7). Static drop is linear in current, so this is
+2.4% at the workload's own power, which is what sign-off measures. The block is one level fed straight
+from the bumps above it, so the whole budget is its own. At a 0.70 V typical supply 2.4% is 16.8 mV.
+
+Sign-off takes each macro's power from Liberty, about 2.95 mW at 1.05 GHz, and adds ``power.macro_mw``.
+Data and tag macros share one master, so we set ``power.macro_mw`` to about 1.05 mW, which makes each
+macro's total at least 4 mW, the tag figure. This overstates each data macro (2.5 mW) by about 1.5 mW,
+which we accept as margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - rail
+     - macros
+     - cells (estimate)
+     - total (estimate)
+   * - VDD_SW
+     - 9 x 4 mW
+     - 4 mW
+     - 40 mW
+   * - VDD
+     - 9 x 4 mW
+     - 36 mW
+     - 72 mW
+   * - VSS
+     - 
+     - 
+     - 112 mW
+
+The grid uses M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 meshes under the bumps.
+Signals stay on M1 to M7. The bumps sit at 50 um pitch, and we assume the chip's grid is centred on the
+block, which puts six columns and four rows of sites on the die at x = 34.57 + 50i and y = 31.38 + 50j
+(die coordinates). Eight sites lie wholly over the VDD_SW region (i = 0 to 3, j = 0 and 1). Four VDD_SW
+bumps would meet the requirement without margin, so six of the eight carry VDD_SW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - rail
+     - sites
+     - where
+   * - VDD_SW
+     - 6
+     - (i, j) = (0, 0), (1, 0), (3, 0), (1, 1), (2, 1), (3, 1)
+   * - VDD
+     - 9
+     - (0, 1), and the sites outside the region with i + j even
+   * - VSS
+     - 9
+     - (2, 0), and the sites outside the region with i + j odd
+
+The VDD site at (0, 1) stands over the region's west end. It feeds the south half of the west strip,
+which would otherwise be about 100 um from its nearest VDD bump, through VDD straps on M8 and M9 that
+pass over the fence without connecting into it. The two grounds are joined in metal. M9 is thin, so a
+bump feeds its rail at every point where one of that rail's M9 straps passes under its pad (16 um), not
+at one point, and the M9 straps are spaced so that at least two of each rail pass under every pad. With
+the estimates above, each VDD_SW bump carries about 9.5 mA, each VDD bump about 11 mA and each VSS bump
+about 18 mA. The figures are checked by the power and IR sign-off groups on the first routed database
+with these sites, and the drop of each net is recorded.
+
+Scan
+====
+
+The design has full scan. Synchronous-reset flops are swapped to SDFH after the floorplan, and the
+chains are stitched by location. Sixteen chains lie in the always-on domain (``scan_in[15:0]`` to
+``scan_out[15:0]``) and two in VDD_SW (``scan_in[17:16]`` to ``scan_out[17:16]``). The two VDD_SW chains
+hold only flops of ``u_wg_hi`` and leave through clamp bits, whose enable ``test_mode`` holds off during
+shift. The chains of each domain are balanced in length. Shift runs at 100 MHz, and the clock gates
+pass the clock in test mode.
+
+Checks of our own
+=================
+
+Besides sign-off, the project's own scripts check the following:
+
+* a scan shift simulation that loads random data into all 18 chains at once and checks every bit at
+  ``scan_out``, so that a clamp closed by scan data in the isolation register is caught,
+* a short four-state simulation in which no control output is unknown after reset,
+* the power-down simulation on the final netlist, with every output of every cell and macro of
+  ``u_wg_hi`` forced unknown and its state filled with unknowns, which must keep serving hits from ways
+  0-3 with no unknown on any always-on output and return to eight ways with correct data after restore,
+* a check on the netlist and the placed design that every net leaving the region passes through a clamp,
+* utilization, keep-outs, pin sides, macro orientation, chains and routing layers against this plan,
+* the SLVT share (at most 35% of cells), port-register skew and insertion delay, and the outline.
