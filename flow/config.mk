@@ -1,0 +1,68 @@
+# Larkana-UOC layout settings for OpenROAD-flow-scripts
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = larkana_uoc
+export DESIGN_NICKNAME  = larkana_uoc
+export NUM_CORES        = 8
+
+# Inputs
+# The netlist and SDC come from synthesis and constraints/. flow.mk copies them into the results folder and
+# hands make their paths with -o, so the flow never runs its own synthesis.
+export FLOW_NETLIST      ?= $(PROJECT_ROOT)/build/synth/larkana_uoc.v
+export FLOW_SDC          ?= $(PROJECT_ROOT)/constraints/flow.sdc
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE            = $(FLOW_SDC)
+
+# Libraries
+# The flops and clock buffers take the first Vt named. SLVT is left out, which keeps its share far under
+# the specification's 35%.
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# floorplan.tcl sizes the die again from the netlist, so this first utilization only has to fit the macros.
+export CORE_UTILIZATION    = 50
+export CORE_ASPECT_RATIO   = 0.6667
+export CORE_MARGIN         = 2.16
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/floorplan.tcl
+export FLOOR_UTILIZATION   = 62
+export FLOOR_ASPECT        = 1.5
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 1
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/pdn_finish.tcl
+
+# Placement
+export PLACE_DENSITY                  = 0.68
+export GPL_TIMING_DRIVEN              = 1
+export GPL_ROUTABILITY_DRIVEN         = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL                 = $(FLOW_SCRIPTS)/domain_cells.tcl
+export POST_RESIZE_TCL                = $(FLOW_SCRIPTS)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL           = $(FLOW_SCRIPTS)/domain_cells.tcl
+export SCAN_CHAINS_ON                 = 16
+export SCAN_CHAINS_SWITCHED           = 2
+
+# Clock tree and repair
+export HOLD_SLACK_MARGIN      = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_finish.tcl
+
+# Routing
+# Signals stay on M1 to M7, since M8 and M9 carry the supply meshes.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+# The platform leaves M8 and M9 without resistance, which stops the power analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

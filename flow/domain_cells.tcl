@@ -1,0 +1,72 @@
+# Buffers and inverters that the flow adds on the switched domain's nets join its group
+
+# Repair and the clock tree put new cells in no group. A buffer or inverter whose driver or every load is in
+# the domain is powered from VDD_SW, so it must sit in the fence. This repeats until no more join, because
+# repair builds chains of them.
+set block [ord::get_db_block]
+set domain [$block findGroup PD_SW]
+
+proc in_domain {inst domain} {
+  set group [$inst getGroup]
+  return [expr {$group ne "NULL" && [$group getName] eq [$domain getName]}]
+}
+
+set joined 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
+      continue
+    }
+    set driver_in 0
+    set loads 0
+    set loads_in 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer eq $inst} {
+          continue
+        }
+        if {[$iterm isInputSignal] && [$other isOutputSignal] && [in_domain $peer $domain]} {
+          set driver_in 1
+        }
+        if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+          incr loads
+          if {[in_domain $peer $domain]} {
+            incr loads_in
+          }
+        }
+      }
+    }
+    if {$driver_in || ($loads > 0 && $loads == $loads_in)} {
+      $domain addInst $inst
+      incr joined
+      set changed 1
+    }
+  }
+}
+puts "domain_cells: $joined buffers and inverters joined PD_SW"
+
+# Supplies of the domain's cells
+# The flow's global connection puts every new cell on VDD, so after each round the members' VDD pins are
+# moved to VDD_SW.
+set switched_supply [$block findNet VDD_SW]
+set moved 0
+foreach inst [$domain getInsts] {
+  set pin [$inst findITerm VDD]
+  if {$pin ne "NULL" && [$pin getNet] ne $switched_supply} {
+    $pin disconnect
+    $pin connect $switched_supply
+    incr moved
+  }
+}
+puts "domain_cells: $moved instances moved to VDD_SW"

@@ -1,0 +1,152 @@
+# Layout flow: floorplan through routing with OpenROAD-flow-scripts
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
+FLOW_VARIANT ?= base
+# Named as the Makefile names it, relative to the folder make runs in, so that its synthesis rule applies
+FLOW_NETLIST ?= $(patsubst $(CURDIR)/%,%,$(FLOW_ROOT)/build/synth/larkana_uoc.v)
+FLOW_SDC     ?= $(FLOW_ROOT)/constraints/flow.sdc
+FLOW_CONFIG  := $(FLOW_ROOT)/flow/config.mk
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/larkana_uoc/$(FLOW_VARIANT)
+FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/larkana_uoc/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/larkana_uoc/$(FLOW_VARIANT)
+
+ifndef PNR_EXE
+-include $(FLOW_ROOT)/tools/tools.mk
+endif
+
+FLOW_NETLIST_COPY := $(FLOW_RESULTS)/1_2_yosys.v
+FLOW_SDC_COPY     := $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# The platform bars every SDF cell, which after the scan swap leaves no flop that repair may size. Its
+# list is set anew on the command line, the only place that overrides it, without SDF but still without
+# clock gates and the Q flop.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# The netlist and SDC copies are marked old, so the flow takes them as they are and never synthesizes.
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(PNR_EXE) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" -o $(FLOW_NETLIST_COPY) -o $(FLOW_SDC_COPY)
+
+# Stage restarts
+# Each hook is tied to the first stage that reads it. When a hook is newer than that stage's database, the
+# database is removed, and the flow's own rules rebuild it and every stage after it.
+FLOW_STAGE_2_1_floorplan          := floorplan.tcl config.mk flow.mk scan_swap.tcl scan_cells.tcl
+FLOW_STAGE_2_3_floorplan_tapcell  := tapcell.tcl
+FLOW_STAGE_2_4_floorplan_pdn      := pdn.tcl pdn_finish.tcl
+FLOW_STAGE_3_1_place_gp_skip_io   := scan_stitch.tcl scan_cells.tcl
+FLOW_STAGE_3_4_place_resized      := domain_cells.tcl place_repair.tcl
+FLOW_STAGE_4_1_cts                := cts_finish.tcl
+FLOW_STAGES := 2_1_floorplan 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_4_place_resized \
+	4_1_cts
+
+.PHONY: flow-inputs flow-freshen floorplan place cts route finish flow-def flow-clean flow-picture \
+	check-floorplan check-floorplan-faults place-report cts-report place-congestion
+
+$(FLOW_NETLIST_COPY): $(FLOW_NETLIST)
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	cp -p $< $@
+
+# The SDC sources its parts from its own folder, so the copy only sources it by its full path.
+$(FLOW_SDC_COPY): $(FLOW_SDC)
+	@mkdir -p $(FLOW_RESULTS)
+	echo "source $(abspath $(FLOW_SDC))" > $@
+
+flow-inputs: $(FLOW_NETLIST_COPY) $(FLOW_SDC_COPY)
+
+flow-freshen:
+	@for stage in $(FLOW_STAGES); do \
+	  case $$stage in \
+	    2_1_floorplan) files="$(FLOW_STAGE_2_1_floorplan)" ;; \
+	    2_3_floorplan_tapcell) files="$(FLOW_STAGE_2_3_floorplan_tapcell)" ;; \
+	    2_4_floorplan_pdn) files="$(FLOW_STAGE_2_4_floorplan_pdn)" ;; \
+	    3_1_place_gp_skip_io) files="$(FLOW_STAGE_3_1_place_gp_skip_io)" ;; \
+	    3_4_place_resized) files="$(FLOW_STAGE_3_4_place_resized)" ;; \
+	    4_1_cts) files="$(FLOW_STAGE_4_1_cts)" ;; \
+	  esac; \
+	  database=$(FLOW_RESULTS)/$$stage.odb; \
+	  for file in $$files; do \
+	    if [ -f $$database ] && [ $(FLOW_ROOT)/flow/$$file -nt $$database ]; then \
+	      echo "flow: $$file changed, restarting from $$stage"; rm -f $$database; break; \
+	    fi; \
+	  done; \
+	done
+
+floorplan: flow-inputs flow-freshen
+	$(FLOW_MAKE) floorplan
+
+place: flow-inputs flow-freshen
+	$(FLOW_MAKE) place
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk flow-def
+
+cts: flow-inputs flow-freshen
+	$(FLOW_MAKE) cts
+
+route: flow-inputs flow-freshen
+	$(FLOW_MAKE) route
+
+finish: flow-inputs flow-freshen
+	$(FLOW_MAKE) finish
+
+# DEF of the placed design, for the open tools, which can't read the router's database
+FLOW_PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+
+flow-def: $(FLOW_PLACED_DEF)
+
+$(FLOW_PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
+	cd $(FLOW_WORK) && FLOW_DB=$< FLOW_DEF=$@ $(PNR_EXE) -exit -no_init $(FLOW_ROOT)/flow/write_def.tcl \
+	  > $(FLOW_LOGS)/3_place_def.log 2>&1 || \
+	  (echo "flow: DEF export failed, see $(FLOW_LOGS)/3_place_def.log"; exit 1)
+
+flow-clean:
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_WORK)/objects/asap7/larkana_uoc/$(FLOW_VARIANT)
+
+# Picture and floorplan check of the placed design
+OPENROAD   ?= openroad
+PYTHON_EXE ?= python3
+FLOW_LEFS  := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef)
+FLOW_CHECK = FLOW_HOME=$(FLOW_HOME) CHECK_CONFIG=$(FLOW_CONFIG) $(OPENROAD) -no_splash -exit \
+	$(FLOW_ROOT)/tests/cases/check_floorplan.tcl
+
+flow-picture: $(FLOW_PLACED_DEF)
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/picture.py $< $(FLOW_RESULTS)/placed.png $(FLOW_LEFS)
+
+check-floorplan: $(FLOW_PLACED_DEF)
+	CHECK_DEF=$< $(FLOW_CHECK) > $(FLOW_REPORTS)/check_floorplan.txt 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL)|passed" $(FLOW_REPORTS)/check_floorplan.txt; exit $$status
+
+# The check must fail on a moved pin and on a flipped macro.
+check-floorplan-faults: $(FLOW_PLACED_DEF)
+	@for fault in pin flip; do \
+	  $(PYTHON_EXE) $(FLOW_ROOT)/tests/cases/make_bad_def.py $$fault $< $(FLOW_RESULTS)/bad_$$fault.def || exit 1; \
+	  if CHECK_DEF=$(FLOW_RESULTS)/bad_$$fault.def $(FLOW_CHECK) > $(FLOW_REPORTS)/check_floorplan_$$fault.txt 2>&1; then \
+	    echo "check-floorplan: the $$fault fault was not found"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(FLOW_REPORTS)/check_floorplan_$$fault.txt; \
+	done
+
+# Timing at the slow corner, functional mode, after placement and after the clock tree
+FLOW_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLOW_SLOW_LIBS := $(foreach vt,RVT LVT,$(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(FLOW_LIB_DIR)/fakeram7_64x256.lib
+
+place-report: $(FLOW_RESULTS)/3_place.odb
+	cd $(FLOW_WORK) && FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DB=$< SLOW_LIBS="$(FLOW_SLOW_LIBS)" \
+	  $(PNR_EXE) -exit $(FLOW_ROOT)/flow/report_placed.tcl > $(FLOW_REPORTS)/3_place_func_slow.txt 2>&1
+	grep -A4 "== summary" $(FLOW_REPORTS)/3_place_func_slow.txt
+
+cts-report: $(FLOW_RESULTS)/4_cts.odb
+	cd $(FLOW_WORK) && FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DB=$< SLOW_LIBS="$(FLOW_SLOW_LIBS)" FLOW_TREE_BUILT=1 \
+	  $(PNR_EXE) -exit $(FLOW_ROOT)/flow/report_placed.tcl > $(FLOW_REPORTS)/4_cts_func_slow.txt 2>&1
+	grep -A4 "== summary" $(FLOW_REPORTS)/4_cts_func_slow.txt
+
+# Overflow estimate of the placed design, from a global route that is thrown away
+place-congestion: $(FLOW_RESULTS)/3_place.odb
+	cd $(FLOW_WORK) && FLOW_DB=$< FLOW_CONGESTION=$(FLOW_REPORTS)/3_place_congestion.rpt \
+	  $(PNR_EXE) -threads $(or $(NUM_CORES),8) -exit $(FLOW_ROOT)/flow/congestion.tcl > $(FLOW_LOGS)/3_place_congestion.log 2>&1
+	grep -E "GRT-(0115|9010|9012)" $(FLOW_LOGS)/3_place_congestion.log || true
