@@ -1,0 +1,10 @@
+# On-chip variation
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macro has a typical view only, so it gets twice the margin of the kit's cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
