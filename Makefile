@@ -1,0 +1,143 @@
+# Larkana-UOC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+
+TOP       := larkana_uoc
+CONFIG    := signoff/$(TOP).toml
+BUILD     := build
+SIGNOFF   ?= signoff
+JOBS      ?= 4
+
+include tools/tools.mk
+-include flow/flow.mk
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+QUEUE_DEPTH ?= $(shell sed -n 's/^ *parameter int QUEUE_DEPTH *= *\([0-9][0-9]*\).*/\1/p' rtl/$(TOP).sv | head -n 1)
+
+# Synthesis
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC     := constraints/flow.sdc
+MAX_CELLS     := 110000
+MAX_SLVT_PCT  := 35
+
+# Layout results, as flow/flow.mk names them
+FLOW_RESULTS ?= $(BUILD)/flow/results/asap7/$(TOP)/base
+PLACED_DEF   := $(or $(FLOW_PLACED_DEF),$(FLOW_RESULTS)/3_place.def)
+FINAL_DIR    := $(BUILD)/final
+FINAL_DEF    := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS    := $(FINAL_DIR)/$(TOP).gds
+
+.PHONY: synth synth-check bench mutants coverage early equiv check ci signoff final model clean
+
+synth: $(SYNTH_NETLIST)
+	tclsh checks/synth_summary.tcl $< $(TOP) $(MAX_CELLS) $(MAX_SLVT_PCT) | tee $(SYNTH_DIR)/summary.txt
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl design.json
+	@test -n "$(QUEUE_DEPTH)" || (echo "synth: QUEUE_DEPTH not found in rtl/$(TOP).sv"; exit 1)
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) top=$(TOP) sdc=$(SYNTH_SDC) out=$(SYNTH_DIR) QUEUE_DEPTH=$(QUEUE_DEPTH) -- $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -n 20 $(SYNTH_DIR)/synth.log; exit 1)
+	@$(SYNTH_NOTES) $(SYNTH_DIR)/synth.log || true
+
+synth-check: $(SYNTH_NETLIST)
+	tclsh checks/synth_summary.tcl $< $(TOP) $(MAX_CELLS) $(MAX_SLVT_PCT)
+
+# Verification by the sign-off command
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only mutants --out $(BUILD)/signoff_mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only coverage --out $(BUILD)/signoff_coverage
+
+# Constraints and taps on the placed design, or on the netlist before there is one
+EARLY_JOBS ?= 8
+
+early:
+	@if [ -f $(PLACED_DEF) ]; then database=$(PLACED_DEF); else $(MAKE) --no-print-directory synth; database=$(SYNTH_NETLIST); fi; \
+	echo "early: $$database"; \
+	$(SIGNOFF) run $(CONFIG) -j $(EARLY_JOBS) --early $$database --out $(BUILD)/signoff_early
+
+# Equivalence of the last netlist of the flow with the RTL
+# The layout's netlist is written from its latest database without the physical-only cells (taps, fill and
+# decaps), which have no function; before there is a layout the synthesized netlist stands in.
+EQUIV_DIR      := $(BUILD)/equiv
+PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+                  DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+
+equiv: $(SYNTH_NETLIST)
+	@mkdir -p $(EQUIV_DIR)
+	@database=""; \
+	for stage in 6_final 5_route 4_cts 3_place; do \
+	  if [ -f $(FLOW_RESULTS)/$$stage.odb ]; then database=$(FLOW_RESULTS)/$$stage.odb; break; fi; \
+	done; \
+	if [ -n "$$database" ]; then \
+	  netlist=$(EQUIV_DIR)/layout.v; \
+	  echo "equiv: $$database"; \
+	  printf 'read_db %s\nwrite_verilog -remove_cells {%s} %s\n' $$database "$(PHYSICAL_CELLS)" $$netlist \
+	    > $(EQUIV_DIR)/export.tcl; \
+	  $(PNR_EXE) -exit -no_init $(EQUIV_DIR)/export.tcl > $(EQUIV_DIR)/export.log 2>&1 \
+	    || { tail -n 20 $(EQUIV_DIR)/export.log; exit 1; }; \
+	else \
+	  netlist=$(SYNTH_NETLIST); \
+	  echo "equiv: $$netlist (no layout yet)"; \
+	fi; \
+	$(EQUIV_RUN) $(EQUIV_DIR)/run $(TOP) $$netlist $(SYNTH_DIR)/stages QUEUE_DEPTH=$(QUEUE_DEPTH) -- $(RTL_FILES)
+
+# The project's own checks
+ifneq ($(wildcard flow/flow.mk),)
+FLOW_CHECKS ?= check-floorplan
+endif
+
+check: synth-check $(FLOW_CHECKS)
+
+# Continuous integration
+# Each step runs even after another has failed, and the last line counts them.
+CI_STEPS ?= synth bench mutants place route early equiv check
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Whole sign-off from the routed layout
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+$(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(FINAL_DIR)
+	FLOW_DB=$(abspath $<) FLOW_DEF=$(abspath $@) $(PNR_EXE) -exit -no_init flow/write_def.tcl > $(FINAL_DIR)/def.log 2>&1 \
+	  || (tail -n 20 $(FINAL_DIR)/def.log; exit 1)
+
+$(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(FINAL_DIR)
+	cp $< $@
+
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds: $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory finish
+
+signoff: $(SYNTH_NETLIST) final
+	$(SIGNOFF) run $(CONFIG) -j 8
+	$(MAKE) --no-print-directory check
+
+# Protocol models, outside CI; they need the rumur package
+model:
+	@if [ -f model/protocol/run.sh ]; then \
+	  BUILD_DIR=$(abspath $(BUILD))/protocol THREADS=$(TOOL_THREADS) sh model/protocol/run.sh; \
+	else \
+	  echo "model: there is no protocol model (model/protocol/run.sh) to check"; exit 1; \
+	fi
+
+clean:
+	rm -rf $(BUILD)/*
