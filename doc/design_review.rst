@@ -188,3 +188,42 @@ The plan with the fixes above was reviewed again, and six more cases failed.
      - The disable mask also masks hits and duplicate matches, a change of WAY_DISABLE flushes all lines,
        and the allowed-way masks reset to 0xFF.
      - test=alloc, test=axi
+
+Later changes
+=============
+
+Changes to the architecture after these reviews get the same treatment, and so do the faults that the
+protocol models showed (see "Larkana-UOC plan", section Protocol models).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - LC-1
+     - With one way per macro column, the write staging register and the way select, which span the same
+       half of all four ways, sent about 1,000 bits per group between channels A and B over the macros.
+       The placement trial missed by 81.1 ps at the line register, and global routing overflowed by
+       31,936 tracks on about a fifth of the die.
+     - high
+     - The columns are grouped by line half. Channel A faces the four half-0 macros and channel B the
+       four half-1 macros, so nothing crosses between them. The same netlist then met with +2.3 ps and
+       100 overflowed tracks.
+     - "First placement" (both arrangements on the trial netlist, then the release netlist at +27.5 ps)
+   * - LC-2
+     - A hit on way 0 of a set with two usable ways, followed by a beat of the same set whose victim
+       choice falls on the hit's cycle 3, misses the hit's pseudo-LRU touch and evicts the line that has
+       just hit instead of the other way.
+     - medium
+     - A beat enters the pipeline only when its first three cycles are empty, so every older hit has
+       touched the pseudo-LRU state before the victim choice.
+     - test=alloc (the beat one to four cycles after the hit, then a lookup of each line and OCC)
+
+The models' other counterexample, a miss kill window one cycle short, is the case of SR-3. It is
+replayed in test=order as a lookup of the missed address sent again in cycle a+4, which must get no
+response, and in a+5, which responds in a+9, and as the program A, B, C with B missing, in which rename
+must never see the micro-op after B's taken branch.

@@ -288,8 +288,7 @@ Test (south)
      - 18
      - chain outputs, 17 and 16 through clamps
 
-The top's parameters are QUEUE_DEPTH (a multiple of 8 from 64 to 160, set by the trial synthesis) and
-RENAME_CREDITS (48). The testbench never overrides them.
+The top's parameters are QUEUE_DEPTH (160) and RENAME_CREDITS (48). The testbench never overrides them.
 
 Lookups
 =======
@@ -305,17 +304,18 @@ acceptance order. On a hit ``fe_rsp_hit`` is 1 and ``fe_rsp_count`` is n = min(c
 where count is the line's stored count. The hit delivers slots 0 to n-1 of the line to the queue, touches
 the pseudo-LRU state of its way and adds one to HITS of the request's domain. A hit with n = 0 still does
 all of that except deliver. On a miss ``fe_rsp_hit`` and ``fe_rsp_count`` are 0 and nothing is delivered,
-touched or counted. After a miss the fetch unit sends the decoder's beats and then the killed lookups
-again.
+touched or counted.
 
-Into an empty queue with credits in hand, the first micro-op of a hit is on ``rn_uop`` in cycle a+7.
-With no fills, commands or power changes, a depth of at least 64 and rename returning each credit in the
-cycle after it takes the micro-op, a stream of hits on full lines with ``fe_req_limit`` of 8 or more
-keeps ``fe_req_ready`` high and delivers eight micro-ops a cycle.
+Into an empty queue with credits in hand, the first micro-op of a hit is on ``rn_uop`` in cycle a+7,
+one cycle inside the specification's limit of a+8. With no fills, commands or power changes, a depth of
+at least 64 and rename returning each credit in the cycle after it takes the micro-op, a stream of hits
+on full lines with ``fe_req_limit`` of 8 or more keeps ``fe_req_ready`` high and delivers eight
+micro-ops a cycle.
 
-``fe_req_ready`` is low in the reset cycles given under `Resets`_, and otherwise whenever queue space,
-credits, a beat waiting to be executed, a command or a power-down needs it. The testbench takes each
-acceptance from the handshake and never predicts ready.
+After a miss the fetch unit must not have another lookup accepted until the decoder's beats for the
+missed window have been accepted, and it sends the killed lookups again from the cycle after the last of
+those beats at the earliest. A lookup accepted in the same cycle as a beat is the older of the two, so
+it would miss again and the window would reach rename twice.
 
 Fill beats
 ==========
@@ -336,18 +336,68 @@ following hold:
 * it is not a beat of a domain under a domain switch (see `Domain commands`_),
 * the quota rule finds a victim.
 
-An installed line takes ``fl_vaddr``, ``fl_ctx``, ``fl_dom``, ``fl_priv``, ``fl_count`` and all eight
-slots of ``fl_uops``. A beat whose key is already held is a duplicate and is dropped silently, touching
-and counting nothing. A beat dropped for an empty mask or at quota adds one to DROPS, and a beat that is
-not installed for any other reason is not counted. An installed beat adds one to FILLS of its domain
-and touches its way in the pseudo-LRU state.
+The conditions are tested in this order, and the first that fails decides. A beat whose key is
+already held is a duplicate and is dropped silently, touching and counting nothing, even when its mask
+is empty. Only a beat that fails the mask or the quota test adds one to DROPS. An installed line takes
+``fl_vaddr``, ``fl_ctx``, ``fl_dom``, ``fl_priv``, ``fl_count`` and all eight slots of ``fl_uops``, adds
+one to FILLS of its domain and touches its way in the pseudo-LRU state.
 
 For example, a fill of the window at 0x1000 installs a line whose entry is 0x00, and a lookup of 0x1010
 misses, because its entry is 0x10. A window of 11 micro-ops at 0x1000 comes as a beat of 8 and a beat of
 3. Both are delivered and neither is installed, so the next lookup of 0x1000 misses again.
 
-``fl_count`` is always 1 to 8. ``fl_ready`` is low in the reset cycles and whenever the two-line fill
-buffer is full.
+``fl_count`` is always 1 to 8.
+
+When ``fe_flush`` is high in cycle t, the decoder must withdraw every beat that it has not yet had
+accepted, because a beat accepted from t+1 on is delivered.
+
+Flow control
+============
+
+Lookups, beats and the steps of a domain switch enter the lookup pipeline one per cycle, lookups and
+beats in acceptance order. A lookup accepted in cycle a enters in a+1. A beat waits in the fill buffer and
+enters in a later cycle k, its slot, and its four slots k to k+3 are described in "Larkana-UOC plan",
+section Fills. A beat accepted in cycle b enters in the first cycle k of b+2 or later in which:
+
+* every older beat has entered, no lookup was accepted in cycles k-4 to k-2, and no other beat entered
+  in k-3 to k-1,
+* at least eight queue entries were free at the start of cycle k-1,
+* no domain command, WAY_DISABLE flush or power-down drain holds the pipeline, unless the beat was
+  already held in the buffer when it started.
+
+So slots are at least four cycles apart, and a beat that meets an idle pipeline enters in b+2, or in
+b+5 if a lookup was accepted in b as well.
+
+The block keeps a count of free queue entries, which is QUEUE_DEPTH after a reset. It changes as follows:
+
+* A lookup takes eight entries in its acceptance cycle, and a beat takes eight in its slot k.
+* A hit that delivers n micro-ops gives back 8-n in cycle a+4, and a miss or a killed lookup gives back
+  all eight in a+4. A beat gives back 8-m in its slot k+3.
+* Every micro-op gives its entry back in the cycle in which it is on ``rn_uop``.
+* After ``fe_flush`` in cycle t the count is QUEUE_DEPTH again at the end of t+1, less eight if a lookup
+  is accepted in t+1.
+
+The ready outputs are registers. ``fe_req_ready`` is high in cycle x+1 exactly when all of the following
+hold in cycle x:
+
+* ``rst_n`` is high and the core is not in reset (see `Resets`_),
+* no domain command or WAY_DISABLE flush is running or starting, so it is low from c+1 to e-1 for a
+  command accepted in c that finishes in e (see `Domain commands`_),
+* no power-down drain is running or starting, so it is low from r+1 to d (see `Power handshake`_),
+* no beat is held in the fill buffer at the end of x, and no beat has its slot k in cycle x-1, x or x+1,
+  so it is low from the cycle after a beat's acceptance to its slot k+2,
+* at least eight queue entries are free at the end of x, after the lookup accepted in x has taken its own.
+
+For example, a beat accepted in cycle 15 with nothing else in flight enters in 17, and ``fe_req_ready``
+is low in cycles 16 to 19 and high again in 20. A lookup accepted in 20 reads the tags in 21, after the
+beat's write in 20. Credits are not part of the rule. A credit stall stops the queue, and the lookups
+stop when its entries run out.
+
+``fl_ready`` is high in cycle x+1 when the core is not in reset and fewer than two beats are held at
+the end of x. A beat is held from its acceptance to the end of its slot k+2. Beats are accepted during
+domain commands and power-downs and wait in the buffer. ``dc_ready`` is low from the cycle after a
+command's handshake through its ``dc_done`` cycle and while a WAY_DISABLE flush runs, and otherwise
+high when the core is not in reset.
 
 Domain commands
 ===============
@@ -363,6 +413,10 @@ meanwhile, and every lookup accepted after c, are executed after the walk.
 
 A flush-all (``dc_op`` 1) waits for the lookups and beats ahead of it in the same way, then clears every
 valid bit and every OCC in one cycle. It has no window of its own for beats.
+
+A write that changes WAY_DISABLE starts a flush-all of its own, which gives no ``dc_done``. It waits
+while a command runs and starts in the first cycle without one. A command whose handshake falls in that
+cycle goes first.
 
 Neither command touches the pseudo-LRU state or the counters.
 
@@ -481,7 +535,12 @@ Kills
   lookups accepted in t-3 to t get none. Killed beats are still installed by the rules above.
 * After ``fe_flush`` in cycle t, the micro-ops on ``rn_uop`` in t+1 stand and rename takes them. The
   queue is empty at the end of t+1, and ``rn_uop_valid`` is 0 from t+2 until the first micro-op of a
-  delivery accepted after t.
+  delivery accepted after t. The fetch unit must choose its restart point after the last micro-op that
+  rename took, those of t+1 included.
+
+For example, on a cold cache a lookup of X accepted in cycle 0 misses and responds in cycle 4. The same
+lookup sent again and accepted in cycle 4 is killed and gets no response, while one accepted in cycle 5
+responds in cycle 9.
 
 Where requests meet
 -------------------
@@ -558,16 +617,21 @@ ways 4-7. A lookup accepted in i-3 or earlier keeps its hit, because its line wa
 clamps closed. In every cycle in which ``iso_q`` is high, the valid bits of ways 4-7 and the occupancy in
 them are cleared and fills use ways 0-3. Whether a beat in flight when isolation rose installs in ways
 4-7 first is free, and either way no such line is valid afterwards and OCC counts only lines in ways
-0-3. No micro-op read from an isolated way is ever delivered.
+0-3. A beat whose victim was chosen in ways 4-7 before isolation rose still counts in FILLS. No micro-op read from an isolated way is ever delivered.
 
 A request dropped before ``pm_sw_off_ack`` rose is a SoC error too. The block finishes the power-down,
-raises the acknowledge and then restores at once.
+raises the acknowledge and then restores at once. A request raised again during a restore is served
+after the restore has finished.
 
 Resets
 ======
 
-``rst_n`` and ``s_axi_aresetn`` are each registered once at their pin. Let ``rst_n`` be low in cycles s
-to e, at least two cycles. The core is in reset in cycles s+1 to e+1.
+Both resets are sampled only at aclk edges, so the core and the register port enter and leave reset on
+the same edge. ``rst_n`` is registered at its pin by a flop that loads only at aclk edges, and this copy
+resets the core logic. Let ``rst_n`` be low in cycles s to e, at least two cycles, so that at least one
+aclk edge samples it low. Let A be the first aclk edge that samples it low (s+1 or s+2) and B the first
+aclk edge after A that samples it high (e+2 or e+3). The core is in reset in cycles A to B-1, and its
+state is cleared at edges A+1 to B.
 
 .. list-table::
    :header-rows: 1
@@ -578,37 +642,43 @@ to e, at least two cycles. The core is in reset in cycles s+1 to e+1.
    * - ``rst_n`` alone
      - Drops every lookup, beat, delivery and command in flight, with no response and no ``dc_done``.
        Clears every valid bit, the pseudo-LRU state, the queue, the fill buffer, OCC, HITS, FILLS and
-       DROPS, and sets ALLOW to 0xFF, QUOTA to 512, WAY_DISABLE to 0x00 and the credit count to 48.
-       Drops open AXI transfers, which get no response. The outputs in cycle s+1 still carry what was
-       computed before the reset, and rename takes those micro-ops. From s+2, ``fe_rsp_valid``,
-       ``rn_uop_valid`` and ``dc_done`` are 0 until new work produces them. The power controller follows
-       ``iso_q`` as described below, and ``iso_q`` itself has no reset.
+       DROPS, and sets ALLOW to 0xFF, QUOTA to 512, WAY_DISABLE to 0x00 and the credit count to 48. A
+       write acknowledged before the reset is cleared with the rest of the configuration. Drops open AXI
+       transfers, which get no response. The outputs up to cycle A still carry what was computed before
+       the reset, and rename takes those micro-ops. Rename is reset with the block and returns no credit
+       for them. From A+1, ``fe_rsp_valid``, ``rn_uop_valid`` and ``dc_done`` are 0 until new work
+       produces them. ``iso_q`` has no reset, and the power controller is loaded as described below.
    * - ``s_axi_aresetn`` alone
      - Drops open AXI transfers, which get no response, and keeps the AXI ready outputs low. The cache,
-       configuration, counters and all core traffic carry on.
+       configuration, counters and all core traffic carry on. A write whose later transfer was at an aclk edge
+       before the one that samples the reset low has landed and keeps its value.
 
-No port accepts a transfer while the logic behind it is in reset. ``fe_req_ready``, ``fl_ready`` and
-``dc_ready`` are low in cycles s+1 to e+1, and may be high again from e+2. ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are low in every aclk cycle that begins at an aclk edge at which
-either reset pin was sampled low, and may be high again from the first aclk edge at which both are
-sampled high. A transfer made in cycle s, the cycle in which ``rst_n`` is first low, is dropped by the
-reset like all other work in flight. So is an AXI transfer at the first aclk edge that samples ``rst_n``
-low, which ends cycle s or s+1.
+No port accepts a transfer while the logic behind it is in reset:
 
-In every reset cycle the power controller loads its state from ``iso_q``. With ``iso_q`` high it is off,
-with ``pm_sw_off_ack`` high, the upper clock stopped and the domain's reset held. With ``iso_q`` low it
-is on and the acknowledge is low. So a domain that is off stays off and isolated through a core reset.
-If ``pm_sw_off_req`` is low after the reset, the restore of step 5 above runs as if the request had
-dropped in cycle e+2, and the acknowledge falls in cycle e+7. During the reset cycles the acknowledge is
-the value ``iso_q`` had one cycle earlier.
+* ``fe_req_ready``, ``fl_ready`` and ``dc_ready`` also take the ``rst_n`` pin. They are low from cycle
+  s+1 to cycle B and may be high again from B+1.
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low in every aclk cycle that begins at an
+  aclk edge at which either reset pin was sampled low. They may be high again from the first aclk edge
+  at which both are sampled high, so the first AXI transfer after ``rst_n`` can be made at B+2.
+* A transfer made at edge A or earlier that has not finished is dropped with the rest of the work in
+  flight. An AW, W or AR transfer at the aclk edge that first samples either reset pin low gets no
+  response and has no effect.
+
+While the core is in reset the power controller is loaded at every edge from ``iso_q`` and
+``pm_sw_off_req``. If either is high it is off, with ``pm_sw_off_ack`` high, the upper clock stopped and
+the domain's reset held. Otherwise it is on with the acknowledge low. The reset clears the valid bits of
+ways 4-7 anyway, so a power-down requested before or during the reset is complete at once, and a domain
+that is off stays off and isolated. In cycles A+1 to B the acknowledge is ``iso_q`` | ``pm_sw_off_req``
+of the cycle before. From B on the controller runs normally. If it is off and ``pm_sw_off_req`` is low
+in B, the restore of step 5 above runs with u = B, and the acknowledge falls in cycle B+5.
 
 Clocks and the aclk phase
 =========================
 
 ``aclk`` is ``clk`` divided by two inside the block. It has a rising edge at every ``clk`` rising edge
 that ends a cycle in which ``aclk_en`` was high. The SoC drives ``aclk_en`` high in every second cycle,
-from before the end of its reset on, in the phase of its own copy of ``aclk``, so that both sides see the
-same edges. The ``s_axi_`` inputs are sampled at those edges and the ``s_axi_`` outputs change only
+in the phase of its own copy of ``aclk``, so that both sides see the same edges. It must do so while
+``rst_n`` is low as well, because the core reset is sampled only at aclk edges. The ``s_axi_`` inputs are sampled at those edges and the ``s_axi_`` outputs change only
 there.
 
 Registers
@@ -673,7 +743,7 @@ Reset values are those after ``rst_n``. ``s_axi_aresetn`` does not change any re
      - 0
      - lines installed for domain d, 32 bits, wrapping
 
-Here d is 0 to 15. Unused bits read as 0 and ignore writes. A read of an unmapped address returns SLVERR
+Here d is 0 to 15. Address bits 1:0 are ignored. Unused bits read as 0 and ignore writes. A read of an unmapped address returns SLVERR
 with data 0. A write to an unmapped address or to a read-only register returns SLVERR and changes
 nothing. Bytes whose ``wstrb`` bit is low keep their value, and a write whose strobes leave WAY_DISABLE
 unchanged does not flush.
@@ -682,16 +752,18 @@ Register timing
 ---------------
 
 The block takes one write and one read at a time. Address and data of a write may come at different aclk
-edges. Let E be an aclk edge, which is also the rising edge that starts a core cycle.
+edges. Let E be an aclk edge, which is also the rising edge that starts core cycle E.
 
-* A write takes effect at the core edge one cycle after E, where E is the edge of the later of its AW
-  and W transfers. Its B response is valid from the next aclk edge.
-* A read whose AR transfer is at E returns the state of the core cycle that begins at E, and its R
-  response is valid from the next aclk edge.
+* A write takes effect at core edge E+1, where E is the edge of the later of its AW and W transfers. Its
+  B response is valid from the next aclk edge, E+2.
+* A read whose AR transfer is at E returns the state of cycle E, and its R response is valid from E+2.
 * So a read and a write of one register at the same edge E return the value before the write, and a
-  read at the next aclk edge returns the new value.
-* A read of HITS[d] at E counts every hit of domain d whose response was on ``fe_rsp_*`` in a cycle
-  before the one that begins at E.
+  read at E+2 returns the new value.
+* A read at E returns HITS, FILLS and DROPS with every event whose increment falls in cycle E-2 or
+  earlier. The increments are registered once in the register unit, to give the 32-bit adders a whole
+  cycle. The event of a hit is its response cycle a+4, and that of an install or a drop is the beat's
+  slot k+2. For example, a hit whose response is in cycle E-1 is not yet counted in a read at E, and is
+  counted in a read at E+2.
 * OCC, FILLS and DROPS change when a beat is executed, which the ports do not show. They are exact in a
   read made after a STATUS read that showed bit 3 low, when no beat was accepted in between.
 * A write that changes WAY_DISABLE sets bit 2 of STATUS until its flush is done.

@@ -19,8 +19,8 @@ The block is one flat level, ``larkana_uoc``, in ASAP7 at 1.05 GHz (952 ps) at t
 Units
 =====
 
-Every unit is one module in one file, named ``uoc_*``. Cell counts are estimates, to be replaced by the
-trial synthesis.
+Every unit is one module in one file, named ``uoc_*``. The cell counts come from synthesizing each unit
+alone at 952 ps, so they do not add up exactly to the count of the whole block (see `Sizing`_).
 
 .. list-table::
    :header-rows: 1
@@ -29,47 +29,47 @@ trial synthesis.
    * - unit
      - module
      - function
-     - estimated cells
+     - cells
    * - top
      - ``larkana_uoc``
      - wiring, clamps, reset and isolation-enable registers, clock gates
-     - 1,000
+     - not counted alone
    * - lookup
      - ``uoc_lookup``
      - request register, valid and LRU rows, hit decision, kills, flush, response, counter increments
-     - 3,000
+     - 7,389
    * - way group (2)
      - ``uoc_way_group``
      - tag macro, eight data macros, staging flops, 4-way compare, domain compare, way select, tag merge
-     - 4,000 each
+     - 3,262 each
    * - clamp
      - ``uoc_clamp``
      - one AND cell per bit leaving the switched domain
-     - 600
+     - 530, one per bit
    * - fill
      - ``uoc_fill_buffer``
      - two-line buffer for decoder beats, delivery and install
-     - 3,500
+     - 4,202
    * - allocator
      - ``uoc_allocator``
      - victim choice, quotas, occupancy, way disable
-     - 2,500
+     - 2,421
    * - invalidate
      - ``uoc_invalidate``
      - domain walk, flush-all, drains
-     - 600
+     - 82
    * - power
      - ``uoc_power_ctrl``
      - power handshake, clock gate enable and reset of the switched domain
-     - 200
+     - 32
    * - queue
      - ``uoc_op_queue``
      - rotation to the tail, 8 banks of QUEUE_DEPTH/8 entries, read rotation, credits
-     - 30,000 at 128
+     - 34,731 at 128, 41,692 at 160
    * - registers
      - ``uoc_axi_regs``
      - AXI4-Lite slave, configuration and counters
-     - 4,500
+     - 6,607
 
 The SRAMs, clock gates and clamp cells stand behind the wrappers ``uoc_sram_64x256``,
 ``uoc_clock_gate`` (ICGx1) and ``uoc_clamp_cell`` (AND2x2). There is no asynchronous input, so there is
@@ -210,14 +210,33 @@ with 32 a single extra cycle in rename would cut the rate to 32/5 = 6.4 micro-op
 Sizing
 ======
 
-QUEUE_DEPTH is the parameter that moves the size. Throughput does not depend on it above 64. It is a
-multiple of 8, and it is set by the trial synthesis within 64 to 160 to come nearest the planned 82,000
-cells, with synthesized cells bounded by 110,000, the most that sign-off handles in one level on our
-machine. The estimates above give about 24,000 cells outside the queue and about 235 cells a queue
-entry (ASAP7 has no enable flop, so each stored bit costs a flop and a gate), which makes about 61,500
-cells at 160 entries. If the trial confirms that, the depth goes to 160 and the planned size is
-corrected rather than logic added. The chosen value is set by the trial synthesis and recorded with its
-cell count.
+QUEUE_DEPTH is the parameter that moves the size. It is a multiple of 8 from 64 to 160, and throughput
+does not depend on it above 64. Synthesized cells must stay below 110,000, the most that sign-off handles
+in one level on our machine. The trial synthesis of the whole block, at 952 ps with RVT and LVT cells,
+registers kept and the hierarchy of ``uoc_way_group`` and ``uoc_clamp`` kept, gave the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - QUEUE_DEPTH
+     - cells
+     - registers
+     - cell and macro area
+   * - 128
+     - 59,688
+     - 15,623
+     - 36,320 um2
+   * - 160
+     - 66,766
+     - 17,679
+     - 37,418 um2
+
+The 32 entries between the two cost about 7,100 cells, or about 220 cells an entry. Even at the top of
+the range the block stays well below the 82,000 cells we had planned, so QUEUE_DEPTH is set to 160,
+the value nearest to the plan. We correct the planned size to about 67,000 cells rather than add logic to
+reach it. The sign-off cell limit stays at 164,000 and still bounds the netlist. The smaller
+size shrinks the outline (see `Outline`_). The trial is recorded in "Trial synthesis".
 
 Switched domain
 ===============
@@ -286,6 +305,11 @@ Isolation raised out of this order is a SoC error, but the block stays safe. It 
 hit in flight on them into a miss, and clears their valid bits and occupancy, so it never delivers
 clamped data or hits a stale line.
 
+A core reset clears the valid bits of ways 4-7 with the rest, so a power-down that was requested is
+complete once the reset has been applied. During the reset the controller is therefore loaded off, with
+the acknowledge high, if ``iso_q`` or ``pm_sw_off_req`` is high, and on otherwise. After the reset a
+controller that is off with the request low runs the normal restore.
+
 Clocks, resets and modes
 ========================
 
@@ -303,10 +327,13 @@ test enable.
    * - reset
      - effect
    * - ``rst_n``
-     - core reset, synchronous, active low, registered once at the pin. Resets the core logic,
-       configuration and counters, and with it the AXI side's open transfers.
+     - core reset, synchronous, active low. It is registered at the pin by a flop that loads only at
+       aclk edges, so the core and the AXI port enter and leave reset on the same edge. The copy resets
+       the core logic, configuration and counters, and the AXI side's open transfers. The ready flops
+       also take the pin, so no transfer is accepted once the logic behind it is in reset.
+       A pulse lasts at least two core cycles, so it always covers an aclk edge.
    * - ``s_axi_aresetn``
-     - AXI reset, synchronous, active low, registered once on ``aclk``. Resets the AXI interface alone.
+     - AXI reset, synchronous, active low, sampled on ``aclk``. Resets the AXI interface alone.
        Configuration, counters and cache contents keep their values.
    * - domain reset
      - internal, held on ``u_wg_hi`` while the domain is off and for four cycles after it is restored
@@ -344,8 +371,9 @@ Outline
 -------
 
 The outline follows from the macros and the cells at the fixed utilization of 62%, in a rectangle 1.5
-wide by 1 tall with west and east as the short edges. Cell figures are estimates until the trial
-synthesis replaces them.
+wide by 1 tall with west and east as the short edges. The floorplan script derives it from the
+synthesized netlist, counting each register at the size of its scan twin, since the registers are
+swapped to scan flops after the floorplan. At depth 160 this gives the following estimate:
 
 .. list-table::
    :header-rows: 1
@@ -355,19 +383,21 @@ synthesis replaces them.
      - area
    * - 18 macros, 18 x 33.25 x 46.8 um
      - 28,010 um2
-   * - cells, 82,000 at about 0.146 um2 each (estimate)
-     - 12,000 um2
-   * - tap cells, 772 rows of about 18 (estimate)
-     - 400 um2
+   * - cells, 66,766 with scan twins (about 0.17 um2 each)
+     - 11,400 um2
+   * - tap cells
+     - 330 um2
    * - sum
-     - 40,410 um2
-   * - core at 62%, 40,410 / 0.62
-     - 65,177 um2
+     - 39,740 um2
+   * - core at 62%, 39,740 / 0.62
+     - 64,100 um2
 
-For a 1.5:1 core, the height is the square root of 65,177 / 1.5, which is 208.45 um. We round it to
-772 rows of 0.27 um, so the core is 312.66 x 208.44 um (65,171 um2, 62.0%). The die adds 3.24 um of
-margin west and east and 2.16 um south and north, which keeps it at 1.5:1 as well, 319.14 x 212.76 um.
-All coordinates below are in the core, with the origin at its south-west corner.
+The die has a margin of 2.16 um on every side and is itself 1.5:1. With the core rounded to whole
+rows of 0.27 um and whole sites, that makes a die of about 315 x 210 um, against the 319.14 x 212.76 um
+we had planned for 82,000 cells. The first placement, at depth 128, has a die of 311.85 x 207.90 um and
+a core of 307.53 x 203.58 um (754 rows) at 61.5%. The outline at depth 160 is fixed at RTL freeze, when
+it joins the sign-off limits. All coordinates below are in the core, with the origin at its south-west
+corner, and are those of the first placement.
 
 Macro field
 -----------
@@ -376,88 +406,109 @@ The data flow west to east, from the fetch unit to rename, so the macros fill th
 between a west strip for the request side and an east section for the queue. The two way groups are
 mirror images about the horizontal centre line. ``u_wg_lo`` fills the north half and ``u_wg_hi`` the
 south half, each as two rows of macros flush with its core edge. In each group the tag macro stands at
-the west end of the outer row with its pins facing west, and the data macros stand in four columns,
-half 0 in the outer row and half 1 in the inner row. The columns go in pairs whose pin edges face a
-shared channel, which holds their staging flops and the way select. Ways 1 and 2 stand back to back.
+the west end of the outer row with its pins facing west into the tag channel. The data macros stand in
+four columns grouped by line half. Channel A faces the four half-0 macros (slots 0-3 of every way) and
+channel B the four half-1 macros (slots 4-7). Ways 0 and 2 are in the outer row and ways 1 and 3 in the
+inner row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 24 24
+   :widths: 32 22 23 23
 
    * - column
      - x (um)
      - south group
      - north group
    * - tag channel
-     - 20.52 to 31.32
+     - 18.74 to 33.32
      - cells
      - cells
    * - tag macro (outer row)
-     - 31.32 to 64.57
+     - 33.32 to 66.57
      - R0
      - MX
-   * - way 0 and way 4
-     - 64.57 to 97.82
+   * - ways 0 and 1, half 0
+     - 66.58 to 99.83
      - MY
      - R180
    * - channel A
-     - 97.82 to 114.02
+     - 99.83 to 114.43
      - cells
      - cells
-   * - way 1 and way 5
-     - 114.02 to 147.27
+   * - ways 2 and 3, half 0
+     - 114.43 to 147.68
      - R0
      - MX
-   * - way 2 and way 6
-     - 147.27 to 180.52
+   * - ways 0 and 1, half 1
+     - 147.69 to 180.94
      - MY
      - R180
    * - channel B
-     - 180.52 to 196.72
+     - 180.94 to 195.53
      - cells
      - cells
-   * - way 3 and way 7
-     - 196.72 to 229.97
+   * - ways 2 and 3, half 1
+     - 195.53 to 228.78
      - R0
      - MX
-   * - keep-out
-     - 229.97 to 232.13
-     - 
-     - 
 
-The south rows span y 0 to 46.8 (outer) and 46.8 to 93.6 (inner), and the north rows 114.84 to 161.64
-(inner) and 161.64 to 208.44 (outer). R0 and MX put the pins on the west edge, MY and R180 on the east
-edge. The tag channel, beside the tag macro's pins, and the slot next to the tag macro in the inner row
-hold the compare, the tag merge and the tag's staging flops.
+Ways 4 to 7 take the places of ways 0 to 3 in the south group. The south rows span y 0 to 46.8 (outer)
+and 47.52 to 94.32 (inner), and the north rows 109.08 to 155.88 (inner) and 156.6 to 203.4 (outer). South
+macros start on rows that are multiples of 8 and north ones 4 rows above such a multiple, which puts the
+pins of both orientations on M4 tracks. R0 and MX put the pins on the west edge, MY and R180 on the east
+edge. The tag channel and the slot next to the tag macro in the inner row hold the compare, the tag merge
+and the tag's staging flops.
 
-The channels are 16.2 um wide. Each holds about 520 staging flops (write data, address and enables for
-its two ways), 512 select cells and their buffers, about 300 um2 in 1,516 um2, so the channel is mostly
-there for pin access. Four macro edges of 256 read and 256 write pins face each channel on M4, and the
-vertical layers M3 and M5 give about 450 and 340 tracks across it. Buses that run along the group, such
-as the fill data and the way-select results, go over the macros on M5 and M6, since the macros block only
-M1 to M4.
+We group the columns by half because the write staging register and the way select each span the same
+half of all four ways. Each data channel holds the 256 staging flops of its half, with the address and
+the enables, and the 256 bits of way select with their buffers. Nothing crosses from one channel to the
+other, and only the enables and the fill data reach both, from the middle channel. The first placement
+trial put one way in each column, and about 1,000 bits per group then had to cross between the channels
+over the macros, where only M6 runs horizontally. That trial missed timing by 81 ps and global routing
+overflowed on about a fifth of the die. With the columns by half the same netlist met timing, as
+recorded in "First placement":
 
-The VDD_SW region is the south group's footprint with a keep-out of 2.16 um on its open sides, x 20.52 to
-232.13 and y 0 to 95.76 (211.6 x 95.8 um). It is a fence with its own grid. Its clamps stand just
-outside it, those of the 512 line bits on the east edge, where the line leaves channel B towards the line
-register, and the 16 control bits and 2 scan bits on the north edge, where they turn west to the lookup logic.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - trial netlist, 62,672 cells
+     - one way per column
+     - columns by half
+   * - worst setup slack, func, SS
+     - -81.1 ps
+     - +2.3 ps
+   * - global route overflow
+     - 31,936 tracks
+     - 100 tracks
+
+The channels are 14.58 um wide (270 sites), and the cells take a small part of each. The width is there
+for pin access. Four macro edges of 256 read and 256 write pins face each channel on M4, and the
+vertical layers M3 and M5 give about 400 and 300 tracks across it. Buses that run along the group, such
+as the fill data and the enables, go over the macros on M5 and M6, since the macros block only M1 to M4.
+
+The VDD_SW region is the south group's footprint and four rows above its inner macros, x 18.74 to 228.85
+and y 0 to 95.58 (210.1 x 95.6 um). It is a fence with its own grid, and the rows are cut with a gap of
+0.54 um around it so that its rails never touch the always-on ones. Its clamps stand just outside it,
+most of them in the middle channel above it and the rest at its east end (501 and 30 in the first
+placement).
 
 Middle channel, west strip and east section
 -------------------------------------------
 
-Between the inner rows lies a middle channel from y 93.6 to 114.84, 21.24 um high, of which 19.08 um
-lies outside the fence. It holds the north clamps and the nets between the west strip, the two groups
-and the east section. The west strip, x 0 to 20.52, holds the request pipeline, the fill buffer, the
-allocator, the valid and LRU flops, the invalidate engine and the power controller, with the AXI
-registers at its north end under their pins. Its cells come to about 2,200 um2 in 4,280 um2. The east
-section, x 232.13 to 312.66, holds the line register, the rotation crossbars and the queue banks, about
-8,500 um2 of cells at 82,000 cells in 16,800 um2. That density leaves room for the eight 64-bit lanes,
-which cross each other twice, once into the banks and once out of them.
+Between the inner rows lies a middle channel from y 94.32 to 109.08, 14.76 um high in the first
+placement, of which the fence takes 1.26 um. It holds the north clamps and the nets between the west
+strip, the two groups and the east section. The west strip, x 0 to 18.74, holds the request pipeline,
+the fill buffer, the allocator, the valid and LRU flops, the invalidate engine and the power
+controller, with the AXI registers at its north end under their pins. The east section, from x 228.85
+to the east edge, holds the line register, the rotation crossbars and the queue banks. The script shares
+the width outside the macro field between the two by their cell area, at equal density (about 1,730 and
+7,290 um2 of cells at depth 128). The east section then leaves room for the eight 64-bit lanes, which
+cross each other twice, once into the banks and once out of them.
 
-With fewer cells the outline shrinks, and the middle channel takes the loss. At 61,500 cells (about
-9,000 um2) the core would be about 301 x 200 um and the channel about 13.3 um high. The trial placement
-must show that the clamps and the crossing nets fit there, and if they do not, the macro arrangement is
-redesigned rather than the utilization changed.
+The middle channel takes what the outline gains or loses with the cell count. The first placement
+showed that the clamps and the crossing nets fit in 14.76 um. At depth 160 the outline grows a little
+and so does the channel.
 
 Pins
 ----
@@ -498,8 +549,8 @@ uncertainty, 5% OCV on cells and nets and 10% on the macros. The logic and wire 
 for RVT cells, to be replaced by the placed-timing report.
 
 Compare to enable (cycle 2) runs from the tag macro's read data through the 60-bit compare to the enable
-pins of the hit way's data macros. The farthest column, way 3 or 7, lies about 170 um east of the
-compare and up to 47 um above or below it.
+pins of the hit way's data macros. The farthest macros, half 1 of ways 2 and 3 (6 and 7), lie about
+180 um east of the compare and up to 47 um above or below it.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +581,7 @@ compare and up to 47 um above or below it.
 
 The hit path (cycle 3) runs from the data macros' read data through the selects in channels A and B,
 the clamp and the merge into the line register at the west edge of the east section. The longest route
-starts at half 0 of way 0 or 4 in channel A, about 135 um west and 100 um south or north of the line
+starts at the half-0 select in channel A, about 125 um west and 100 um south or north of the line
 register.
 
 .. list-table::
@@ -562,7 +613,9 @@ register.
 
 The margins look large because the real risk is elsewhere, in the routing of 512 bits per group into the
 east section and in the buffers that hold time at the macro pins need (50 ps plus 8 ps of uncertainty at
-every input). The port budgets leave the following inside the block before derates:
+every input). The first placement, with ideal clocks, used much of the first margin. Its worst paths are
+the compare-to-enable paths into the far half-1 macros, at +27.5 ps, with 320 ps in the compare and
+250 ps in buffers and enable gates, while the line register meets with 101 ps. The port budgets leave the following inside the block before derates:
 
 .. list-table::
    :header-rows: 1
@@ -668,6 +721,67 @@ chains are stitched by location. Sixteen chains lie in the always-on domain (``s
 hold only flops of ``u_wg_hi`` and leave through clamp bits, whose enable ``test_mode`` holds off during
 shift. The chains of each domain are balanced in length. Shift runs at 100 MHz, and the clock gates
 pass the clock in test mode.
+
+Protocol models
+===============
+
+Keeping hits and decoded lines in program order across misses, kills and flushes is one of the block's
+main jobs, so we model-checked those rules. Two small Murphi models stand in
+``model/protocol``. ``make model`` runs them outside CI, and the script's ``selftest`` mode plants a
+fault in each and expects it to be caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 45 22 20
+
+   * - model
+     - checks
+     - size
+     - result
+   * - messages
+     - Fetch, decoder and rename traffic one message at a time. Rename must see the program in order,
+       each micro-op once, and a message that a state does not expect is an error. Progress is checked
+       as well.
+     - a program of three lines (2, 3 and 1 micro-ops, a taken branch in the second), two credits, one
+       flush
+     - 14,942 states, no error, progress proved
+   * - pipeline
+     - The lookup pipeline and the fill slots cycle by cycle, with their tables and only the stalls and
+       bypasses of this plan, against a reference copy of the set that runs the accepted operations
+       one at a time in acceptance order. Hits, victims, kill windows, the order on ``rn_uop`` and the
+       queue's bound are compared.
+     - one set of two ways, three keys, one micro-op a line, depth 5, two credits
+     - 285,374 states in 39 s, no error, both progress properties proved
+
+The planted faults are a miss kill window one cycle short, caught by both models, and a beat's victim
+choice that misses the pseudo-LRU touch of a hit in flight, caught by the pipeline model.
+
+Both models leave out domains, quotas, ALLOW and WAY_DISABLE, isolation and power-down, domain commands,
+resets and windows of more than one beat. The pipeline model also leaves out ``fe_req_limit``,
+``fl_deliver`` and rename stalls, since its rename returns every credit in the next cycle. The messages
+model has no timing (a kill covers the lookups accepted before the miss response), at most one
+``fe_flush``, and lets any beat be dropped and any line be evicted.
+
+The models found no fault in the rules of "Larkana-UOC interface", once the following had been decided:
+
+* A hit touches the pseudo-LRU state no earlier than cycle 3, because a hit on ways 4-7 that meets the
+  isolation enable there becomes a miss and must not touch. A beat's victim choice in slot k+1 then
+  meets the touch of a lookup accepted in k-2, which must be forwarded to it, or the beat evicts the
+  line that has just hit. We avoid the forward in the RTL by a stall: a beat enters the pipeline only
+  when its first three cycles are empty, so every older hit has touched before the victim choice.
+* A beat needs the tag stage free in its slot k, and ``fe_req_ready`` stays low while a beat waits in
+  the fill buffer, which keeps tag reads in acceptance order and slots k+1 to k+3 free of lookups.
+* Every lookup reserves a line of queue space at acceptance, and the space comes back when the miss is
+  known or the micro-ops leave. ``fe_req_ready`` does not look at credits, and the queue never
+  overflows.
+* The fetch unit sends no lookup after a miss until the decoder's beats are accepted, the decoder
+  withdraws beats that are not accepted when ``fe_flush`` rises, and the fetch unit restarts after the
+  micro-ops that rename took in the cycle after the flush. These obligations are stated in
+  "Larkana-UOC interface".
+
+The model writes a fill's valid bit and pseudo-LRU touch with the macros in slot k+3, and the RTL one
+cycle earlier. Both are invisible at the ports, because no tag read falls in k+1 to k+3. The
+counterexamples are replayed in the testbench (see "Larkana-UOC design review").
 
 Checks of our own
 =================
