@@ -1,6 +1,6 @@
 // Larkana-UOC micro-op cache, top level
 module larkana_uoc #(
-  parameter int QUEUE_DEPTH = 128,
+  parameter int QUEUE_DEPTH = 160,
   parameter int RENAME_CREDITS = 48
 ) (
   input  logic         clk,
@@ -87,9 +87,15 @@ module larkana_uoc #(
   logic clamp_enable;
 
   always_ff @(posedge clk) begin
-    rst_q_n <= rst_n;
     iso_q <= pm_iso_en;
     flush_q <= fe_flush;
+  end
+
+  // The core reset is sampled at aclk edges only, so that the register port and the core logic enter and
+  // leave reset on the same edge. A pulse of two core cycles always covers one of them.
+  always_ff @(posedge clk) begin
+    if (aclk_en)
+      rst_q_n <= rst_n;
   end
 
   // Scan data in the isolation register must not clamp the upper group's chains.
@@ -488,6 +494,7 @@ module larkana_uoc #(
     .clk               (clk),
     .aclk              (aclk),
     .rst_n             (rst_q_n),
+    .rst_pin_n         (rst_n),
     .s_axi_aresetn     (s_axi_aresetn),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),

@@ -219,11 +219,11 @@ module uoc_allocator (
   end
 
   // Checks
-  installed_usable: assert property (@(posedge clk) disable iff (!rst_n)
+  installed_usable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     install |-> (victim & usable) != 8'd0 && (victim & (victim - 8'd1)) == 8'd0);
-  own_at_quota: assert property (@(posedge clk) disable iff (!rst_n)
+  own_at_quota: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (install && at_quota) |-> (victim & own_lines & s2_valid_row) != 8'd0);
-  occupancy_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+  occupancy_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(take_q && !group_q && occupancy_lo[take_dom_q] == 9'd0) && !(take_q && group_q && occupancy_hi[take_dom_q] == 9'd0));
 
 endmodule

@@ -3,11 +3,13 @@
 // The port side runs on aclk with every input and output registered, and the registers run on clk.
 // A write lands at the first core edge after its address and data are both held, and a read samples
 // the registers at the first core edge after its address is held.
-// Either reset drops open transfers and keeps the ready outputs low, but only rst_n clears the registers.
+// Either reset pin drops open transfers at the aclk edge that samples it low and keeps the ready outputs
+// low, but only the core reset clears the registers.
 module uoc_axi_regs (
   input  logic             clk,
   input  logic             aclk,
   input  logic             rst_n,
+  input  logic             rst_pin_n,
   input  logic             s_axi_aresetn,
 
   input  logic             s_axi_awvalid,
@@ -58,21 +60,12 @@ module uoc_axi_regs (
   localparam logic [3:0] MISC_WAY_DISABLE = 4'd2;
   localparam logic [3:0] MISC_DROPS = 4'd3;
 
-  // Reset copies on aclk
-  logic axi_reset_q_n;
-  logic core_reset_q_n;
-  logic live;
-  logic live_next;
+  // Port reset
+  // The port flops take both reset pins directly. The top registers rst_n at aclk edges only, so the
+  // port is reset at the same edge as the core, and a transfer taken at that edge is dropped with it.
+  logic port_reset;
 
-  always_ff @(posedge aclk) begin
-    axi_reset_q_n <= s_axi_aresetn;
-    core_reset_q_n <= rst_n;
-  end
-
-  // The ready flops take the resets before they are copied, so that ready is already low in the
-  // first aclk cycle in which a copy is low and no transfer meets the logic being reset.
-  assign live = axi_reset_q_n & core_reset_q_n;
-  assign live_next = s_axi_aresetn & rst_n;
+  assign port_reset = ~s_axi_aresetn | ~rst_pin_n;
 
   // Write channel
   logic        aw_full;
@@ -92,16 +85,25 @@ module uoc_axi_regs (
   assign w_take = s_axi_wvalid & s_axi_wready;
   assign write_held = aw_full & w_full;
 
-  assign aw_full_next = live & ~write_held & (aw_full | aw_take);
-  assign w_full_next = live & ~write_held & (w_full | w_take);
-  assign bvalid_next = live & (write_held | (s_axi_bvalid & ~s_axi_bready));
+  assign aw_full_next = ~write_held & (aw_full | aw_take);
+  assign w_full_next = ~write_held & (w_full | w_take);
+  assign bvalid_next = write_held | (s_axi_bvalid & ~s_axi_bready);
 
   always_ff @(posedge aclk) begin
-    aw_full <= aw_full_next;
-    w_full <= w_full_next;
-    s_axi_bvalid <= bvalid_next;
-    s_axi_awready <= live_next & ~aw_full_next & ~bvalid_next;
-    s_axi_wready <= live_next & ~w_full_next & ~bvalid_next;
+    if (port_reset) begin
+      aw_full <= 1'b0;
+      w_full <= 1'b0;
+      s_axi_bvalid <= 1'b0;
+      s_axi_awready <= 1'b0;
+      s_axi_wready <= 1'b0;
+    end
+    else begin
+      aw_full <= aw_full_next;
+      w_full <= w_full_next;
+      s_axi_bvalid <= bvalid_next;
+      s_axi_awready <= ~aw_full_next & ~bvalid_next;
+      s_axi_wready <= ~w_full_next & ~bvalid_next;
+    end
   end
 
   always_ff @(posedge aclk) begin
@@ -123,7 +125,7 @@ module uoc_axi_regs (
   end
 
   always_ff @(posedge aclk) begin
-    if (!live)
+    if (port_reset)
       s_axi_bresp[1] <= 1'b0;
     else if (write_held)
       s_axi_bresp[1] <= ~write_ok;
@@ -142,13 +144,20 @@ module uoc_axi_regs (
   logic [31:0] read_sample;
 
   assign ar_take = s_axi_arvalid & s_axi_arready;
-  assign ar_full_next = live & ar_take;
-  assign rvalid_next = live & (ar_full | (s_axi_rvalid & ~s_axi_rready));
+  assign ar_full_next = ar_take;
+  assign rvalid_next = ar_full | (s_axi_rvalid & ~s_axi_rready);
 
   always_ff @(posedge aclk) begin
-    ar_full <= ar_full_next;
-    s_axi_rvalid <= rvalid_next;
-    s_axi_arready <= live_next & ~ar_full_next & ~rvalid_next;
+    if (port_reset) begin
+      ar_full <= 1'b0;
+      s_axi_rvalid <= 1'b0;
+      s_axi_arready <= 1'b0;
+    end
+    else begin
+      ar_full <= ar_full_next;
+      s_axi_rvalid <= rvalid_next;
+      s_axi_arready <= ~ar_full_next & ~rvalid_next;
+    end
   end
 
   always_ff @(posedge aclk) begin
@@ -174,7 +183,7 @@ module uoc_axi_regs (
   end
 
   always_ff @(posedge aclk) begin
-    if (!live)
+    if (port_reset)
       s_axi_rresp[1] <= 1'b0;
     else if (ar_full)
       s_axi_rresp[1] <= ~read_ok;
@@ -184,18 +193,17 @@ module uoc_axi_regs (
 
   // Write into the core registers
   // The held write is seen on both core edges of its aclk cycle. It lands on the first, and the
-  // second writes the same value again, which changes nothing and raises no second flush.
-  logic write_now;
+  // second writes the same value again, which changes nothing and raises no second flush. A write is
+  // only ever held after an aclk edge that sampled both reset pins high, so it needs no reset term here.
   logic write_way_disable;
   logic write_allow;
   logic write_quota;
   logic [3:0] write_index;
 
-  assign write_now = write_held & live;
   assign write_index = write_word[3:0];
-  assign write_way_disable = write_now & (write_word == {TABLE_MISC, MISC_WAY_DISABLE});
-  assign write_allow = write_now & (write_word[9:4] == TABLE_ALLOW);
-  assign write_quota = write_now & (write_word[9:4] == TABLE_QUOTA);
+  assign write_way_disable = write_held & (write_word == {TABLE_MISC, MISC_WAY_DISABLE});
+  assign write_allow = write_held & (write_word[9:4] == TABLE_ALLOW);
+  assign write_quota = write_held & (write_word[9:4] == TABLE_QUOTA);
 
   // Configuration
   logic [7:0] allow [16];
@@ -305,5 +313,9 @@ module uoc_axi_regs (
   always_ff @(posedge clk) begin
     read_sample <= read_value;
   end
+
+  // Checks
+  no_ready_in_reset: assert property (@(posedge aclk)
+    (s_axi_awready || s_axi_wready || s_axi_arready) |-> rst_n);
 
 endmodule

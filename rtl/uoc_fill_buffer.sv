@@ -179,11 +179,13 @@ module uoc_fill_buffer (
   assign head_uops = entry_uops[head];
 
   // Checks
-  no_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+  no_ready_in_reset: assert property (@(posedge clk)
+    ready_q |-> rst_n);
+  no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     accept |-> !entry_valid[tail]);
-  issue_waiting: assert property (@(posedge clk) disable iff (!rst_n)
+  issue_waiting: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     issue |-> head_waiting);
-  release_issued: assert property (@(posedge clk) disable iff (!rst_n)
+  release_issued: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     release_head |-> entry_valid[head] && entry_issued[head]);
 
 endmodule

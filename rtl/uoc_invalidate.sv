@@ -141,7 +141,9 @@ module uoc_invalidate (
   assign walk_drop = (busy | dc_done) & ~op_q;
 
   // Checks
-  walk_drained: assert property (@(posedge clk) disable iff (!rst_n)
+  no_ready_in_reset: assert property (@(posedge clk)
+    ready_q |-> rst_n);
+  walk_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (state == DRAIN && state_next == WALK) |-> pipe_empty && !ahead_beats);
 
 endmodule

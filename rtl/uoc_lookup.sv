@@ -519,17 +519,19 @@ module uoc_lookup #(
   end
 
   // Checks
-  one_way_hits: assert property (@(posedge clk) disable iff (!rst_n)
+  no_ready_in_reset: assert property (@(posedge clk)
+    ready_q |-> rst_n);
+  one_way_hits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s3_lookup |-> (s3_match & (s3_match - 8'd1)) == 8'd0);
-  space_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  space_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     space_q <= DEPTH);
-  reservation_held: assert property (@(posedge clk) disable iff (!rst_n)
+  reservation_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (accept || fill_issue) |-> space_q >= 9'd8);
-  space_not_negative: assert property (@(posedge clk) disable iff (!rst_n)
+  space_not_negative: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !space_next[8]);
-  one_touch: assert property (@(posedge clk) disable iff (!rst_n)
+  one_touch: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(fill_install && lookup_touch));
-  fill_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(fill_issue && (accept || walk_issue)));
 
 endmodule

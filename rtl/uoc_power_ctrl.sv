@@ -2,7 +2,7 @@
 // for the pipeline, the beats accepted before and the invalidate engine to drain, clears the upper valid
 // bits and occupancy, stops the group's clock, holds its reset and raises pm_sw_off_ack. When the request
 // drops it runs the clock with the reset held for four cycles and then drops the acknowledge. During a core
-// reset it takes its state from the registered isolation enable, so that a domain that is off stays off.
+// reset it loads OFF if the domain is isolated or a power-down is requested, and ON otherwise.
 module uoc_power_ctrl (
   input  logic clk,
   input  logic rst_n,
@@ -35,6 +35,10 @@ module uoc_power_ctrl (
   state_t     state_next;
   logic [1:0] count;
   logic       drain_start;
+  logic       reset_off;
+
+  // The reset clears the upper valid bits and occupancy, so a requested power-down is complete at once.
+  assign reset_off = iso | pm_sw_off_req;
 
   always_comb begin
     state_next = state;
@@ -66,12 +70,12 @@ module uoc_power_ctrl (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= iso ? OFF : ON;
+      state <= reset_off ? OFF : ON;
       count <= 2'd0;
       drain_start <= 1'b0;
-      pm_sw_off_ack <= iso;
-      hi_clock_enable <= ~iso;
-      hi_reset <= iso;
+      pm_sw_off_ack <= reset_off;
+      hi_clock_enable <= ~reset_off;
+      hi_reset <= reset_off;
     end
     else begin
       state <= state_next;

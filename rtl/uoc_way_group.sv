@@ -48,7 +48,8 @@ module uoc_way_group (
   logic [3:0]        write_way_q;
   logic [3:0][63:0]  tag_wdata_q;
   logic [511:0]      data_wdata_q;
-  logic [3:0]        line_way_q;
+  logic [3:0]        line_way_h0_q;
+  logic [3:0]        line_way_h1_q;
 
   // Way compare
   // Each way reduces its own XOR tree, and its data macro enable comes from its own match alone, to keep
@@ -74,14 +75,18 @@ module uoc_way_group (
   end
 
   // Line select
+  // One copy of the way select per line half, because the half-0 and half-1 macros face different
+  // channels and each copy then fans out to 256 bits on its own side.
   always_ff @(posedge clk) begin
-    line_way_q <= match & {4{cmp_lookup}};
+    line_way_h0_q <= match & {4{cmp_lookup}};
+    line_way_h1_q <= match & {4{cmp_lookup}};
   end
 
   always_comb begin
     line = '0;
     for (int w = 0; w < 4; w++) begin
-      line = line | ({512{line_way_q[w]}} & data_line[w]);
+      line[255:0] = line[255:0] | ({256{line_way_h0_q[w]}} & data_line[w][255:0]);
+      line[511:256] = line[511:256] | ({256{line_way_h1_q[w]}} & data_line[w][511:256]);
     end
   end
 
@@ -208,9 +213,9 @@ module uoc_way_group (
   assign scan_out = '0;
 
   // Protocol checks
-  assert property (@(posedge clk) disable iff (!rst_n) cmp_lookup |-> (match & (match - 4'd1)) == 4'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) fill_write |-> fill_way != 4'd0 && (fill_way & (fill_way - 4'd1)) == 4'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) fill_write |-> !tag_read);
-  assert property (@(posedge clk) disable iff (!rst_n) tag_write |-> !tag_read && !cmp_lookup);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cmp_lookup |-> (match & (match - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_write |-> fill_way != 4'd0 && (fill_way & (fill_way - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_write |-> !tag_read);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_write |-> !tag_read && !cmp_lookup);
 
 endmodule

@@ -39,12 +39,12 @@ module axi_regs_tb;
   end
 
   // Resets
-  // rst_q_n stands for the top's register at the rst_n pin.
+  // rst_q_n stands for the top's copy of the rst_n pin, which is taken at aclk edges only.
   logic rst_pin_n = 1'b0;
   logic rst_q_n = 1'b0;
   logic s_axi_aresetn = 1'b0;
 
-  always @(posedge clk) begin
+  always @(posedge aclk) begin
     rst_q_n <= rst_pin_n;
   end
 
@@ -83,6 +83,7 @@ module axi_regs_tb;
     .clk(clk),
     .aclk(aclk),
     .rst_n(rst_q_n),
+    .rst_pin_n(rst_pin_n),
     .s_axi_aresetn(s_axi_aresetn),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
@@ -143,7 +144,8 @@ module axi_regs_tb;
   // Reference model
   // It follows the rules of the register unit cycle by cycle: a strobe counts on the second core
   // edge after its cycle, a write lands on the core edge after the aclk edge that completes it, and
-  // a read returns the state of the core cycle that begins at the aclk edge of its address.
+  // a read returns the state of the core cycle that begins at the aclk edge of its address. An aclk
+  // edge that samples either reset pin low drops every transfer open at it or taken at it.
   logic        checking = 1'b0;
   logic [7:0]  m_way_disable = 8'h00;
   logic        m_flush = 1'b0;
@@ -218,7 +220,7 @@ module axi_regs_tb;
 
   always @(posedge clk) begin : model
     logic live_before;
-    logic live_after;
+    logic live_now;
 
     // outputs of the cycle that ends here
     if (checking) begin
@@ -282,10 +284,12 @@ module axi_regs_tb;
     if (gate_open) begin
       aclk_count++;
       live_before = m_axi_q & m_core_q;
-      live_after = s_axi_aresetn & rst_q_n;
+      live_now = s_axi_aresetn & rst_pin_n;
 
       if (checking && !live_before && (s_axi_awready || s_axi_wready || s_axi_arready))
-        fail("ready high while a reset copy is low");
+        fail("ready high after an aclk edge that sampled a reset pin low");
+      if (checking && !rst_q_n && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail("ready high while the core reset copy is low");
       if (checking && s_axi_bvalid && !m_b_expect)
         fail("write response without an open write");
       if (checking && s_axi_rvalid && !m_r_expect)
@@ -330,7 +334,7 @@ module axi_regs_tb;
       end
 
       if (m_aw_got && m_w_got) begin
-        m_apply = live_after && writable(m_aw_addr);
+        m_apply = live_now && writable(m_aw_addr);
         m_apply_addr = m_aw_addr;
         m_apply_data = m_w_data;
         m_apply_strobe = m_w_strobe;
@@ -340,8 +344,8 @@ module axi_regs_tb;
         m_w_got = 1'b0;
       end
 
-      // either reset copy low drops every open transfer at this edge
-      if (!live_before) begin
+      // either reset pin low drops every open transfer at this edge, and those taken at it
+      if (!live_now) begin
         m_aw_got = 1'b0;
         m_w_got = 1'b0;
         m_b_expect = 1'b0;
@@ -351,7 +355,7 @@ module axi_regs_tb;
       end
 
       m_axi_q = s_axi_aresetn;
-      m_core_q = rst_q_n;
+      m_core_q = rst_pin_n;
     end
   end
 
@@ -512,7 +516,7 @@ module axi_regs_tb;
     // the first aclk edge that samples the pins high
     do
       @(posedge aclk);
-    while (!(s_axi_aresetn && rst_q_n));
+    while (!(s_axi_aresetn && rst_pin_n));
     #0.1;
     released_at = aclk_count;
 
@@ -553,6 +557,32 @@ module axi_regs_tb;
     expect_read(ADDR_ALLOW + 12'h018, core ? 32'h0000_00FF : 32'h0000_003C, OKAY);
     expect_read(ADDR_ALLOW + 12'h024, 32'h0000_00C3, OKAY);
     expect_write(ADDR_ALLOW + 12'h024, 32'h0000_00FF, 4'hF, 0, OKAY);
+  endtask
+
+  // Reset just after a write
+  // The write is taken at aclk edge E and lands at E+1, and the reset pin is first sampled low at an
+  // aclk edge at E+2, where its response would rise. The response must not come, then or later.
+  task automatic reset_after_write(input bit core, input int phase);
+    expect_write(ADDR_ALLOW + 12'h028, 32'h0000_0011, 4'hF, 0, OKAY);
+    s_axi_bready = 1'b1;
+    fork
+      send_aw(ADDR_ALLOW + 12'h028);
+      send_w(32'h0000_0077, 4'hF);
+    join
+    if (phase == 1)
+      @(posedge clk);
+    #0.1;
+    if (core)
+      rst_pin_n = 1'b0;
+    else
+      s_axi_aresetn = 1'b0;
+    repeat (2) @(posedge clk);
+    #0.1;
+    rst_pin_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    aclk_cycles(3);
+    s_axi_bready = 1'b0;
+    expect_read(ADDR_ALLOW + 12'h028, core ? 32'h0000_00FF : 32'h0000_0077, OKAY);
   endtask
 
   // Watchdog
@@ -716,6 +746,8 @@ module axi_regs_tb;
       reset_in_transfer(1'b1, phase, 2);
       strobes_on = 1'b0;
       reset_in_transfer(1'b1, phase, 3);
+      reset_after_write(1'b0, phase);
+      reset_after_write(1'b1, phase);
     end
     expect_read(ADDR_HITS + 12'h004, 32'd0, OKAY);
     expect_read(ADDR_QUOTA + 12'h008, 32'd512, OKAY);
