@@ -54,15 +54,25 @@ export SCAN_CHAINS_ON                 = 16
 export SCAN_CHAINS_SWITCHED           = 2
 
 # Clock tree and repair
+# One BUFx12 for every level keeps the insertion short on this kit, and LVT keeps its derated share small.
+# Skew is bounded at 30 ps at the tree builder, which otherwise spends it on timing; flow.mk brings the
+# router's option for it. Tree nets get no wider rule, since repair after such a tree can stop with ODB-0445.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -apply_ndr none \
+                                $(PNR_SKEW_OPTION) 30
 export HOLD_SLACK_MARGIN      = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_finish.tcl
 
 # Routing
-# Signals stay on M1 to M7, since M8 and M9 carry the supply meshes.
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Signals stay on M1 to M7, since M8 and M9 carry the supply meshes. Global routing makes no repair of its
+# own, because its new buffers would be legalized before they could join the switched domain. Timing is
+# repaired after detailed routing instead (eco_route.tcl).
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Reports
 # The platform leaves M8 and M9 without resistance, which stops the power analysis of the final report.
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
+# Fillers in the switched region move to VDD_SW before it.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl

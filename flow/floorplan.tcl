@@ -75,7 +75,16 @@ puts [format "floorplan: cells %.0f um2 (scan twins %.0f), macros %.0f, taps %.0
 set macro_master [$db findMaster fakeram7_64x256]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
-set column_step [expr {$site_width * ceil($macro_width / $site_width)}]
+# Columns of a pair stand back to back. The macro's obstructions cover it whole on M1 to M4, so the step
+# leaves at least the spacing that such wide shapes need on those layers (72 nm on M4) between two macros.
+# A bare rounding to sites left 14 nm.
+set macro_gap 0.0
+foreach name {M1 M2 M3 M4} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  set spacing [$layer getSpacing [$macro_master getWidth] [$macro_master getHeight]]
+  set macro_gap [expr {max($macro_gap, $spacing / double($dbu))}]
+}
+set column_step [expr {$site_width * ceil(($macro_width + $macro_gap) / $site_width)}]
 set channel_width [expr {$site_width * 270}]
 set field_width [expr {3 * $channel_width + 5 * $column_step}]
 

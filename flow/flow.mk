@@ -28,22 +28,26 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(PNR_EXE) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)" -o $(FLOW_NETLIST_COPY) -o $(FLOW_SDC_COPY)
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" PNR_SKEW_OPTION="$(PNR_SKEW_OPTION)" PNR_ECO_REPAIR=$(PNR_ECO_REPAIR) \
+	-o $(FLOW_NETLIST_COPY) -o $(FLOW_SDC_COPY)
 
 # Stage restarts
 # Each hook is tied to the first stage that reads it. When a hook is newer than that stage's database, the
-# database is removed, and the flow's own rules rebuild it and every stage after it.
+# database is removed, and the flow's own rules rebuild it and every stage after it. The final report's log
+# goes with it, since the flow knows that step by its log.
 FLOW_STAGE_2_1_floorplan          := floorplan.tcl config.mk flow.mk scan_swap.tcl scan_cells.tcl
 FLOW_STAGE_2_3_floorplan_tapcell  := tapcell.tcl
 FLOW_STAGE_2_4_floorplan_pdn      := pdn.tcl pdn_finish.tcl
 FLOW_STAGE_3_1_place_gp_skip_io   := scan_stitch.tcl scan_cells.tcl
 FLOW_STAGE_3_4_place_resized      := domain_cells.tcl place_repair.tcl
-FLOW_STAGE_4_1_cts                := cts_finish.tcl
+FLOW_STAGE_4_1_cts                := cts_prepare.tcl cts_finish.tcl
+FLOW_STAGE_6_final                := final_prepare.tcl fill_domain.tcl layer_rc.tcl
 FLOW_STAGES := 2_1_floorplan 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_4_place_resized \
-	4_1_cts
+	4_1_cts 6_final
 
-.PHONY: flow-inputs flow-freshen floorplan place cts route finish flow-def flow-clean flow-picture \
-	check-floorplan check-floorplan-faults place-report cts-report place-congestion
+.PHONY: flow-inputs flow-freshen floorplan place cts global-route route eco finish flow-netlist flow-def flow-clean \
+	flow-picture routed-picture check-floorplan check-floorplan-faults place-report cts-report route-report \
+	place-congestion
 
 $(FLOW_NETLIST_COPY): $(FLOW_NETLIST)
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
@@ -56,7 +60,11 @@ $(FLOW_SDC_COPY): $(FLOW_SDC)
 
 flow-inputs: $(FLOW_NETLIST_COPY) $(FLOW_SDC_COPY)
 
+# The netlist copy keeps the date of synthesis, so a newer netlist restarts the flow from its first step.
 flow-freshen:
+	@if [ -f $(FLOW_RESULTS)/1_synth.odb ] && [ $(FLOW_NETLIST_COPY) -nt $(FLOW_RESULTS)/1_synth.odb ]; then \
+	  echo "flow: new netlist, restarting from 1_synth"; rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_LOGS)/6_report.log; \
+	fi
 	@for stage in $(FLOW_STAGES); do \
 	  case $$stage in \
 	    2_1_floorplan) files="$(FLOW_STAGE_2_1_floorplan)" ;; \
@@ -65,11 +73,12 @@ flow-freshen:
 	    3_1_place_gp_skip_io) files="$(FLOW_STAGE_3_1_place_gp_skip_io)" ;; \
 	    3_4_place_resized) files="$(FLOW_STAGE_3_4_place_resized)" ;; \
 	    4_1_cts) files="$(FLOW_STAGE_4_1_cts)" ;; \
+	    6_final) files="$(FLOW_STAGE_6_final)" ;; \
 	  esac; \
 	  database=$(FLOW_RESULTS)/$$stage.odb; \
 	  for file in $$files; do \
 	    if [ -f $$database ] && [ $(FLOW_ROOT)/flow/$$file -nt $$database ]; then \
-	      echo "flow: $$file changed, restarting from $$stage"; rm -f $$database; break; \
+	      echo "flow: $$file changed, restarting from $$stage"; rm -f $$database $(FLOW_LOGS)/6_report.log; break; \
 	    fi; \
 	  done; \
 	done
@@ -84,11 +93,40 @@ place: flow-inputs flow-freshen
 cts: flow-inputs flow-freshen
 	$(FLOW_MAKE) cts
 
+global-route: flow-inputs flow-freshen
+	$(FLOW_MAKE) grt
+
 route: flow-inputs flow-freshen
 	$(FLOW_MAKE) route
 
-finish: flow-inputs flow-freshen
+# Routed ECO
+# On this platform the density fill step only copies the routed database, so the ECO takes its place and
+# writes 6_1_fill.odb, which the final report and the GDS then take up. The routed database is brought up
+# to date first, so that the flow's own rule never finds 6_1_fill.odb older than it.
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN  ?= 10
+
+eco: route
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(FLOW_RESULTS)/6_1_fill.odb
+
+finish: eco
 	$(FLOW_MAKE) finish
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/domain_cells.tcl \
+	$(FLOW_ROOT)/flow/fill_domain.tcl $(PNR_ECO_REPAIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	@test $@ -nt $(FLOW_RESULTS)/5_route.odb || (echo "eco: no new $@, see $(FLOW_LOGS)/6_1_eco.log"; exit 1)
+	rm -f $(FLOW_LOGS)/6_report.log
+
+# Netlist of the final layout, without taps, fillers and decaps, beside the DEF and GDS of make final
+FLOW_FINAL_NETLIST := $(FLOW_ROOT)/build/final/larkana_uoc.v
+
+flow-netlist: $(FLOW_FINAL_NETLIST)
+
+$(FLOW_FINAL_NETLIST): $(FLOW_RESULTS)/6_final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 # DEF of the placed design, for the open tools, which can't read the router's database
 FLOW_PLACED_DEF := $(FLOW_RESULTS)/3_place.def
@@ -113,6 +151,9 @@ FLOW_CHECK = FLOW_HOME=$(FLOW_HOME) CHECK_CONFIG=$(FLOW_CONFIG) $(OPENROAD) -no_
 
 flow-picture: $(FLOW_PLACED_DEF)
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/picture.py $< $(FLOW_RESULTS)/placed.png $(FLOW_LEFS)
+
+routed-picture: $(FLOW_RESULTS)/6_final.def
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/picture.py $< $(FLOW_RESULTS)/routed.png $(FLOW_LEFS)
 
 check-floorplan: $(FLOW_PLACED_DEF)
 	CHECK_DEF=$< $(FLOW_CHECK) > $(FLOW_REPORTS)/check_floorplan.txt 2>&1; status=$$?; \
@@ -144,6 +185,18 @@ cts-report: $(FLOW_RESULTS)/4_cts.odb
 	cd $(FLOW_WORK) && FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DB=$< SLOW_LIBS="$(FLOW_SLOW_LIBS)" FLOW_TREE_BUILT=1 \
 	  $(PNR_EXE) -exit $(FLOW_ROOT)/flow/report_placed.tcl > $(FLOW_REPORTS)/4_cts_func_slow.txt 2>&1
 	grep -A4 "== summary" $(FLOW_REPORTS)/4_cts_func_slow.txt
+
+# Timing of the routed design at both corners, in one mode (func unless FLOW_MODE names another)
+FLOW_MODE      ?= func
+FLOW_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_SLOW_LIBS))
+ROUTED_DB      ?= $(FLOW_RESULTS)/6_final.odb
+
+route-report: $(ROUTED_DB)
+	cd $(FLOW_WORK) && FLOW_HOME=$(FLOW_HOME) FLOW_DB=$< FLOW_MODE_SDC=$(FLOW_ROOT)/constraints/$(FLOW_MODE).sdc \
+	  FLOW_SPEF=$(FLOW_RESULTS)/$(basename $(notdir $<))_$(FLOW_MODE).spef SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" \
+	  $(PNR_EXE) -threads $(or $(NUM_CORES),8) -exit $(FLOW_ROOT)/flow/report_routed.tcl \
+	  > $(FLOW_REPORTS)/$(basename $(notdir $<))_$(FLOW_MODE).txt 2>&1
+	grep -A12 "== summary" $(FLOW_REPORTS)/$(basename $(notdir $<))_$(FLOW_MODE).txt
 
 # Overflow estimate of the placed design, from a global route that is thrown away
 place-congestion: $(FLOW_RESULTS)/3_place.odb

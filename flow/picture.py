@@ -1,4 +1,4 @@
-"""Picture of a placed DEF: cell density, macros, the switched region and the pins"""
+"""Picture of a placed or routed DEF: cell density, signal wires, macros, the switched region and the pins"""
 import re
 import struct
 import sys
@@ -7,6 +7,8 @@ import zlib
 import numpy
 
 BIN_UM = 1.0
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+WIRE_POINT = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
 
 
 def read_sizes(lef_files):
@@ -26,7 +28,7 @@ def read_sizes(lef_files):
 def read_def(path, sizes):
     units = 1000.0
     die = None
-    cells, macros, regions, pins = [], [], [], []
+    cells, macros, regions, pins, wires = [], [], [], [], []
     section = None
     pin_name = None
     with open(path) as design:
@@ -39,14 +41,14 @@ def read_def(path, sizes):
             elif words[0] == "DIEAREA":
                 numbers = [float(n) / units for n in re.findall(r"-?\d+", line)]
                 die = (numbers[0], numbers[1], numbers[2], numbers[3])
-            elif words[0] in ("COMPONENTS", "REGIONS", "PINS") and len(words) > 1:
+            elif words[0] in ("COMPONENTS", "REGIONS", "PINS", "NETS") and len(words) > 1:
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
             elif section == "COMPONENTS" and words[0] == "-":
                 master = words[2]
                 match = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", line)
-                if not match or master not in sizes:
+                if not match or master not in sizes or master.startswith(PHYSICAL_ONLY):
                     continue
                 x, y = float(match.group(2)) / units, float(match.group(3)) / units
                 width, height = sizes[master]
@@ -61,7 +63,15 @@ def read_def(path, sizes):
             elif section == "PINS" and "PLACED" in words:
                 match = re.search(r"\( (-?\d+) (-?\d+) \)", line)
                 pins.append((pin_name, float(match.group(1)) / units, float(match.group(2)) / units))
-    return die, cells, macros, regions, pins
+            elif section == "NETS" and ("ROUTED" in words or words[0] == "NEW"):
+                # A star repeats the coordinate of the point before it.
+                points = WIRE_POINT.findall(line)
+                if len(points) == 2:
+                    x0, y0 = points[0]
+                    x1 = x0 if points[1][0] == "*" else points[1][0]
+                    y1 = y0 if points[1][1] == "*" else points[1][1]
+                    wires.append((float(x0) / units, float(y0) / units, float(x1) / units, float(y1) / units))
+    return die, cells, macros, regions, pins, wires
 
 
 def write_png(path, image):
@@ -81,7 +91,7 @@ def write_png(path, image):
 def main():
     def_path, png_path, lef_files = sys.argv[1], sys.argv[2], sys.argv[3:]
     sizes = read_sizes(lef_files)
-    die, cells, macros, regions, pins = read_def(def_path, sizes)
+    die, cells, macros, regions, pins, wires = read_def(def_path, sizes)
     scale = 4
     columns = int(die[2] / BIN_UM) + 1
     rows = int(die[3] / BIN_UM) + 1
@@ -91,10 +101,23 @@ def main():
     for x, y, width, height, _ in cells:
         density[int(y / BIN_UM), int(x / BIN_UM)] += width * height / BIN_UM ** 2
     density = numpy.clip(density, 0.0, 1.0)
+
+    # Signal wire length in each bin, against the most in any bin
+    wiring = numpy.zeros((rows, columns))
+    for x0, y0, x1, y1 in wires:
+        steps = int(max(abs(x1 - x0), abs(y1 - y0)) / BIN_UM) + 1
+        xs = numpy.linspace(x0, x1, steps + 1)[:-1] / BIN_UM
+        ys = numpy.linspace(y0, y1, steps + 1)[:-1] / BIN_UM
+        length = (abs(x1 - x0) + abs(y1 - y0)) / steps
+        numpy.add.at(wiring, (ys.astype(int), xs.astype(int)), length)
+    if wiring.max() > 0:
+        wiring = wiring / numpy.percentile(wiring[wiring > 0], 99)
+    wiring = numpy.clip(wiring, 0.0, 1.0)
+
     image = numpy.zeros((rows, columns, 3), dtype=numpy.uint8)
     image[..., 0] = (255 * density).astype(numpy.uint8)
-    image[..., 1] = (200 * density).astype(numpy.uint8)
-    image[..., 2] = (60 + 60 * density).astype(numpy.uint8)
+    image[..., 1] = (200 * density + 55 * wiring).astype(numpy.uint8)
+    image[..., 2] = (60 + 60 * density + 135 * wiring).astype(numpy.uint8)
     image = numpy.repeat(numpy.repeat(image, scale, axis=0), scale, axis=1)
 
     def box(x0, y0, x1, y1, colour, fill=False):

@@ -4,3 +4,17 @@ placed_trial_by_half,trial synthesis 62672 cells,3_place,2.3,0,26.8,100,,39416,m
 placed_first_dontuse,build/synth 59688 cells,3_place,5.6,0,25.4,38,,39233,scan flops barred from sizing
 placed_first,build/synth 59688 cells,3_place,27.5,0,23.9,35,,39226,scan flops free for sizing; die 311.85 x 207.90 um
 cts_first,build/synth 59688 cells,4_cts,15.0,0,31.8,,,39984,propagated clocks; repair after the SDC is read with the tree built
+placed_q160,build/synth 67354 cells,3_place,27.0,0,21.6,19,,40431,QUEUE_DEPTH 160; die 315.09 x 210.06 um; 53 floorplan checks pass
+cts_rvt_gates_as_placed,build/synth 67354 cells,4_cts,-8.6,-21.1,24.6,,,41629,RVT BUFx12 tree; clock gates where placement left them; insertion 519-531 ps
+cts_q160,build/synth 67354 cells,4_cts,-14.0,-28.0,31.2,,,41228,LVT BUFx12 tree; clock gates at their registers; SRAMs on own buffers; insertion 299-323 ps
+grt_q160,build/synth 67354 cells,5_1_grt,,,,78,,41228,no repair at global route; 78 edges one track over the derated capacity and none over the real one
+routed_macro_gap,build/synth 67354 cells,5_route,15.2,0,-1.5,73,24,41332,first route; 14 nm between back-to-back macros; SRAMs on the register leaves; extracted; setup SS and hold FF
+routed_q160,build/synth 67354 cells,5_route,-4.0,-4.0,-3.0,78,0,41228,macro gap 122 nm; before the ECO; 7 slew misses; 1095105 um of wire
+eco_q160,build/synth 67354 cells,6_final,10.8,0,10.4,78,0,41300,routed ECO; 906 hold buffers; no slew misses; extracted; setup SS and hold FF
+placed_q160_aclk_reset,build/synth 68567 cells,3_place,-12.0,-28.0,26.3,75,,41439,RTL with the core reset on an aclk edge; misses at u_regs.read_sample[8] and scan_out[17:16] with ideal clocks
+cts_q160_aclk_reset,build/synth 68567 cells,4_cts,1.5,0,44.6,,,40982,insertion 348-362 ps; func SS propagated
+grt_q160_aclk_reset,build/synth 68567 cells,5_1_grt,,,,134,,40982,132 edges over the derated capacity and none over the real one
+routed_q160_aclk_reset,build/synth 68567 cells,5_route,14.0,0,1.8,134,0,40982,before the ECO; 1 slew miss; 1077267 um of wire; extracted; setup SS and hold FF
+eco_q160_aclk_reset,build/synth 68567 cells,6_final,14.0,0,12.7,134,0,41078,routed ECO; 1184 hold buffers; no slew misses; equivalent to the RTL
+signoff_pre_eco,build/synth 67354 cells,5_route,20.3,0,-1.2,,,41228,sign-off slack and electrical; hold fails at one end (scan_in[14] to u_queue.head_bank[2] SI) in every mode at FF
+signoff_eco_q160_aclk_reset,build/synth 68567 cells,6_final,15.3,0,9.9,,,41078,sign-off slack and electrical pass in all modes and corners
