@@ -25,3 +25,13 @@ EQUIV       ?= eqcheck
 EQUIV_REF   ?= $(SYNTH) ref
 EQUIV_RUN    = EQUIV="$(EQUIV)" EQUIV_REF="$(EQUIV_REF)" EQUIV_THREADS=$(TOOL_THREADS) EQUIV_VT="$(SYNTH_VT)" \
                $(TOOLS_DIR)/equiv/run.sh
+
+# Gate-level simulation: cell models without delays, from the Liberty files (clock gates get none)
+SIM_CELL_MODELS = $(SYNTH) models
+SIM_GATE_OPTS  ?= -nospecify
+
+# Layout options and steps of the router's own, which flow/flow.mk hands to the flow
+# The tree builder takes a bound on skew (the value stays in flow/config.mk), and the routed ECO repairs
+# with the router's round of repair, extraction and routing.
+PNR_SKEW_OPTION ?= -max_skew
+PNR_ECO_REPAIR  ?= $(abspath $(TOOLS_DIR))/eco_repair.tcl
