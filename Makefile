@@ -12,6 +12,7 @@ JOBS      ?= 4
 
 include tools/tools.mk
 -include flow/flow.mk
+include tests/cases/checks.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 QUEUE_DEPTH ?= $(shell sed -n 's/^ *parameter int QUEUE_DEPTH *= *\([0-9][0-9]*\).*/\1/p' rtl/$(TOP).sv | head -n 1)
@@ -92,10 +93,10 @@ equiv: $(SYNTH_NETLIST)
 
 # The project's own checks
 ifneq ($(wildcard flow/flow.mk),)
-FLOW_CHECKS ?= check-floorplan
+FLOW_CHECKS ?= check-floorplan check-floorplan-faults
 endif
 
-check: synth-check $(FLOW_CHECKS)
+check: synth-check $(FLOW_CHECKS) checks checks-faults
 
 # Continuous integration
 # Each step runs even after another has failed, and the last line counts them.

@@ -1,0 +1,159 @@
+"""Copy of the layout netlist or DEF with one fault, for the checks that must find it"""
+import re
+import sys
+
+import netlist as reader
+
+BUFFERING = re.compile(r"^(BUF|HB|INV|CKINV)")
+
+
+def written(design, net):
+    return re.escape(design.written.get(net, net))
+
+
+def statement_span(text, instance):
+    """Start and end of one instance statement in the netlist text"""
+    name = re.escape(instance)
+    match = re.search(rf"^\s*\S+\s+\\?{name}\s*\(", text, re.M)
+    if not match:
+        reader.error(f"bad layout: no statement for {instance}")
+    return match.start(), text.index(";", match.end()) + 1
+
+
+def tie_pin(text, instance, pin, value="1'b0"):
+    start, end = statement_span(text, instance)
+    statement = re.sub(rf"\.{pin}\((?:[^()]|\\\S+\s)*\)", f".{pin}({value})", text[start:end], count=1)
+    return text[:start] + statement + text[end:]
+
+
+def clamp_cells(design, wires, directions):
+    """Clamp cells entered from u_wg_hi, with the entered pin, the data net and the output net"""
+    found = []
+    for name, (master, connections) in sorted(design.instances.items()):
+        if not (name.startswith("u_clamp/") and master.startswith("AND2")):
+            continue
+        pins = dict(connections)
+        for pin in ("A", "B"):
+            drivers = wires.drivers.get(pins.get(pin), [])
+            if drivers and drivers[0][0].startswith("u_wg_hi/"):
+                found.append((name, pin, pins[pin], pins["Y"]))
+    return found
+
+
+def plain_clamps(design, wires, directions):
+    """Clamps on line bits whose nets have plain names, so that the DEF names them alike"""
+    return [entry for entry in clamp_cells(design, wires, directions)
+            if entry[3] not in design.ports and re.fullmatch(r"\w+", entry[2]) and re.fullmatch(r"\w+", entry[3])]
+
+
+def bypass_clamp_netlist(text, design, wires, directions):
+    clamps = plain_clamps(design, wires, directions)
+    name, pin, data, output = clamps[len(clamps) // 2]
+    loads = [(load, load_pin) for load, load_pin in wires.loads.get(output, []) if load != "port"]
+    for load, load_pin in loads:
+        start, end = statement_span(text, load)
+        statement = re.sub(rf"\.{load_pin}\({written(design, output)}\)",
+                           f".{load_pin}({design.written.get(data, data)})", text[start:end], count=1)
+        text = text[:start] + statement + text[end:]
+    print(f"bad layout: {len(loads)} loads of {name} now take {data} before the clamp")
+    return text
+
+
+def bypass_clamp_def(text, design, wires, directions):
+    clamps = plain_clamps(design, wires, directions)
+    name, pin, data, output = clamps[len(clamps) // 2]
+    nets = text.index("\nNETS ")
+    output_match = re.search(rf"^\s*- {re.escape(output)}\s", text[nets:], re.M)
+    output_start = nets + output_match.start()
+    output_end = text.index(";", output_start)
+    header_end = text.find("+", output_start, output_end)
+    header_end = output_end if header_end < 0 else header_end
+    members = re.findall(r"\( (\S+) (\S+) \)", text[output_start:header_end])
+    moved = [member for member in members if member[0].replace("\\", "") != name]
+    clamp = [member for member in members if member[0].replace("\\", "") == name][0]
+    kept = f"\n    - {output} ( {clamp[0]} {clamp[1]} )\n      "
+    text = text[:output_start] + kept + text[header_end:]
+
+    data_match = re.search(rf"^(\s*- {re.escape(data)})(\s)", text[nets:], re.M)
+    insert = nets + data_match.end(1)
+    added = "".join(f" ( {instance} {pin_name} )" for instance, pin_name in moved)
+    text = text[:insert] + added + text[insert:]
+    print(f"bad layout: {len(moved)} loads of {name} moved from {output} to {data}")
+    return text
+
+
+def scan_enable(text, design, wires, directions):
+    flops = sorted(name for name, (master, _) in design.instances.items()
+                   if name.startswith("u_wg_hi/") and master.startswith("SDFH"))
+    victim = flops[len(flops) // 2]
+    print(f"bad layout: scan enable of {victim} tied low")
+    return tie_pin(text, victim, "SE")
+
+
+def forward(wires, net, depth=0):
+    """Non-buffering loads reached from a net through buffers and inverters"""
+    reached = []
+    for load, pin in wires.loads.get(net, []):
+        if load in ("port", "assign"):
+            continue
+        if BUFFERING.match(wires.masters[load]) and depth < 12:
+            output = wires.pin_net(load, "Y")
+            reached += forward(wires, output, depth + 1)
+        else:
+            reached.append((load, pin))
+    return reached
+
+
+def clamp_test(text, design, wires, directions):
+    for load, pin in forward(wires, "test_mode"):
+        if load.startswith("u_clamp/"):
+            continue
+        outputs = wires.output_nets(load, directions)
+        if any(reached.startswith("u_clamp/") for output in outputs for reached, _ in forward(wires, output)):
+            print(f"bad layout: test_mode input {pin} of {load} tied low, so the clamps follow iso_q")
+            return tie_pin(text, load, pin)
+    reader.error("bad layout: no gate joins test_mode into the clamp enable")
+
+
+def float_output(text, design, wires, directions):
+    net = "dc_done"
+    for _ in range(12):
+        driver, pin = wires.drivers[net][0]
+        master = wires.masters.get(driver, "")
+        if master.startswith("SDFH"):
+            print(f"bad layout: data input of {driver} (behind dc_done) left open")
+            return tie_pin(text, driver, "D", "")
+        net = wires.pin_net(driver, "A")
+    reader.error("bad layout: no register found behind dc_done")
+
+
+# Faults by name
+# bypass-clamp moves the loads of one clamp output to its input, in the netlist or the DEF. scan-enable ties
+# low the scan enable of one switched flop. clamp-test takes test_mode out of the clamp enable, which then
+# follows iso_q alone. float-output leaves the data input of the dc_done register open.
+FAULTS = {"bypass-clamp": bypass_clamp_netlist, "scan-enable": scan_enable,
+          "clamp-test": clamp_test, "float-output": float_output}
+
+
+def main():
+    if len(sys.argv) != 5:
+        print(f"usage: make_bad_layout.py {'|'.join(FAULTS)} NETLIST SOURCE TARGET (SOURCE is the netlist or a DEF)")
+        sys.exit(2)
+    fault, netlist_path, source, target = sys.argv[1:]
+    directions = reader.pin_directions()
+    design = reader.read_verilog(netlist_path)
+    wires = reader.Connectivity(design, directions)
+    with open(source) as handle:
+        text = handle.read()
+    if source.endswith(".def"):
+        if fault != "bypass-clamp":
+            reader.error(f"bad layout: {fault} applies to the netlist only")
+        text = bypass_clamp_def(text, design, wires, directions)
+    else:
+        text = FAULTS[fault](text, design, wires, directions)
+    with open(target, "w") as handle:
+        handle.write(text)
+
+
+if __name__ == "__main__":
+    main()
