@@ -65,6 +65,12 @@ flow-freshen:
 	@if [ -f $(FLOW_RESULTS)/1_synth.odb ] && [ $(FLOW_NETLIST_COPY) -nt $(FLOW_RESULTS)/1_synth.odb ]; then \
 	  echo "flow: new netlist, restarting from 1_synth"; rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_LOGS)/6_report.log; \
 	fi
+	@for file in $(wildcard $(FLOW_ROOT)/constraints/*.sdc); do \
+	  if [ -f $(FLOW_RESULTS)/2_1_floorplan.odb ] && [ $$file -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then \
+	    echo "flow: $$(basename $$file) changed, restarting from 2_1_floorplan"; \
+	    rm -f $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_LOGS)/6_report.log; break; \
+	  fi; \
+	done
 	@for stage in $(FLOW_STAGES); do \
 	  case $$stage in \
 	    2_1_floorplan) files="$(FLOW_STAGE_2_1_floorplan)" ;; \
