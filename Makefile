@@ -100,7 +100,7 @@ check: synth-check $(FLOW_CHECKS) checks checks-faults
 
 # Continuous integration
 # Each step runs even after another has failed, and the last line counts them.
-CI_STEPS ?= synth bench mutants place route early equiv check
+CI_STEPS ?= synth bench mutants place finish final early equiv check
 
 ci:
 	@passed=0; failed=0; failures=""; \

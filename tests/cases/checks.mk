@@ -26,7 +26,7 @@ CHECK_MODELS  := $(CHECKS_DIR)/cells.v $(CHECKS_CASES)/clock_gate_models.v sim/f
 CHECK_SIM      = $(SIM_RUN) $(SIM_GATE_OPTS) -I $(CHECKS_CASES)
 CHECK_RTL      = $(shell $(CHECKS_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-CHECKS := check-scan check-reset check-power-down check-clamps check-targets
+CHECKS := check-scan check-reset check-power-down check-clamps check-targets check-routed
 
 .PHONY: checks checks-faults check-layout $(CHECKS) $(addsuffix -fault,$(CHECKS))
 
@@ -142,3 +142,18 @@ check-targets-fault: check-layout
 	@mkdir -p $(CHECK_LAYOUT)/bad
 	@awk '$$1 == "#" && $$2 == "VDD_SW" { $$4 = $$4 + 200 } { print }' $(CHECK_BUMPS) > $(CHECK_LAYOUT)/bad/power_sources.toml
 	@$(call check_fault,$(call targets_run,$(CHECK_LAYOUT)/bad/power_sources.toml),$(CHECK_LAYOUT)/bad/targets.log,check-targets with the VDD_SW bumps off the region)
+
+# Routed flow gates
+CHECK_FLOW_LOGS := $(BUILD)/flow/logs/asap7/$(TOP)/base
+
+check-routed:
+	$(call check_pass,$(CHECKS_PYTHON) $(CHECKS_CASES)/check_routed.py $(CHECK_FLOW_LOGS)/5_2_route.json \
+	  $(CHECK_FLOW_LOGS)/6_report.json signoff/pending,$(CHECKS_DIR)/routed.log,check-routed)
+
+# A routed run with one router violation left
+check-routed-fault:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECKS_PYTHON) -c "import json,sys; d=json.load(open(sys.argv[1])); d['detailedroute__route__drc_errors']=1; \
+	  json.dump(d, open(sys.argv[2], 'w'))" $(CHECK_FLOW_LOGS)/5_2_route.json $(CHECKS_DIR)/route_one_violation.json
+	$(call check_fault,$(CHECKS_PYTHON) $(CHECKS_CASES)/check_routed.py $(CHECKS_DIR)/route_one_violation.json \
+	  $(CHECK_FLOW_LOGS)/6_report.json signoff/pending,$(CHECKS_DIR)/routed_fault.log,check-routed-fault)
