@@ -120,8 +120,10 @@ if {[dict get $sites VDD_SW] < 4} {
   utl::error FLW 921 "fewer than four VDD_SW bumps over the region"
 }
 set file [open $::env(RESULTS_DIR)/power_sources.toml w]
-puts $file "# Bump sites (supply, x, y in um), then their feed points for \[power\] sources"
+puts $file "# Written by the layout flow's grid step (flow/pdn_finish.tcl): bump sites (supply, x, y in um),"
+puts $file "# then their feed points, which sign-off takes as the supplies' sources"
 puts $file [join $site_list "\n"]
+puts $file "\[power\]"
 dict for {supply points} $sources {
   puts $file "sources.$supply = \[[join $points {, }]\]"
 }

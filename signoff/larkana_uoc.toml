@@ -1,4 +1,4 @@
-include = "signoff/larkana_uoc.limits.toml"
+include = ["signoff/larkana_uoc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -35,3 +35,8 @@ to_ns = "peak_end_ns"
 # The macro's own Liberty gives about 2.9 mW at 1.05 GHz, mostly its clock pin. This brings every macro to at
 # least the 4 mW of a tag macro, so the eight data macros of VDD_SW are overstated by about 1.5 mW each.
 macro_mw.fakeram7_64x256 = 1.1
+
+# The feed points follow the layout, so the committed copy must be the one the flow last wrote
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/flow/results/asap7/larkana_uoc/base/power_sources.toml"
