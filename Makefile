@@ -114,7 +114,7 @@ ci:
 	test $$failed -eq 0
 
 # Whole sign-off from the routed layout
-final: $(FINAL_DEF) $(FINAL_GDS)
+final: $(FINAL_DEF) $(FINAL_GDS) flow-netlist
 
 $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
 	@mkdir -p $(FINAL_DIR)

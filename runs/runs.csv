@@ -18,3 +18,5 @@ routed_q160_aclk_reset,build/synth 68567 cells,5_route,14.0,0,1.8,134,0,40982,be
 eco_q160_aclk_reset,build/synth 68567 cells,6_final,14.0,0,12.7,134,0,41078,routed ECO; 1184 hold buffers; no slew misses; equivalent to the RTL
 signoff_pre_eco,build/synth 67354 cells,5_route,20.3,0,-1.2,,,41228,sign-off slack and electrical; hold fails at one end (scan_in[14] to u_queue.head_bank[2] SI) in every mode at FF
 signoff_eco_q160_aclk_reset,build/synth 68567 cells,6_final,15.3,0,9.9,,,41078,sign-off slack and electrical pass in all modes and corners
+eco_clamps_kept,build/synth 68567 cells,6_final,-179.6,-269.9,9.7,,0,,clamp cells dont-touch from the scan stitch on; flow report with test_mode free (path test_mode to scan_out[17:16]); clamp check 530 of 530
+eco_flow_test_mode_held,build/synth 68567 cells,6_final,35.8,0,10.8,,0,41597,test_mode held at 0 in the flow constraints; flow report (SS setup; FF hold); 1069614 um of wire; clamp check 530 of 530
