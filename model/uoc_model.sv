@@ -83,6 +83,8 @@ package uoc_model_pkg;
     int unsigned  hits      [DOMAINS];
     int unsigned  fills     [DOMAINS];
     int unsigned  drops;
+    longint       last_hit_cycle;
+    logic [3:0]   last_hit_dom;
 
     // power and isolation inputs, by cycle
     bit           iso_history [longint];
@@ -137,6 +139,8 @@ package uoc_model_pkg;
       end
       way_disable = '0;
       drops = 0;
+      last_hit_cycle = -100;
+      last_hit_dom = '0;
       command_busy = 0;
       pending.delete();
       responses.delete();
@@ -222,9 +226,9 @@ package uoc_model_pkg;
       upper_on_from = iso_low_cycle + 2;
     endfunction
 
-    // a core reset with the isolation enable high leaves the group off
-    function void power_reset(longint cycle, bit iso_q);
-      if (iso_q) begin
+    // a core reset with the request or the isolation enable high leaves the group off
+    function void power_reset(longint cycle, bit off);
+      if (off) begin
         if (!(upper_off_from <= cycle && upper_on_from > cycle)) begin
           upper_off_from = cycle;
           upper_on_from = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -393,7 +397,7 @@ package uoc_model_pkg;
 
     function void push_uops(logic [511:0] uops, int n, longint accepted, bit is_hit);
       longint due;
-      due = (is_hit && deadline_enable && stream.size() == 0) ? accepted + 8 : -1;
+      due = (is_hit && deadline_enable && stream.size() == 0 && n > 0) ? accepted + 7 : -1;
       for (int i = 0; i < n; i++) begin
         uop_t u;
         u.data = uops[64*i +: 64];
@@ -499,8 +503,11 @@ package uoc_model_pkg;
     function bit response_due(longint cycle, output response_t rsp);
       if (responses.size() > 0 && responses[0].cycle == cycle) begin
         rsp = responses.pop_front();
-        if (rsp.hit)
+        if (rsp.hit) begin
           hits[rsp.dom]++;
+          last_hit_cycle = cycle;
+          last_hit_dom = rsp.dom;
+        end
         return 1;
       end
       return 0;
@@ -512,12 +519,12 @@ package uoc_model_pkg;
 
     // registers
 
-    function bit read_register(logic [11:0] address, logic [31:0] status, output logic [31:0] value);
+    // A read taken at the edge that ends cycle c does not yet see a hit whose response is in c.
+    function bit read_register(logic [11:0] address, logic [31:0] status, longint cycle, output logic [31:0] value);
       int d;
       d = address[5:2];
       value = '0;
-      if (address[1:0] != 0)
-        return 0;
+      address[1:0] = 2'b00;
       case (address)
         12'h000: value = ID_VALUE;
         12'h004: value = status;
@@ -531,7 +538,7 @@ package uoc_model_pkg;
           else if (address >= 12'h180 && address < 12'h1C0)
             value = occupancy[d];
           else if (address >= 12'h200 && address < 12'h240)
-            value = hits[d];
+            value = hits[d] - ((last_hit_cycle == cycle && last_hit_dom == 4'(d)) ? 1 : 0);
           else if (address >= 12'h240 && address < 12'h280)
             value = fills[d];
           else
@@ -547,8 +554,7 @@ package uoc_model_pkg;
       logic [31:0] merged;
       int d;
       d = address[5:2];
-      if (address[1:0] != 0)
-        return 0;
+      address[1:0] = 2'b00;
       if (address == 12'h008)
         old = {24'b0, way_disable};
       else if (address >= 12'h100 && address < 12'h140)
@@ -572,7 +578,7 @@ package uoc_model_pkg;
     endfunction
 
     function bit writable(logic [11:0] address);
-      return address == 12'h008 || (address >= 12'h100 && address < 12'h180 && address[1:0] == 0);
+      return address[11:2] == 10'h002 || (address >= 12'h100 && address < 12'h180);
     endfunction
 
   endclass

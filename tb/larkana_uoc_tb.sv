@@ -7,6 +7,7 @@ module larkana_uoc_tb;
   localparam int RENAME_CREDITS = 48;
   localparam int CREDIT_LATENCY = 1;
   localparam int MAX_MESSAGES = 25;
+  localparam int QUEUE_DEPTH = 160;
 
   // run options
   real         period_ns;
@@ -215,6 +216,7 @@ module larkana_uoc_tb;
     logic [3:0]  dom;
     logic [1:0]  priv;
     logic [3:0]  limit;
+    longint      at;
   } lookup_t;
 
   lookup_t fe_queue [$];
@@ -223,6 +225,38 @@ module larkana_uoc_tb;
   int      fe_accepted;
   bit      fe_pause;
   bit      flush_next;
+  longint  flush_at;
+  logic [4:0] response_log [longint];
+  int      latency_checks;
+  int      boundaries_hit;
+
+  // Loop bounds of the long sweeps are variables, so that the simulator does not unroll them.
+  int set_count;
+  int way_count;
+
+  // queue space and beat slots, for the exact fe_req_ready rule
+  typedef struct {
+    longint accepted;
+    int     delivered;
+    longint slot;
+  } held_beat_t;
+
+  held_beat_t flow_beats [$];
+  int      flow_free;
+  int      flow_free_end [longint];
+  bit      flow_lookup_at [longint];
+  longint  flow_slots [$];
+  bit      flow_valid;
+  bit      flow_ready_next;
+  longint  flow_quiet_since;
+  int      flow_checks;
+
+  // ready history for the flow-control rules
+  bit      fe_ready_log [longint];
+  longint  beat_cycles [$];
+  longint  stall_seen;
+  longint  way_disable_written;
+  longint  req_high_since;
   longint  fe_wait;
 
   // fill agent
@@ -236,6 +270,7 @@ module larkana_uoc_tb;
     bit           first;
     bit           last;
     logic [511:0] uops;
+    longint       at;
   } beat_t;
 
   beat_t  fl_queue [$];
@@ -309,6 +344,7 @@ module larkana_uoc_tb;
   int          reads_done;
   int          writes_done;
   bit          aclk_phase;
+  longint      axi_not_before;
 
   // reset and power tracking
   bit     rst_pin_previous;
@@ -319,9 +355,11 @@ module larkana_uoc_tb;
   bit     pm_req_previous;
   bit     iso_previous;
   bit     rst_edge_q;
+  bit     core_reset_previous;
   longint status_fix_cycle;
   bit     ack_previous;
   longint req_low_since;
+  longint ack_fall_due;
   bit     ack_seen_rise;
 
   // observed outputs of the current cycle
@@ -385,7 +423,7 @@ module larkana_uoc_tb;
 
   // present the head of every agent queue for the current cycle
   function automatic void present();
-    if (fe_queue.size() > 0 && !fe_pause && cycle >= fe_wait) begin
+    if (fe_queue.size() > 0 && !fe_pause && cycle >= fe_wait && cycle >= fe_queue[0].at) begin
       fe_req_valid = 1'b1;
       fe_req_vaddr = fe_queue[0].vaddr;
       fe_req_ctx = fe_queue[0].ctx;
@@ -396,7 +434,7 @@ module larkana_uoc_tb;
       fe_req_valid = 1'b0;
     end
 
-    if (fl_queue.size() > 0 && !fl_pause && cycle >= fl_wait) begin
+    if (fl_queue.size() > 0 && !fl_pause && cycle >= fl_wait && cycle >= fl_queue[0].at) begin
       fl_valid = 1'b1;
       fl_vaddr = fl_queue[0].vaddr;
       fl_ctx = fl_queue[0].ctx;
@@ -419,12 +457,12 @@ module larkana_uoc_tb;
       dc_valid = 1'b0;
     end
 
-    fe_flush = flush_next;
+    fe_flush = flush_next || cycle == flush_at;
 
     // AXI inputs only move in cycles that end in an aclk edge
     aclk_en = aclk_phase;
     if (aclk_phase) begin
-      if (!write_active && !read_active && axi_jobs.size() > 0) begin
+      if (!write_active && !read_active && axi_jobs.size() > 0 && cycle >= axi_not_before) begin
         axi_t job;
         job = axi_jobs.pop_front();
         start_job(job);
@@ -474,7 +512,7 @@ module larkana_uoc_tb;
   function automatic void drive_credits();
     int give;
     give = 0;
-    if (rst_n && rst_q) begin
+    if (rst_n && rst_q && rst_edge_q) begin
       case (credit_mode)
         CREDITS_NORMAL:  give = credits_owed;
         CREDITS_TRICKLE: give = (credits_owed > 0) ? 1 : 0;
@@ -519,6 +557,8 @@ module larkana_uoc_tb;
       void'(fl_queue.pop_front());
       fl_last_accept = cycle;
       fl_accepted++;
+      beat_cycles.push_back(cycle);
+      flow_beats.push_back('{cycle, min_count(int'(fl_count), int'(fl_deliver)), -1});
     end
 
     // a beat of the switched domain in the cycle of dc_done is still not installed
@@ -545,15 +585,24 @@ module larkana_uoc_tb;
       rst_pin_previous = 1'b0;
     else
       rst_pin_previous = 1'b1;
+    core_reset_previous = !rst_edge_q;
     if (aclk_en) begin
       aresetn_q = s_axi_aresetn;
       rst_edge_q = rst_n;
     end
+    flow_step(command_now);
     pm_req_previous = pm_sw_off_req;
-    if (pm_sw_off_req)
+    if (pm_sw_off_req && req_high_since < 0)
+      req_high_since = cycle;
+    if (!pm_sw_off_req)
+      req_high_since = -1;
+    if (pm_sw_off_req) begin
       req_low_since = -1;
-    else if (req_low_since < 0)
+      ack_fall_due = -1;
+    end else if (req_low_since < 0) begin
       req_low_since = cycle;
+      ack_fall_due = cycle + 5;
+    end
     flush_next = 1'b0;
   endfunction
 
@@ -566,13 +615,13 @@ module larkana_uoc_tb;
                b_valid_seen, s_axi_bready, r_valid_seen, s_axi_rready, rst_n, s_axi_aresetn);
 
     // a response stays put until it is taken
-    if (b_pending && aresetn_q && rst_q)
+    if (b_pending && aresetn_q && rst_edge_q)
       check(b_valid_seen && b_resp_seen === b_pending_resp, "write response changed before it was taken");
-    if (r_pending && aresetn_q && rst_q)
+    if (r_pending && aresetn_q && rst_edge_q)
       check(r_valid_seen && {r_resp_seen, r_data_seen} === r_pending_value, "read response changed before it was taken");
-    b_pending = b_valid_seen && !s_axi_bready && aresetn_q && rst_q;
+    b_pending = b_valid_seen && !s_axi_bready && aresetn_q && rst_edge_q;
     b_pending_resp = b_resp_seen;
-    r_pending = r_valid_seen && !s_axi_rready && aresetn_q && rst_q;
+    r_pending = r_valid_seen && !s_axi_rready && aresetn_q && rst_edge_q;
     r_pending_value = {r_resp_seen, r_data_seen};
 
     // responses belong to requests of earlier edges
@@ -611,7 +660,7 @@ module larkana_uoc_tb;
     if (s_axi_arvalid && ar_ready_seen) begin
       ar_done = 1'b1;
       active_read.accepted = cycle;
-      active_read.expect_okay = model.read_register(active_read.address, 32'h0, value);
+      active_read.expect_okay = model.read_register(active_read.address, 32'h0, cycle, value);
       active_read.expect_data = active_read.expect_okay ? value : 32'h0;
       active_read.expect_mask = 32'hFFFF_FFFF;
       if (active_read.address == 12'h004) begin
@@ -634,6 +683,8 @@ module larkana_uoc_tb;
     if (write_active && aw_done && w_done && !write_applied) begin
       active_write.accepted = cycle;
       active_write.expect_okay = model.write_register(active_write.address, active_write.data, active_write.strobe);
+      if (active_write.address[11:2] == 10'h002)
+        way_disable_written = cycle;
       write_applied = 1'b1;
     end
   endfunction
@@ -676,6 +727,13 @@ module larkana_uoc_tb;
 
     check_no_x();
     check_readies_in_reset();
+    check_flow_control();
+    if (flow_valid) begin
+      flow_checks++;
+      check(fe_req_ready === flow_ready_next,
+            $sformatf("fe_req_ready %0b, the flow-control rules give %0b (%0d entries free)", fe_req_ready, flow_ready_next,
+                      flow_free));
+    end
     check_response();
     check_uops();
     check_command_done();
@@ -701,17 +759,143 @@ module larkana_uoc_tb;
   endfunction
 
   function automatic void check_readies_in_reset();
-    if (!rst_q)
-      check(!fe_req_ready && !fl_ready && !dc_ready, "fetch, fill or command ready high while the core is in reset");
+    if (!rst_q || !rst_edge_q || core_reset_previous)
+      check(!fe_req_ready && !fl_ready && !dc_ready, "fetch, fill or command ready high in cycles s+1 to B of a core reset");
     if ((!rst_edge_q || !aresetn_q) && aclk_phase)
       check(!s_axi_awready && !s_axi_wready && !s_axi_arready,
             "AXI ready high in an aclk cycle that began at an edge sampling a reset low");
+  endfunction
+
+  // Ready rules that hold whatever the queue does. A beat accepted in b enters no earlier than b+2 and is
+  // held until its slot k+2 begins, so fe_req_ready is low in b+1 to b+4 and two such beats fill the buffer.
+  function automatic void check_flow_control();
+    int held;
+    bit in_reset;
+    in_reset = !rst_q || !rst_edge_q || core_reset_previous;
+    fe_ready_log[cycle] = (fe_req_ready === 1'b1);
+    if (fe_ready_log.exists(cycle - 1000))
+      fe_ready_log.delete(cycle - 1000);
+    while (beat_cycles.size() > 0 && beat_cycles[0] < cycle - 8)
+      void'(beat_cycles.pop_front());
+    if (credit_mode != CREDITS_NORMAL)
+      stall_seen = cycle;
+
+    held = 0;
+    foreach (beat_cycles[i]) begin
+      if (cycle >= beat_cycles[i] + 1 && cycle <= beat_cycles[i] + 4)
+        check(fe_req_ready === 1'b0, $sformatf("fe_req_ready high in cycle b+%0d of a beat", cycle - beat_cycles[i]));
+      if (cycle - 1 >= beat_cycles[i] && cycle - 1 <= beat_cycles[i] + 3)
+        held++;
+    end
+    if (held >= 2)
+      check(fl_ready === 1'b0, $sformatf("fl_ready high with two beats held (accepted %p)", beat_cycles));
+    if (!in_reset && cycle - fl_last_accept > 200 && cycle - stall_seen > 200 && cycle - reset_end > 2)
+      check(fl_ready === 1'b1, "fl_ready low with no beat for 200 cycles");
+
+    if (dc_accept_cycles.size() > 0 && cycle > dc_accept_cycles[0])
+      check(dc_ready === 1'b0, "dc_ready high while a command runs");
+    else if (!in_reset && cycle > reset_end && cycle - way_disable_written > 40 && dc_accept_cycles.size() == 0 &&
+             !(cycle - way_disable_written < 400 && cycle - dc_last_done <= 40))
+      check(dc_ready === 1'b1, "dc_ready low with no command running");
+  endfunction
+
+  // End of cycle x: queue space and beat slots as the flow-control rules give them, and the fe_req_ready they
+  // give for x+1. A flush, command, WAY_DISABLE write, power change or reset makes the count unknown until the
+  // block has been quiet for a while, and the check pauses.
+  function automatic void flow_step(bit command_now);
+    longint x;
+    bit held;
+    bit quiet;
+    x = cycle;
+
+    flow_lookup_at[x] = fe_req_valid && fe_ready_seen;
+    if (flow_lookup_at.exists(x - 16))
+      flow_lookup_at.delete(x - 16);
+    if (flow_free_end.exists(x - 16))
+      flow_free_end.delete(x - 16);
+
+    if (fe_flush || command_now || dc_accept_cycles.size() > 0 || pm_sw_off_req != pm_req_previous || pm_sw_off_req ||
+        (pm_sw_off_ack === 1'b1) || x - way_disable_written < 40 || !rst_n || !rst_q || !rst_edge_q || core_reset_previous)
+      flow_quiet_since = x;
+    quiet = x - flow_quiet_since > 100 && x - fl_last_accept > 100 && x - fe_last_accept > 10 && model.idle();
+    if (!flow_valid && quiet) begin
+      flow_valid = 1;
+      flow_free = QUEUE_DEPTH;
+      flow_free_end[x] = QUEUE_DEPTH;
+      flow_beats.delete();
+      flow_slots.delete();
+      flow_ready_next = 1;
+      return;
+    end
+    if (flow_valid && flow_quiet_since == x) begin
+      flow_valid = 0;
+      flow_ready_next = 0;
+    end
+    if (!flow_valid)
+      return;
+
+    // lookups take a line at acceptance and give back what they did not deliver in a+4
+    if (flow_lookup_at[x])
+      flow_free -= 8;
+    if (flow_lookup_at.exists(x - 4) && flow_lookup_at[x - 4])
+      flow_free += 8 - ((response_log.exists(x) && response_log[x][4]) ? int'(response_log[x][3:0]) : 0);
+    flow_free += taken_now;
+
+    // beats: give back in k+3, then the oldest waiting beat may take slot x
+    foreach (flow_beats[i])
+      if (flow_beats[i].slot >= 0 && flow_beats[i].slot + 3 == x)
+        flow_free += 8 - flow_beats[i].delivered;
+    foreach (flow_beats[i])
+      if (flow_beats[i].slot < 0) begin
+        bit lookups_clear;
+        bit slots_clear;
+        lookups_clear = 1;
+        for (longint c = x - 4; c <= x - 2; c++)
+          if (flow_lookup_at.exists(c) && flow_lookup_at[c])
+            lookups_clear = 0;
+        slots_clear = flow_slots.size() == 0 || flow_slots[$] < x - 3;
+        if (x >= flow_beats[i].accepted + 2 && lookups_clear && slots_clear && flow_free_end.exists(x - 2) &&
+            flow_free_end[x - 2] >= 8) begin
+          flow_beats[i].slot = x;
+          flow_slots.push_back(x);
+          flow_free -= 8;
+        end
+        break;
+      end
+    while (flow_beats.size() > 0 && flow_beats[0].slot >= 0 && flow_beats[0].slot + 3 < x)
+      void'(flow_beats.pop_front());
+    while (flow_slots.size() > 4)
+      void'(flow_slots.pop_front());
+    flow_free_end[x] = flow_free;
+
+    held = 0;
+    foreach (flow_beats[i])
+      if (flow_beats[i].slot < 0 || x <= flow_beats[i].slot + 1)
+        held = 1;
+    flow_ready_next = !held && flow_free >= 8;
+    if (trace)
+      $display("TRACE cycle %0d flow free %0d held %0b lookup %0b taken %0d rsp %0b beats %0d slot %0d", x, flow_free, held,
+               flow_lookup_at[x], taken_now, response_log.exists(x), flow_beats.size(),
+               flow_slots.size() > 0 ? flow_slots[$] : -1);
+  endfunction
+
+  // fe_req_ready low in every cycle of a range
+  function automatic void check_fe_low(longint from, longint to, string what);
+    for (longint c = from; c <= to; c++)
+      if (fe_ready_log.exists(c) && fe_ready_log[c]) begin
+        check(0, $sformatf("fe_req_ready high in cycle %0d, %s", c, what));
+        break;
+      end
   endfunction
 
   function automatic void check_response();
     response_t rsp;
     if (trace && fe_rsp_valid === 1'b1)
       $display("TRACE cycle %0d response hit %0b count %0d", cycle, fe_rsp_hit, fe_rsp_count);
+    if (fe_rsp_valid === 1'b1)
+      response_log[cycle] = {fe_rsp_hit, fe_rsp_count};
+    if (response_log.exists(cycle - 512))
+      response_log.delete(cycle - 512);
     if (model.response_due(cycle, rsp)) begin
       check(fe_rsp_valid === 1'b1, $sformatf("no response for the lookup accepted in cycle %0d", rsp.accepted));
       if (fe_rsp_valid === 1'b1) begin
@@ -737,12 +921,15 @@ module larkana_uoc_tb;
         u = model.stream.pop_front();
         check(rn_uop[64*i +: 64] === u.data,
               $sformatf("lane %0d: micro-op 0x%016h, expected 0x%016h (accepted in cycle %0d)", i, rn_uop[64*i +: 64], u.data, u.accepted));
-        if (u.due >= 0)
-          check(cycle <= u.due, $sformatf("first micro-op of the hit of cycle %0d left in cycle %0d", u.accepted, cycle));
+        if (u.due >= 0) begin
+          check(cycle == u.due, $sformatf("first micro-op of the hit of cycle %0d on rn_uop in cycle %0d, expected %0d",
+                                          u.accepted, cycle, u.due));
+          latency_checks++;
+        end
       end
     end
     if (model.stream.size() > 0 && model.stream[0].due >= 0 && cycle >= model.stream[0].due) begin
-      check(0, $sformatf("hit of cycle %0d into an empty queue: no micro-op by cycle %0d", model.stream[0].accepted, cycle));
+      check(0, $sformatf("hit of cycle %0d into an empty queue: no micro-op in cycle %0d", model.stream[0].accepted, cycle));
       model.stream[0].due = -1;
     end
     uops_sent += n;
@@ -763,6 +950,7 @@ module larkana_uoc_tb;
         op = dc_ops.pop_front();
         check(op == 1'b1 || cycle >= accepted + 65,
               $sformatf("domain switch accepted in cycle %0d done after %0d cycles, under the 64-set walk", accepted, cycle - accepted));
+        check_fe_low(accepted + 1, cycle - 1, "inside a domain command");
         dc_done_count++;
         dc_last_done = cycle;
         done_seen = 1'b1;
@@ -774,19 +962,34 @@ module larkana_uoc_tb;
     end
   endfunction
 
+  // The acknowledge falls exactly five cycles after the request is first low, or in B+5 after a core reset that
+  // leaves the group off with the request low.
   function automatic void check_power();
-    if (pm_sw_off_ack === 1'b1 && !ack_previous)
-      check(pm_req_previous, "pm_sw_off_ack rose without pm_sw_off_req");
-    if (pm_sw_off_ack === 1'b0 && ack_previous)
-      check(!pm_req_previous && req_low_since >= 0 && cycle - req_low_since >= 4,
-            "pm_sw_off_ack fell before four cycles of restore");
-    ack_previous = (pm_sw_off_ack === 1'b1);
+    bit ack;
+    ack = (pm_sw_off_ack === 1'b1);
+    if (trace)
+      $display("TRACE cycle %0d ack %0b req %0b iso %0b rst_n %0b aclk_en %0b fe_ready %0b", cycle, ack, pm_sw_off_req,
+               pm_iso_en, rst_n, aclk_en, fe_req_ready);
+    if (rst_q && rst_edge_q && !core_reset_previous && cycle > reset_end) begin
+      if (ack && !ack_previous) begin
+        check(pm_req_previous, "pm_sw_off_ack rose without pm_sw_off_req");
+        if (req_high_since >= 0 && req_high_since > reset_end)
+          check_fe_low(req_high_since + 1, cycle - 1, "inside a power-down drain");
+      end
+      if (!ack && ack_previous)
+        check(cycle == ack_fall_due, $sformatf("pm_sw_off_ack fell in cycle %0d, expected %0d", cycle, ack_fall_due));
+      if (ack && ack_previous && cycle == ack_fall_due)
+        check(0, "pm_sw_off_ack still high five cycles after the request dropped");
+      if (!ack && ack_previous && !pm_iso_en)
+        model.power_restored(cycle);
+    end
+    ack_previous = ack;
   endfunction
 
-  // The engine runs every port in the middle of each cycle, after the test code of the cycle before has set
-  // its inputs. Test code only waits for it, so the large functions below are not copied into every test.
+  // Every test waits on the one event below, so each wait site does not get a trigger of its own.
   event   engine_start;
-  longint cycles_done;
+  event   cycle_end;
+  event   tests_start;
 
   initial begin
     @(engine_start);
@@ -797,14 +1000,12 @@ module larkana_uoc_tb;
       observe();
       drive_credits();
       present();
-      cycles_done = cycle;
+      ->cycle_end;
     end
   end
 
   task automatic step();
-    longint target;
-    target = cycles_done + 1;
-    wait (cycles_done >= target);
+    @(cycle_end);
   endtask
 
   task automatic steps(int n);
@@ -838,8 +1039,9 @@ module larkana_uoc_tb;
   // traffic
 
   function automatic void lookup(logic [47:0] vaddr, logic [3:0] dom, logic [11:0] ctx = 12'h0, logic [1:0] priv = 2'b0,
-                                 logic [3:0] limit = 4'd8);
+                                 logic [3:0] limit = 4'd8, longint at = 0);
     lookup_t l;
+    l.at = at;
     l.vaddr = vaddr;
     l.ctx = ctx;
     l.dom = dom;
@@ -849,8 +1051,9 @@ module larkana_uoc_tb;
   endfunction
 
   function automatic void fill(logic [47:0] vaddr, logic [3:0] dom, logic [11:0] ctx = 12'h0, logic [1:0] priv = 2'b0,
-                               int count = 8, int deliver = 15, bit first = 1, bit last = 1);
+                               int count = 8, int deliver = 15, bit first = 1, bit last = 1, longint at = 0);
     beat_t b;
+    b.at = at;
     b.vaddr = vaddr;
     b.ctx = ctx;
     b.dom = dom;
@@ -874,6 +1077,19 @@ module larkana_uoc_tb;
     lookup(vaddr, dom, ctx, priv);
     wait_idle(2);
   endtask
+
+  function automatic bit responded(longint c, bit hit);
+    return response_log.exists(c) && response_log[c][4] == hit;
+  endfunction
+
+  // a directed case needs the handshake in one exact cycle
+  function automatic bit on_time(longint accepted, longint wanted, string what);
+    if (accepted != wanted)
+      note($sformatf("%s accepted in cycle %0d, not %0d, so the boundary was not reached", what, accepted, wanted));
+    else
+      boundaries_hit++;
+    return accepted == wanted;
+  endfunction
 
   task automatic command(bit op, logic [3:0] dom);
     command_t c;
@@ -980,32 +1196,49 @@ module larkana_uoc_tb;
     steps(4);
   endtask
 
-  // rst_n low for length cycles, from the current one
+  // iso_q in cycle c
+  function automatic bit iso_q_at(longint c);
+    return model.iso_history.exists(c - 1) && model.iso_history[c - 1];
+  endfunction
+
+  // rst_n low for length cycles from the current one. The core is in reset from the first aclk edge A that
+  // samples it low to the next edge B that samples it high, and the outputs of cycle A are still live.
   task automatic core_reset(int length);
+    longint first_low;
+    longint edge_a;
+    bit off;
+    first_low = cycle;
+    edge_a = -1;
     rst_n = 1'b0;
-    for (int i = 0; i <= length; i++) begin
-      if (i == length)
+    reset_end = watchdog_cycles;
+    forever begin
+      if (cycle == first_low + length)
         rst_n = 1'b1;
       step();
-      if (i == 0) begin
-        // outputs of the cycle after the first low sample still come from live logic
+      if (edge_a < 0 && !rst_edge_q) begin
+        edge_a = cycle;
         model.reset();
+        beat_cycles.delete();
         credits_owed = 0;
         uops_sent = 0;
         credits_returned = 0;
         dc_accept_cycles.delete();
         dc_ops.delete();
-      end else if (i < length) begin
-        check(pm_sw_off_ack === iso_q_at(cycle - 1), "pm_sw_off_ack in a reset cycle is not iso_q of the cycle before");
+      end else if (edge_a >= 0) begin
+        off = pm_req_previous || iso_q_at(cycle - 1);
+        check((pm_sw_off_ack === 1'b1) == off,
+              $sformatf("pm_sw_off_ack %0b in cycle A+%0d of a core reset, iso_q | pm_sw_off_req of the cycle before %0b",
+                        pm_sw_off_ack, cycle - edge_a, off));
+        if (rst_edge_q)
+          break;
       end
-      model.power_reset(cycle, iso_q_at(cycle));
     end
     reset_end = cycle;
+    model.power_reset(cycle, off);
+    ack_previous = off;
+    if (off && !pm_sw_off_req)
+      ack_fall_due = cycle + 5;
   endtask
-
-  function automatic bit iso_q_at(longint c);
-    return model.iso_history.exists(c - 1) && model.iso_history[c - 1];
-  endfunction
 
   // bring-up
   task automatic initial_reset();
@@ -1206,6 +1439,120 @@ module larkana_uoc_tb;
     for (int i = 0; i < 5; i++)
       probe(make_vaddr(32'h240 + i, 13, 0), 1, 1, "line of a cut delivery");
     check_counters(1);
+
+    order_kill_window();
+    order_flush_window();
+    order_refetch();
+    order_latency();
+  endtask
+
+  // a miss kills the lookup of its response cycle a+4, and not the one of a+5
+  task automatic order_kill_window();
+    logic [47:0] x;
+    longint start;
+    int index;
+    x = make_vaddr(32'h260, 14, 0);
+    for (int gap = 4; gap <= 5; gap++) begin
+      wait_idle(4);
+      index = fe_accept_log.size();
+      start = cycle + 2;
+      lookup(x, 1, 12'h0, 2'b0, 4'd8, start);
+      lookup(x, 1, 12'h0, 2'b0, 4'd8, start + gap);
+      wait_idle(4);
+      if (on_time(fe_accept_log[index], start, "missing lookup") &&
+          on_time(fe_accept_log[index + 1], start + gap, $sformatf("lookup at a+%0d", gap))) begin
+        check(responded(start + 4, 0), "no miss response in a+4");
+        if (gap == 4)
+          check(!response_log.exists(start + 8), "the lookup of the miss response cycle a+4 was not killed");
+        else
+          check(responded(start + 9, 0), "the lookup of a+5 got no response in a+9");
+      end
+    end
+    fill(x, 1);
+    wait_idle(4);
+    probe(x, 1, 1, "line of the kill-window case");
+  endtask
+
+  // fe_flush in t kills lookups of t-3 to t; t-4 keeps its response and t+1 is live
+  task automatic order_flush_window();
+    logic [47:0] hit_lines [4];
+    int offsets [4];
+    longint t;
+    int index;
+    offsets = '{-4, -3, 0, 1};
+    for (int i = 0; i < 4; i++) begin
+      hit_lines[i] = make_vaddr(32'h280 + i, 16 + i, 0);
+      fill(hit_lines[i], 1);
+    end
+    wait_idle(4);
+    index = fe_accept_log.size();
+    t = cycle + 8;
+    for (int i = 0; i < 4; i++)
+      lookup(hit_lines[i], 1, 12'h0, 2'b0, 4'd8, t + offsets[i]);
+    fill(make_vaddr(32'h290, 20, 0), 1, 12'h0, 2'b0, 6, 15, 1, 1, t);
+    fill(make_vaddr(32'h291, 21, 0), 1, 12'h0, 2'b0, 6, 15, 1, 1, t + 1);
+    flush_at = t;
+    wait_idle(4);
+    for (int i = 0; i < 3; i++)
+      void'(on_time(fe_accept_log[index + i], t + offsets[i], $sformatf("lookup at t%0d around fe_flush", offsets[i])));
+    if (fe_accept_log[index] == t - 4)
+      check(responded(t, 1), "the hit accepted in t-4 lost its response in the fe_flush cycle");
+    if (fe_accept_log[index + 1] == t - 3)
+      check(!response_log.exists(t + 1), "the lookup accepted in t-3 was not killed by fe_flush");
+    if (fe_accept_log[index + 2] == t)
+      check(!response_log.exists(t + 4), "the lookup accepted in the fe_flush cycle was not killed");
+    check(fe_accept_log[index + 3] > t && responded(fe_accept_log[index + 3] + 4, 1),
+          "the first lookup accepted after fe_flush got no hit response");
+    probe(make_vaddr(32'h290, 20, 0), 1, 1, "beat of the fe_flush cycle");
+    probe(make_vaddr(32'h291, 21, 0), 1, 1, "beat after fe_flush");
+    check_counters(1);
+  endtask
+
+  // A0 (limit 2) misses and kills B0; after A's beat the refetch of B0 hits, and rename never sees B2
+  task automatic order_refetch();
+    logic [47:0] a;
+    logic [47:0] b;
+    logic [47:0] c;
+    longint base;
+    longint start;
+    int index;
+    a = make_vaddr(32'h2A0, 24, 0);
+    b = make_vaddr(32'h2A1, 25, 0);
+    c = make_vaddr(32'h2A2, 26, 0);
+    fill(b, 1, 12'h0, 2'b0, 4, 0);
+    fill(c, 1, 12'h0, 2'b0, 3, 0);
+    wait_idle(4);
+    base = uops_sent;
+    index = fe_accept_log.size();
+    start = cycle + 2;
+    lookup(a, 1, 12'h0, 2'b0, 4'd2, start);
+    lookup(b, 1, 12'h0, 2'b0, 4'd2, start + 1);
+    while (fe_queue.size() > 0)
+      step();
+    if (on_time(fe_accept_log[index + 1], fe_accept_log[index] + 1, "B0 right behind A0"))
+      while (cycle < fe_accept_log[index] + 10)
+        step();
+    check(!response_log.exists(fe_accept_log[index + 1] + 4), "B0 behind the miss of A0 got a response");
+    fill(a, 1, 12'h0, 2'b0, 4, 2);
+    while (fl_queue.size() > 0)
+      step();
+    lookup(b, 1, 12'h0, 2'b0, 4'd2);
+    lookup(c, 1, 12'h0, 2'b0, 4'd1);
+    wait_idle(4);
+    check(uops_sent - base == 5, $sformatf("rename saw %0d micro-ops for A0 A1 B0 B1 C0", uops_sent - base));
+    check_counters(1);
+  endtask
+
+  // a lone hit into an empty queue is on rn_uop in exactly a+7
+  task automatic order_latency();
+    int checks_before;
+    checks_before = latency_checks;
+    for (int i = 0; i < 3; i++) begin
+      wait_idle(4);
+      lookup(make_vaddr(32'h280 + i, 16 + i, 0), 1, 12'h0, 2'b0, 4'(1 + 3 * i));
+    end
+    wait_idle(4);
+    check(latency_checks - checks_before == 3, $sformatf("%0d of 3 lone hits checked for the a+7 latency", latency_checks - checks_before));
   endtask
 
   // entry point in the tag
@@ -1239,12 +1586,25 @@ module larkana_uoc_tb;
     probe(window, 1, 0, "first beat of a long window");
     probe(48'h1010, 1, 0, "0x1010");
 
+    // a window of three beats delivers all of them and installs none
+    baseline = uops_sent;
+    fill(48'h5000, 1, 12'h0, 2'b0, 8, 15, 1, 0);
+    fill(48'h5008, 1, 12'h0, 2'b0, 8, 15, 0, 0);
+    fill(48'h5010, 1, 12'h0, 2'b0, 2, 15, 0, 1);
+    wait_idle(4);
+    check(uops_sent - baseline == 18, $sformatf("%0d micro-ops of an 18-micro-op window delivered", uops_sent - baseline));
+    probe(48'h5000, 1, 0, "first beat of a three-beat window");
+    probe(48'h5008, 1, 0, "middle beat of a three-beat window");
+    probe(48'h5010, 1, 0, "last beat of a three-beat window");
+
     // a first beat alone and a last beat alone are not lines either
     fill(48'h3000, 1, 12'h0, 2'b0, 4, 15, 1, 0);
     fill(48'h3020, 1, 12'h0, 2'b0, 4, 15, 0, 1);
     wait_idle(4);
     probe(48'h3000, 1, 0, "beat with fl_last low");
     probe(48'h3020, 1, 0, "beat with fl_first low");
+
+    entry_flow();
 
     // lookups differ in context and privilege too
     fill(48'h4000, 1, 12'h5, 2'b1);
@@ -1255,6 +1615,29 @@ module larkana_uoc_tb;
     probe(48'h4000, 2, 0, "line of another domain", 12'h5, 2'b1);
     probe(48'h4000 | 48'h8000_0000_0000, 1, 0, "line with another tag", 12'h5, 2'b1);
     check_counters(1);
+  endtask
+
+  // A lone beat accepted in b enters in b+2 and fe_req_ready is high again in b+5, or in b+8 with a lookup in b.
+  task automatic entry_flow();
+    longint start;
+    longint b;
+    int index;
+    for (int with_lookup = 0; with_lookup < 2; with_lookup++) begin
+      wait_idle(12);
+      index = fe_accept_log.size();
+      start = cycle + 2;
+      if (with_lookup)
+        lookup(48'h1000, 1, 12'h0, 2'b0, 4'd8, start);
+      fill(48'h6000 + 48'(with_lookup * 32'h800), 1, 12'h0, 2'b0, 4, 15, 1, 1, start);
+      while (cycle < start + 10)
+        step();
+      b = fl_last_accept;
+      if (on_time(b, start, "lone beat") && (!with_lookup || on_time(fe_accept_log[index], start, "lookup beside it"))) begin
+        check_fe_low(b + 1, b + (with_lookup ? 7 : 4), "after a lone beat");
+        check(fe_ready_log[b + (with_lookup ? 8 : 5)], $sformatf("fe_req_ready not high again in b+%0d", with_lookup ? 8 : 5));
+      end
+    end
+    wait_idle(4);
   endtask
 
   // allocation
@@ -1364,6 +1747,170 @@ module larkana_uoc_tb;
     probe_set(lines, 11, "line after enabling way 2");
     check_counters(11);
     axi_read(12'h008);
+
+    alloc_lru_forward();
+    alloc_duplicate();
+    alloc_occupancy();
+    alloc_tree_sweep();
+    alloc_disable_with_command();
+  endtask
+
+  // Occupancy above 64 in ways 4-7, moved away one line at a time by another domain, then a power-down.
+  task automatic alloc_occupancy();
+    set_allow(11, 8'hF0);
+    for (int i = 0; i < set_count + 6; i++)
+      fill(make_vaddr(32'h4A0 + i / 64, i % 64, 0), 11);
+    wait_idle(4);
+    set_allow(11, 8'h0F);
+    for (int i = 0; i < set_count - 24; i++)
+      fill(make_vaddr(32'h4A2, i, 0), 11);
+    wait_idle(4);
+    check_counters(11);
+    set_allow(10, 8'h10);
+    for (int i = 0; i < set_count - 19; i++)
+      fill(make_vaddr(32'h4A3, i, 0), 10);
+    wait_idle(4);
+    check_counters(10);
+    check_counters(11);
+    power_down();
+    check_counters(10);
+    check_counters(11);
+    power_up();
+    check_counters(11);
+    command(1'b0, 4'd11);
+    wait_idle(4);
+    check_counters(10);
+    check_counters(11);
+    set_allow(10, 8'hFF);
+    set_allow(11, 8'hFF);
+
+    // every domain: 70 lines in ways 4-7 and 20 in way 0, then the next domain takes 45 and 10 of them
+    for (int dom = 0; dom < 16; dom++) begin
+      int other;
+      other = (dom + 1) % 16;
+      command(1'b1, 4'd0);
+      set_allow(dom, 8'hF0);
+      for (int i = 0; i < set_count + 6; i++)
+        fill(make_vaddr(32'h4A0 + i / 64, i % 64, 0), 4'(dom));
+      wait_idle(4);
+      set_allow(dom, 8'h01);
+      for (int i = 0; i < set_count - 44; i++)
+        fill(make_vaddr(32'h4A2, i, 0), 4'(dom));
+      wait_idle(4);
+      set_allow(other, 8'h10);
+      for (int i = 0; i < set_count - 19; i++)
+        fill(make_vaddr(32'h4A4, i, 0), 4'(other));
+      wait_idle(4);
+      set_allow(other, 8'h01);
+      for (int i = 0; i < set_count - 54; i++)
+        fill(make_vaddr(32'h4A5, i, 0), 4'(other));
+      wait_idle(4);
+      axi_read(12'h180 + 12'(4 * dom));
+      axi_read(12'h180 + 12'(4 * other));
+      power_down();
+      axi_read(12'h180 + 12'(4 * dom));
+      axi_read(12'h180 + 12'(4 * other));
+      power_up();
+      set_allow(dom, 8'hFF);
+      set_allow(other, 8'hFF);
+    end
+    command(1'b1, 4'd0);
+    wait_idle(4);
+  endtask
+
+  // Every set is filled, touched at a way of its own and then refilled eight times round the tree, so the
+  // victims differ from set to set. A lookup of every key follows, spaced so that no miss kills the next.
+  task automatic alloc_tree_sweep();
+    longint start;
+    command(1'b1, 4'd0);
+    wait_idle(4);
+    for (int way = 0; way < way_count; way++)
+      for (int set = 0; set < set_count; set++)
+        fill(make_vaddr(32'h4C0 + way, set, 0), 14);
+    wait_idle(4);
+    for (int set = 0; set < set_count; set++)
+      lookup(make_vaddr(32'h4C0 + (set * 5) % 8, set, 0), 14);
+    wait_idle(4);
+    for (int round = 0; round < way_count; round++)
+      for (int set = 0; set < set_count; set++)
+        fill(make_vaddr(32'h4D0 + round, set, 0), 14);
+    wait_idle(4);
+    for (int set = 0; set < set_count; set++) begin
+      start = cycle + 2;
+      for (int key = 0; key < 2 * way_count; key++)
+        lookup(make_vaddr((key < 8) ? 32'h4C0 + key : 32'h4D0 + key - 8, set, 0), 14, 12'h0, 2'b0, 4'd8, start + 5 * key);
+      wait_idle(0);
+    end
+    wait_idle(4);
+    check_counters(14);
+  endtask
+
+  // a WAY_DISABLE flush and a command offered around the cycle in which the flush may start
+  task automatic alloc_disable_with_command();
+    for (int offset = 0; offset < 6; offset++) begin
+      fill(make_vaddr(32'h4E0, offset, 0), 2);
+      fill(make_vaddr(32'h4E1, offset, 0), 3);
+      wait_idle(4);
+      while (aclk_en)
+        step();
+      dc_wait = cycle + offset;
+      command(offset[0], 4'd3);
+      axi_write(12'h008, {24'b0, 8'(offset[0] ? 8'h00 : 8'h80)});
+      wait_idle(8);
+      dc_wait = 0;
+      probe(make_vaddr(32'h4E0, offset, 0), 2, 0, "line after a WAY_DISABLE flush beside a command");
+      axi_read(12'h004);
+    end
+    set_way_disable(8'h00);
+  endtask
+
+  // The hit on K1 in cycle a points the tree at K0, so a beat K2 in a+1 to a+4 must evict K0.
+  task automatic alloc_lru_forward();
+    logic [47:0] k0;
+    logic [47:0] k1;
+    logic [47:0] k2;
+    longint start;
+    int index;
+    set_allow(12, 8'h03);
+    for (int gap = 1; gap <= 4; gap++) begin
+      k1 = make_vaddr(32'h470, 49 + gap, 0);
+      k0 = make_vaddr(32'h471, 49 + gap, 0);
+      k2 = make_vaddr(32'h472, 49 + gap, 0);
+      fill(k1, 12);
+      fill(k0, 12);
+      wait_idle(4);
+      index = fe_accept_log.size();
+      start = cycle + 2;
+      lookup(k1, 12, 12'h0, 2'b0, 4'd8, start);
+      fill(k2, 12, 12'h0, 2'b0, 8, 15, 1, 1, start + gap);
+      wait_idle(4);
+      void'(on_time(fe_accept_log[index], start, "hit on K1"));
+      void'(on_time(fl_last_accept, start + gap, $sformatf("beat K2 at a+%0d", gap)));
+      probe(k1, 12, 1, $sformatf("K1 after a beat at a+%0d", gap));
+      probe(k0, 12, 0, $sformatf("K0 after a beat at a+%0d", gap));
+      probe(k2, 12, 1, $sformatf("K2 after a beat at a+%0d", gap));
+    end
+    check_counters(12);
+    set_allow(12, 8'hFF);
+  endtask
+
+  // a beat whose line is held is a duplicate, never a drop, even with an empty usable mask
+  task automatic alloc_duplicate();
+    logic [47:0] held;
+    held = make_vaddr(32'h480, 60, 0);
+    fill(held, 13);
+    wait_idle(4);
+    check_counters(13);
+    set_allow(13, 8'h00);
+    fill(held, 13);
+    wait_idle(4);
+    check_counters(13);
+    fill(make_vaddr(32'h481, 60, 0), 13);
+    wait_idle(4);
+    check_counters(13);
+    probe(held, 13, 1, "held line after its duplicate under an empty mask");
+    probe(make_vaddr(32'h481, 60, 0), 13, 0, "new line under an empty mask");
+    set_allow(13, 8'hFF);
   endtask
 
   // isolation out of sequence
@@ -1378,7 +1925,9 @@ module larkana_uoc_tb;
     set_allow(12, 8'h20);
     set_allow(13, 8'h40);
 
-    // a way-5 hit with isolation raised in cycle k
+    // a way-5 hit with isolation raised in cycle k, beside lines in ways 0 and 1 of the set
+    fill(make_vaddr(32'h4FE, 3, 0), 1);
+    fill(make_vaddr(32'h4FF, 3, 0), 1);
     for (int k = 1; k <= 6; k++) begin
       line = make_vaddr(32'h500 + k, 3, 0);
       fill(line, 12);
@@ -1395,7 +1944,10 @@ module larkana_uoc_tb;
       pm_iso_en = 1'b0;
       wait_idle(4);
       probe(line, 12, 0, "way-5 line after isolation");
+      probe(make_vaddr(32'h4FE, 3, 0), 1, 1, "way-0 line after isolation");
+      probe(make_vaddr(32'h4FF, 3, 0), 1, 1, "way-1 line after isolation");
     end
+    check_counters(1);
     check_counters(12);
 
     // a fill into way 6 with isolation raised in each slot
@@ -1483,6 +2035,8 @@ module larkana_uoc_tb;
       end
     end
 
+    reset_power_cases();
+
     // core reset while the upper group is off and isolated
     for (int i = 0; i < 6; i++)
       fill(make_vaddr(32'h720 + i, 9, 0), 5);
@@ -1508,6 +2062,63 @@ module larkana_uoc_tb;
       probe(make_vaddr(32'h720 + i, 9, 0), 5, model.holds(make_vaddr(32'h720 + i, 9, 0), 0, 5, 0) >= 0,
             "line after restore");
     check_counters(5);
+  endtask
+
+  // core reset in the power states: draining, off before isolation, in restore
+  task automatic reset_power_cases();
+    longint u;
+    set_allow(6, 8'hF0);
+
+    // request high and isolation low
+    pm_sw_off_req = 1'b1;
+    steps(30);
+    check(pm_sw_off_ack === 1'b1, "pm_sw_off_ack not raised for a request");
+    core_reset(2);
+    set_allow(6, 8'hF0);
+    fill(make_vaddr(32'h730, 1, 0), 6);
+    wait_idle(4);
+    probe(make_vaddr(32'h730, 1, 0), 6, 0, "upper-way beat after a reset with the request high");
+    pm_sw_off_req = 1'b0;
+    steps(12);
+    check(pm_sw_off_ack === 1'b0, "pm_sw_off_ack still high after the request dropped");
+    steps(4);
+    set_allow(6, 8'hF0);
+    fill(make_vaddr(32'h731, 1, 0), 6);
+    wait_idle(4);
+    probe(make_vaddr(32'h731, 1, 0), 6, 1, "upper-way beat after the restore that followed a reset");
+
+    // request raised in the cycle the reset starts
+    wait_idle(4);
+    pm_sw_off_req = 1'b1;
+    core_reset(3);
+    steps(8);
+    pm_sw_off_req = 1'b0;
+    steps(12);
+
+    // reset in each cycle of the restore, with isolation still high
+    for (int k = 1; k <= 5; k++) begin
+      wait_idle(4);
+      set_allow(6, 8'hF0);
+      fill(make_vaddr(32'h740 + k, 2, 0), 6);
+      wait_idle(4);
+      power_down();
+      pm_sw_off_req = 1'b0;
+      u = cycle;
+      steps(k);
+      note($sformatf("core reset in cycle u+%0d of a restore", k));
+      core_reset(2);
+      while (pm_sw_off_ack === 1'b1 && cycle < u + 40)
+        step();
+      check(pm_sw_off_ack === 1'b0, "restore did not finish after a core reset in the restore");
+      steps(1);
+      pm_iso_en = 1'b0;
+      steps(4);
+      set_allow(6, 8'hF0);
+      fill(make_vaddr(32'h740 + k, 2, 0), 6);
+      wait_idle(4);
+      probe(make_vaddr(32'h740 + k, 2, 0), 6, 1, "upper-way line after a reset in the restore");
+    end
+    set_allow(6, 8'hFF);
   endtask
 
   // AXI reset alone
@@ -1566,9 +2177,13 @@ module larkana_uoc_tb;
     logic [47:0] lines [$];
     longint handshake;
 
+    // domain 4 takes way 0 in odd sets and way 1 in even ones
     for (int i = 0; i < 6; i++) begin
+      if (i % 2)
+        fill(make_vaddr(32'h910 + i, i, 0), 4);
       fill(make_vaddr(32'h900 + i, i, 0), 3);
-      fill(make_vaddr(32'h910 + i, i, 0), 4);
+      if (i % 2 == 0)
+        fill(make_vaddr(32'h910 + i, i, 0), 4);
     end
     wait_idle(4);
 
@@ -1643,6 +2258,32 @@ module larkana_uoc_tb;
       lookup(make_vaddr(32'h950 + (i % 4), i % 4, 0), 2);
     wait_idle(4);
     check_counters(2);
+
+    domain_beats_ahead();
+  endtask
+
+  // Beats accepted one to three cycles before a command are executed first and then cleared by it.
+  task automatic domain_beats_ahead();
+    longint start;
+    logic [47:0] line;
+    for (int op = 0; op < 2; op++) begin
+      for (int gap = 1; gap <= 3; gap++) begin
+        line = make_vaddr(32'h960 + 4 * op + gap, 40 + gap, 0);
+        wait_idle(4);
+        start = cycle + 5;
+        fill(line, 3, 12'h0, 2'b0, 8, 15, 1, 1, start - gap);
+        dc_wait = start;
+        command(op[0], 4'd3);
+        while (dc_queue.size() > 0)
+          step();
+        wait_idle(4);
+        void'(on_time(dc_last_accept, start, "command behind a beat"));
+        void'(on_time(fl_last_accept, start - gap, $sformatf("beat %0d cycles ahead of a command", gap)));
+        check_counters(3);
+        probe(line, 3, 0, $sformatf("line of a beat %0d cycles ahead of a %s", gap, op ? "flush-all" : "domain switch"));
+      end
+    end
+    dc_wait = 0;
   endtask
 
   // power-down and restore with traffic
@@ -1675,6 +2316,9 @@ module larkana_uoc_tb;
     axi_read(12'h004);
     for (int i = 0; i < 8; i++)
       probe(make_vaddr(32'hA10 + i, i, 0), 2, 0, "upper line while off");
+    for (int i = 0; i < 8; i++)
+      probe(make_vaddr(32'hA00 + i, i, 0), 1, 1, "lower line while off");
+    check_counters(1);
     check_counters(2);
 
     // allocation while off
@@ -1690,6 +2334,15 @@ module larkana_uoc_tb;
     for (int i = 0; i < 200; i++)
       lookup(lines[i % 9], 6);
     wait_idle(4);
+
+    // a domain switch while off leaves the lines of other domains in ways 0-3
+    command(1'b0, 4'd9);
+    wait_idle(4);
+    for (int i = 0; i < 8; i++)
+      probe(make_vaddr(32'hA00 + i, i, 0), 1, 1, "lower line after a domain switch while off");
+    probe_set(lines, 6, "line after a domain switch while off");
+    check_counters(1);
+    check_counters(6);
 
     // restore and eight ways again
     power_up();
@@ -1715,6 +2368,32 @@ module larkana_uoc_tb;
     power_up();
     wait_idle(4);
     probe_set(lines, 6, "line after a second restore");
+
+    power_beats_around_request();
+  endtask
+
+  // A beat accepted in the request cycle r installs in ways 4-7 before the clear, one in r+1 finds no usable way.
+  task automatic power_beats_around_request();
+    longint r;
+    for (int gap = 0; gap <= 1; gap++) begin
+      wait_idle(4);
+      r = cycle + 4;
+      fill(make_vaddr(32'hA40 + gap, 33, 0), 2, 12'h0, 2'b0, 8, 15, 1, 1, r + gap);
+      while (cycle < r)
+        step();
+      pm_sw_off_req = 1'b1;
+      while (pm_sw_off_ack !== 1'b1 && cycle < r + 100)
+        step();
+      check(pm_sw_off_ack === 1'b1, "pm_sw_off_ack not raised with a beat in flight");
+      void'(on_time(fl_last_accept, r + gap, $sformatf("beat at r+%0d", gap)));
+      steps(2);
+      pm_iso_en = 1'b1;
+      steps(4);
+      wait_idle(4);
+      check_counters(2);
+      probe(make_vaddr(32'hA40 + gap, 33, 0), 2, 0, "upper-way beat around the power-down request");
+      power_up();
+    end
   endtask
 
   // queue full and credits withheld
@@ -1841,6 +2520,16 @@ module larkana_uoc_tb;
       axi_read(12'h100 + 12'(4 * d));
     axi_read(12'h008);
 
+    // address bits 1:0 are ignored
+    axi_write(12'h10B, 32'h0000_0033);
+    axi_read(12'h109);
+    axi_read(12'h10A);
+    axi_write(12'h14E, 32'h0000_0155);
+    axi_read(12'h14F);
+    axi_read(12'h003);
+    axi_write(12'h011, 32'h1);
+    axi_read(12'h1C2);
+
     // one register read and written at one edge
     axi_pair(12'h124, 32'h0000_0042, 12'h124);
     while (write_active || read_active || axi_jobs.size() > 0)
@@ -1884,10 +2573,28 @@ module larkana_uoc_tb;
     wait_idle(4);
     check_counters(1);
 
-    // isolation and command bits of STATUS
+    // a hit counts from the read taken two cycles after its response
+    for (int k = 0; k < 8; k++) begin
+      longint start;
+      wait_idle(4);
+      start = cycle + 2;
+      lookup(make_vaddr(32'hC00 + k, k, 0), 1, 12'h0, 2'b0, 4'd8, start);
+      axi_not_before = start + 1 + k;
+      axi_read(12'h204);
+      axi_not_before = 0;
+    end
+
+    // isolation and command bits of STATUS, and a domain switch under isolation
     pm_iso_en = 1'b1;
     steps(4);
     axi_read(12'h004);
+    command(1'b0, 4'd5);
+    steps(3);
+    axi_read(12'h004, 0);
+    check(last_read_data[2] == 1'b1, "STATUS busy bit low during a domain switch");
+    wait_idle(4);
+    for (int i = 0; i < 8; i++)
+      probe(make_vaddr(32'hC00 + i, i, 0), 1, 1, "lower line after a domain switch under isolation");
     pm_iso_en = 1'b0;
     steps(4);
     axi_read(12'h004);
@@ -1899,9 +2606,14 @@ module larkana_uoc_tb;
     logic [47:0] pool [48];
     logic [3:0]  pool_dom [48];
     int length;
+    int burst;
 
     for (int i = 0; i < 48; i++) begin
-      pool[i] = make_vaddr(32'hD00 + random_below(6), random_below(5), (random_below(3) == 0) ? 8 : 0);
+      int tag;
+      int set;
+      tag = random_below(6);
+      set = random_below(5);
+      pool[i] = make_vaddr(32'hD00 + tag, set, (random_below(3) == 0) ? 8 : 0);
       pool_dom[i] = 4'(random_below(4));
     end
     length = 60;
@@ -1912,12 +2624,21 @@ module larkana_uoc_tb;
       kind = random_below(10);
 
       // traffic burst
-      for (int i = 0; i < 40 + random_below(80); i++) begin
+      // draws go into variables first, because simulators order the arguments of a call differently
+      burst = 40 + random_below(80);
+      for (int i = 0; i < burst; i++) begin
         int p;
+        int count;
+        int deliver;
+        bit first;
+        bit last;
         p = random_below(48);
         if (random_below(4) == 0) begin
-          fill(pool[p], pool_dom[p], 12'h0, 2'b0, 1 + random_below(8), (random_below(4) == 0) ? random_below(16) : 15,
-               random_below(10) != 0, random_below(10) != 0);
+          count = 1 + random_below(8);
+          deliver = (random_below(4) == 0) ? random_below(16) : 15;
+          first = random_below(10) != 0;
+          last = random_below(10) != 0;
+          fill(pool[p], pool_dom[p], 12'h0, 2'b0, count, deliver, first, last);
         end else begin
           lookup(pool[p], pool_dom[p], 12'h0, 2'b0, (random_below(3) == 0) ? 4'(random_below(16)) : 4'd8);
         end
@@ -1950,8 +2671,11 @@ module larkana_uoc_tb;
       case (kind)
         1: begin
           int d;
+          logic [7:0] mask;
           d = random_below(4);
-          axi_write(12'h100 + 12'(4 * d), 32'(8'(random_word()) | (8'd1 << random_below(2))));
+          mask = 8'(random_word());
+          mask |= 8'd1 << random_below(2);
+          axi_write(12'h100 + 12'(4 * d), 32'(mask));
           steps(6);
         end
         2: begin
@@ -1980,7 +2704,13 @@ module larkana_uoc_tb;
         7: begin
           credit_mode = CREDITS_HOLD;
           for (int i = 0; i < 60; i++)
-            lookup(pool[random_below(48)], pool_dom[random_below(48)]);
+            begin
+            int p;
+            int q;
+            p = random_below(48);
+            q = random_below(48);
+            lookup(pool[p], pool_dom[q]);
+          end
           steps(80);
           credit_mode = CREDITS_NORMAL;
           wait_idle(4);
@@ -1999,7 +2729,8 @@ module larkana_uoc_tb;
 
 
   function automatic void finish_run();
-    $display("%0d cycles", cycle);
+    $display("%0d cycles, %0d exact boundaries reached, %0d latency checks, %0d cycles of exact fe_req_ready", cycle,
+             boundaries_hit, latency_checks, flow_checks);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("BENCH PASS");
@@ -2015,7 +2746,6 @@ module larkana_uoc_tb;
     failed = 0;
     messages = 0;
     cycle = 0;
-    cycles_done = 0;
     line_serial = 0;
     fe_last_accept = -1;
     fl_last_accept = -1;
@@ -2028,6 +2758,18 @@ module larkana_uoc_tb;
     fe_pause = 0;
     fl_pause = 0;
     flush_next = 0;
+    flush_at = -1;
+    latency_checks = 0;
+    boundaries_hit = 0;
+    stall_seen = 0;
+    flow_valid = 0;
+    flow_ready_next = 0;
+    flow_quiet_since = 0;
+    flow_checks = 0;
+    set_count = 64;
+    way_count = 8;
+    way_disable_written = -1000;
+    req_high_since = -1;
     fe_wait = 0;
     fl_wait = 0;
     dc_wait = 0;
@@ -2055,13 +2797,16 @@ module larkana_uoc_tb;
     reads_done = 0;
     writes_done = 0;
     aclk_phase = 0;
+    axi_not_before = 0;
     checks_on = 0;
     pm_req_previous = 0;
     iso_previous = 0;
     rst_edge_q = 0;
+    core_reset_previous = 1;
     status_fix_cycle = -1;
     ack_previous = 0;
     req_low_since = 0;
+    ack_fall_due = -1;
     reset_end = 0;
     watchdog_cycles = 40000;
     last_read_data = '0;
@@ -2077,23 +2822,32 @@ module larkana_uoc_tb;
     model = new();
 
     initial_reset();
-    case (test_name)
-      "workload":     test_workload();
-      "order":        test_order();
-      "entry":        test_entry();
-      "alloc":        test_alloc();
-      "iso":          test_iso();
-      "reset_core":   test_reset_core();
-      "reset_axi":    test_reset_axi();
-      "domain":       test_domain();
-      "power":        test_power();
-      "backpressure": test_backpressure();
-      "axi":          test_axi();
-      "random":       test_random();
-      default:        check(0, {"unknown test ", test_name});
-    endcase
+    if (!(test_name inside {"workload", "order", "entry", "alloc", "iso", "reset_core", "reset_axi", "domain", "power",
+                            "backpressure", "axi", "random"})) begin
+      check(0, {"unknown test ", test_name});
+      finish_run();
+    end
+    ->tests_start;
+  end
+
+  // one process per test, so that each is built on its own
+
+  task automatic end_run();
     wait_idle(8);
     finish_run();
-  end
+  endtask
+
+  initial begin @(tests_start); if (test_name == "workload") begin test_workload(); end_run(); end end
+  initial begin @(tests_start); if (test_name == "order") begin test_order(); end_run(); end end
+  initial begin @(tests_start); if (test_name == "entry") begin test_entry(); end_run(); end end
+  initial begin @(tests_start); if (test_name == "alloc") begin test_alloc(); end_run(); end end
+  initial begin @(tests_start); if (test_name == "iso") begin test_iso(); end_run(); end end
+  initial begin @(tests_start); if (test_name == "reset_core") begin test_reset_core(); end_run(); end end
+  initial begin @(tests_start); if (test_name == "reset_axi") begin test_reset_axi(); end_run(); end end
+  initial begin @(tests_start); if (test_name == "domain") begin test_domain(); end_run(); end end
+  initial begin @(tests_start); if (test_name == "power") begin test_power(); end_run(); end end
+  initial begin @(tests_start); if (test_name == "backpressure") begin test_backpressure(); end_run(); end end
+  initial begin @(tests_start); if (test_name == "axi") begin test_axi(); end_run(); end end
+  initial begin @(tests_start); if (test_name == "random") begin test_random(); end_run(); end end
 
 endmodule
