@@ -12,6 +12,7 @@ JOBS      ?= 4
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 include tests/cases/checks.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -69,8 +70,9 @@ early:
 # The layout's netlist is written from its latest database without the physical-only cells (taps, fill and
 # decaps), which have no function; before there is a layout the synthesized netlist stands in.
 EQUIV_DIR      := $(BUILD)/equiv
-PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
-                  DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+PHYSICAL_CELLS := $(foreach vt,R L SL,TAPCELL_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
+                  DECAPx10_ASAP7_75t_$(vt))
 
 equiv: $(SYNTH_NETLIST)
 	@mkdir -p $(EQUIV_DIR)
@@ -96,11 +98,11 @@ ifneq ($(wildcard flow/flow.mk),)
 FLOW_CHECKS ?= check-floorplan check-floorplan-faults
 endif
 
-check: synth-check $(FLOW_CHECKS) checks checks-faults
+check: synth-check $(FLOW_CHECKS) checks checks-faults check-views check-views-fault
 
 # Continuous integration
 # Each step runs even after another has failed, and the last line counts them.
-CI_STEPS ?= synth bench mutants place finish final early equiv check
+CI_STEPS ?= synth bench mutants place finish final handoff early equiv check
 
 ci:
 	@passed=0; failed=0; failures=""; \
