@@ -222,6 +222,16 @@ protocol models showed (see "Larkana-UOC plan", section Protocol models).
      - A beat enters the pipeline only when its first three cycles are empty, so every older hit has
        touched the pseudo-LRU state before the victim choice.
      - test=alloc (the beat one to four cycles after the hit, then a lookup of each line and OCC)
+   * - LC-3
+     - On the first routed design, timing repair at the clock tree rebuilt cones of logic around four
+       clamp cells, and its new gates read nets of ``u_wg_hi`` directly. With the group off, those gates
+       would take floating inputs into the always-on domain. The power-down simulation passed, since the
+       new gates happened to mask the unknowns.
+     - high
+     - The clamp cells are set dont-touch once the scan stitch has joined the switched chains to them,
+       so no later repair can resize, remove or absorb them.
+     - The clamp check on the netlist and the DEF of every routed design (530 of 530 nets clamped after
+       the fix, 526 before), "Clamps kept through repair"
 
 The models' other counterexample, a miss kill window one cycle short, is the case of SR-3. It is
 replayed in test=order as a lookup of the missed address sent again in cycle a+4, which must get no

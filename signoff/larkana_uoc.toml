@@ -36,6 +36,16 @@ to_ns = "peak_end_ns"
 # least the 4 mW of a tag macro, so the eight data macros of VDD_SW are overstated by about 1.5 mW each.
 macro_mw.fakeram7_64x256 = 1.1
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "registers are word-addressed and no writable field reaches above bit 9, so the protection bits, address bits 1:0, write data bits 31:10 and strobes 3:2 carry nothing the register map uses"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register unit answers only OKAY and SLVERR, so bit 0 of each response is 0"
+
 # The feed points follow the layout, so the committed copy must be the one the flow last wrote
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
