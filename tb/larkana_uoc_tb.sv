@@ -609,6 +609,14 @@ module larkana_uoc_tb;
   function automatic void accept_axi();
     logic [31:0] value;
 
+    // Before the first reset has acted, the port flops may hold anything (a gate-level run starts them at
+    // random), so nothing is judged or tracked until the checks start.
+    if (!checks_on) begin
+      b_pending = 1'b0;
+      r_pending = 1'b0;
+      return;
+    end
+
     if (trace)
       $display("TRACE cycle %0d aclk edge: aw %0b/%0b w %0b/%0b ar %0b/%0b b %0b/%0b r %0b/%0b rst %0b aresetn %0b",
                cycle, s_axi_awvalid, aw_ready_seen, s_axi_wvalid, w_ready_seen, s_axi_arvalid, ar_ready_seen,
