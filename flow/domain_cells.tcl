@@ -6,6 +6,20 @@
 set block [ord::get_db_block]
 set domain [$block findGroup PD_SW]
 
+# Clamps kept as placed
+# Repair at the clock tree rebuilt cones of logic through four clamp cells and read the switched domain's
+# nets directly, which left those nets unclamped. The clamps are the domain's isolation cells, so none of
+# them may be resized, removed or absorbed from here on. This waits until after global placement, whose
+# port buffering would otherwise leave scan_out[17:16] on the clamps' own outputs.
+set clamps 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clamp[./]} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr clamps
+  }
+}
+puts "domain_cells: $clamps clamp cells set dont-touch"
+
 proc in_domain {inst domain} {
   set group [$inst getGroup]
   return [expr {$group ne "NULL" && [$group getName] eq [$domain getName]}]

@@ -31,8 +31,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name PD_SW -region PD_SW -power VDD_SW -ground VSS
 
 # Straps
-# M1 and M2 follow the rows, M5 and M6 as in the platform, M7 at 10.8 um. The M8 and M9 meshes at 10 um
-# put a strap of each net under every 16 um bump at a 50 um pitch.
+# M1 and M2 follow the rows, M5 and M6 as in the platform, M7 at 10.8 um. The M8 and M9 meshes put two or
+# three straps of each net under every 16 um bump at a 50 um pitch. Their straps are 2 um wide, the most
+# these layers allow, at a 6 um pitch, which leaves the wide-metal spacing of 1 um. With 1.6 um straps at
+# 10 um the static drop on VDD and VSS was 2.7% against the 2.4% limit, at cells up to 65 um from the
+# nearest bump of their net, so the meshes that spread each bump's current were doubled.
 proc domain_grid {name domain} {
   define_pdn_grid -name $name -voltage_domains $domain
   add_pdn_stripe -grid $name -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -40,8 +43,8 @@ proc domain_grid {name domain} {
   add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid $name -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
-  add_pdn_stripe -grid $name -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
-  add_pdn_stripe -grid $name -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+  add_pdn_stripe -grid $name -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.5
+  add_pdn_stripe -grid $name -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.5
   add_pdn_connect -grid $name -layers {M1 M2}
   add_pdn_connect -grid $name -layers {M2 M5}
   add_pdn_connect -grid $name -layers {M5 M6}

@@ -120,15 +120,3 @@ foreach order [slice_chains $switched_flops $switched_count] {
   incr chain
 }
 
-# Clamps kept as placed
-# Repair at the clock tree rebuilt cones of logic through four clamp cells and read the switched domain's
-# nets directly, which left those nets unclamped. The clamps are the domain's isolation cells, so none of
-# them may be resized, removed or absorbed from here on.
-set clamps 0
-foreach inst [$block getInsts] {
-  if {[regexp {^u_clamp[./]} [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr clamps
-  }
-}
-puts "scan_stitch: $clamps clamp cells set dont-touch"
