@@ -395,9 +395,15 @@ swapped to scan flops after the floorplan. At depth 160 this gives the following
 The die has a margin of 2.16 um on every side and is itself 1.5:1. With the core rounded to whole
 rows of 0.27 um and whole sites, that makes a die of about 315 x 210 um, against the 319.14 x 212.76 um
 we had planned for 82,000 cells. The first placement, at depth 128, has a die of 311.85 x 207.90 um and
-a core of 307.53 x 203.58 um (754 rows) at 61.5%. The outline at depth 160 is fixed at RTL freeze, when
-it joins the sign-off limits. All coordinates below are in the core, with the origin at its south-west
-corner, and are those of the first placement.
+a core of 307.53 x 203.58 um (754 rows) at 61.5%.
+
+The RTL is frozen at commit ``b4529e5``. Its netlist (68,567 cells at depth 160, 17,690 registers) gives,
+at 62% utilization, a die of 315.09 x 210.06 um (66,188 um2, 1.500:1) and a core of 310.77 x 205.74 um
+(63,938 um2), which is 62.3% full at the floorplan. This outline is the one that joins the sign-off limits.
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+
+All coordinates below are in the core, with the origin at its south-west corner, and are those of the
+first placement.
 
 Macro field
 -----------

@@ -31,10 +31,27 @@ most of it in DRC (14 minutes) and in the timing audits of the three modes.
      - lock, rebuilt
      - record (no run recorded yet)
 
-Slack passed in every mode and corner. The worst setup slack is +15.3 ps at SS in ``func`` and
-``func_sw_off`` (``fl_dom[0]`` to ``u_fill.entry_install[0]``), the worst hold slack +9.9 ps at FF, and
-``scan_shift`` has 5.48 ns of setup slack. Paths through the SRAMs rest on their typical-only view, so
-those figures are estimates.
+Slack passed in every mode and corner: the worst setup slack is +44.2 ps at SS and the worst hold slack
++9.2 ps at FF. Paths through the SRAMs rest on their typical-only view, so those figures are estimates.
+The run's other figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die, core
+     - 315.09 x 210.06 um, 310.77 x 205.74 um
+   * - placed cells, utilization
+     - 87,750, 65.1% (taps, repair and tree cells included)
+   * - wire, router violations
+     - 1,070,513 um, 0
+   * - clock latency, skew, port-register skew, clock slew
+     - 341 ps, 32.2 ps, 23.5 ps, 29.9 ps
+   * - power at the workload's peak
+     - 109.6 mW (macros 73.1, internal 78.4, clock 9.9, leakage 2.4)
+   * - static drop, VDD / VDD_SW / VSS
+     - 2.72% / 1.21% / 2.68% (limit 2.4%)
 
 Failures, causes and fixes
 --------------------------
