@@ -20,3 +20,6 @@ signoff_pre_eco,build/synth 67354 cells,5_route,20.3,0,-1.2,,,41228,sign-off sla
 signoff_eco_q160_aclk_reset,build/synth 68567 cells,6_final,15.3,0,9.9,,,41078,sign-off slack and electrical pass in all modes and corners
 eco_clamps_kept,build/synth 68567 cells,6_final,-179.6,-269.9,9.7,,0,,clamp cells dont-touch from the scan stitch on; flow report with test_mode free (path test_mode to scan_out[17:16]); clamp check 530 of 530
 eco_flow_test_mode_held,build/synth 68567 cells,6_final,35.8,0,10.8,,0,41597,test_mode held at 0 in the flow constraints; flow report (SS setup; FF hold); 1069614 um of wire; clamp check 530 of 530
+signoff_first,build/synth 68567 cells,6_final,44.2,0,9.2,,0,40941,whole sign-off run of f768756; IR 2.72% VDD and 2.68% VSS over 2.4%; scan_out[17:16] unbuffered
+eco_m8m9_doubled,build/synth 68567 cells,6_final,25.6,0,11.4,,0,,M8 and M9 straps 2 um at 6 um; clamps dont-touch after port buffering; flow report (SS setup; FF hold)
+signoff_second,build/synth 68567 cells,6_final,30.9,0,9.3,,0,40941,whole sign-off run of cfd4c29; IR 1.28% VDD 0.86% VDD_SW 1.37% VSS; one slew miss at u_aclk_gate SE
