@@ -2,8 +2,6 @@
 
 set here [file dirname [info script]]
 
-# scan_en is left free, so that repair sees the shift paths at the functional period and fixes their hold
-# together with the functional paths.
 source [file join $here clocks.sdc]
 source [file join $here derates.sdc]
 source [file join $here ports_north.sdc]
@@ -11,7 +9,16 @@ source [file join $here ports_west.sdc]
 source [file join $here ports_east.sdc]
 source [file join $here ports_test.sdc]
 
-# test_mode is held at 0, as in both functional modes. Left free, repair chased its path through the clamp
-# enable to scan_out[17:16] (12 ps of budget at the functional period), which no mode times: the functional
-# modes hold it at 0 and scan_shift holds it at 1 with a 10 ns clock.
-set_case_analysis 0 [get_ports test_mode]
+# Test and scan enables
+# Neither net is held by case analysis here, since a constant net gets no slew and repair would leave it
+# unbuffered. Its timing is taken from the modes instead, which is the proof of both exceptions below.
+
+# test_mode is a static input. Both functional modes hold it at 0 and scan_shift holds it at 1, so no mode
+# times a path from it. Left timed, repair chased its path through the clamp enable to scan_out[17:16]
+# (12 ps of budget at the functional period).
+set_false_path -from [get_ports test_mode]
+
+# scan_en is held at 0 in both functional modes, and scan_shift times it at 10 ns with a 4 ns input budget.
+# No mode times its setup at the functional period, so it gets none here and repair builds its tree for
+# slew and load only. Hold stays, since the shift paths' hold is repaired with the functional paths.
+set_false_path -setup -from [get_ports scan_en]

@@ -11,6 +11,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The repair itself is the router's own round (PNR_ECO_REPAIR), with the margins ECO_SETUP_MARGIN and
 # ECO_HOLD_MARGIN.
 remove_fillers
+source [file join $here via_rc.tcl]
 source $::env(PNR_ECO_REPAIR)
 
 # Switched domain
