@@ -28,13 +28,13 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# floorplan.tcl sizes the die again from the netlist, so this first utilization only has to fit the macros.
-export CORE_UTILIZATION    = 50
-export CORE_ASPECT_RATIO   = 0.6667
-export CORE_MARGIN         = 2.16
+# The outline is fixed at the RTL freeze: the frozen netlist at 62% utilization, 1.5 wide by 1 tall, with the
+# core 8 rows' worth of margin inside the die. floorplan.tcl reports the utilization that the netlist in
+# hand reaches in it, and warns when that leaves FLOOR_UTILIZATION by more than a point.
+export DIE_AREA            = 0 0 315.09 210.06
+export CORE_AREA           = 2.16 2.16 312.93 207.90
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/floorplan.tcl
 export FLOOR_UTILIZATION   = 62
-export FLOOR_ASPECT        = 1.5
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 1
@@ -47,9 +47,14 @@ export PLACE_DENSITY                  = 0.68
 export GPL_TIMING_DRIVEN              = 1
 export GPL_ROUTABILITY_DRIVEN         = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL           = $(FLOW_SCRIPTS)/place_prepare.tcl
 export PRE_RESIZE_TCL                 = $(FLOW_SCRIPTS)/domain_cells.tcl
 export POST_RESIZE_TCL                = $(FLOW_SCRIPTS)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL           = $(FLOW_SCRIPTS)/domain_cells.tcl
+# Electrical repair aims 10% under the slew and load limits, which sign-off holds at the slow corner with
+# its own extraction, so that the difference between the two never puts a pin over.
+export SLEW_MARGIN                    = 10
+export CAP_MARGIN                     = 10
 export SCAN_CHAINS_ON                 = 16
 export SCAN_CHAINS_SWITCHED           = 2
 
@@ -60,7 +65,13 @@ export SCAN_CHAINS_SWITCHED           = 2
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -apply_ndr none \
                                 $(PNR_SKEW_OPTION) 30
+# Repair aims past the specification's uncertainty by these margins (ps), at the tree and again in the
+# routed ECO. Sign-off's figures came within 3 ps of the flow's own on the routed design, and the fill
+# inputs, whose hold buffers at the ports cost setup, left +26 ps of setup with 5 ps asked of the ECO.
+export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 20
+export ECO_SETUP_MARGIN       = 20
+export ECO_HOLD_MARGIN        = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_finish.tcl
 

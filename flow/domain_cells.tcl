@@ -9,8 +9,8 @@ set domain [$block findGroup PD_SW]
 # Clamps kept as placed
 # Repair at the clock tree rebuilt cones of logic through four clamp cells and read the switched domain's
 # nets directly, which left those nets unclamped. The clamps are the domain's isolation cells, so none of
-# them may be resized, removed or absorbed from here on. This waits until after global placement, whose
-# port buffering would otherwise leave scan_out[17:16] on the clamps' own outputs.
+# them may be resized, removed or absorbed from here on. The AND cells are already kept from global
+# placement on (place_prepare.tcl), and this covers the rest of u_clamp and the cells that repair adds in it.
 set clamps 0
 foreach inst [$block getInsts] {
   if {[regexp {^u_clamp[./]} [$inst getName]]} {
@@ -19,6 +19,34 @@ foreach inst [$block getInsts] {
   }
 }
 puts "domain_cells: $clamps clamp cells set dont-touch"
+
+# Ports behind clamps
+# Port buffering passes over a port whose driver is dont-touch, so scan_out[17:16] get their buffers here,
+# of the cell that the other outputs got. The clamp is let go for the insertion alone.
+set port_buffer ""
+foreach bterm [$block getBTerms] {
+  set driver [[$bterm getNet] getFirstOutput]
+  if {[$bterm getIoType] eq "OUTPUT" && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set port_buffer [[[$driver getInst] getMaster] getName]
+    break
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {[$bterm getIoType] ne "OUTPUT" || $driver eq "NULL" || ![regexp {^u_clamp[./]g_bit.*[./]u_cell[./]} [[$driver getInst] getName]]} {
+    continue
+  }
+  if {$port_buffer eq ""} {
+    utl::error FLW 960 "no buffered output port to take the buffer cell from"
+  }
+  set clamp [$driver getInst]
+  $clamp setDoNotTouch 0
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_[$bterm getName] \
+    -net_name port_[$bterm getName]
+  $clamp setDoNotTouch 1
+  puts "domain_cells: [$bterm getName] buffered behind its clamp with $port_buffer"
+}
 
 proc in_domain {inst domain} {
   set group [$inst getGroup]

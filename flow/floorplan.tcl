@@ -5,13 +5,33 @@ source [file join [file dirname [info script]] scan_cells.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set site_width 0.054
-set row_height 0.270
-set margin 2.16
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
 
-# Area from the netlist
+# Outline
+# The die and core are the flow's fixed DIE_AREA and CORE_AREA, set at the RTL freeze. The core height is
+# a whole number of rows, 8q + 2 of them, so that the north macros, mirrored, sit on the row grid and on the
+# M4 pin tracks with their top edge 0.18 um under the core edge.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set rows [expr {round($core_height / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 0.001 || $rows % 8 != 2} {
+  utl::error FLW 900 [format "the core height %.3f um is not 8q + 2 rows of %.3f um" $core_height $row_height]
+}
+
+# Utilization of the netlist in hand
 # Cells are counted with their scan twins, because every flop is swapped after the floorplan and the
-# specification's utilization holds for the layout, not for the netlist as read.
+# specification's utilization holds for the layout, not for the netlist as read. Taps are estimated at
+# one a row end and one every 25 um.
 set cell_area 0.0
 set macro_area 0.0
 set scan_area 0.0
@@ -37,33 +57,16 @@ foreach inst [$block getInsts] {
     dict set module_area east [expr {[dict get $module_area east] + $area}]
   }
 }
-
-# Outline
-# The core height is a whole number of rows, 8q + 2 of them, so that the north macros, mirrored, sit on
-# the row grid and on the M4 pin tracks with their top edge 0.18 um under the core edge. The taps are
-# estimated from a first pass and added.
-set utilization [expr {$::env(FLOOR_UTILIZATION) / 100.0}]
-set aspect $::env(FLOOR_ASPECT)
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu) / $dbu}]
-set tap_total 0.0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area + $tap_total) / $utilization}]
-  set die_height [expr {(($aspect + 1) * $margin + sqrt(pow(($aspect - 1) * $margin, 2) + $aspect * $core_area)) / $aspect}]
-  set rows [expr {8 * round(($die_height - 2 * $margin) / $row_height / 8.0) + 2}]
-  set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + 2 * $margin}]
-  set die_width [expr {$aspect * $die_height}]
-  set core_width [expr {$site_width * floor(($die_width - 2 * $margin) / $site_width)}]
-  set tap_total [expr {$rows * (2 + ceil($core_width / 25.0)) * $tap_area}]
-}
-set core_lx $margin
-set core_ly $margin
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
+set tap_total [expr {$rows * (2 + ceil($core_width / 25.0)) * $tap_area}]
+set utilization [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2 (scan twins %.0f), macros %.0f, taps %.0f; core %.2f x %.2f, die %.2f x %.2f, utilization %.1f%%" \
-  $cell_area $scan_area $macro_area $tap_total $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]]
+  $cell_area $scan_area $macro_area $tap_total $core_width $core_height $die_width $die_height $utilization]
+if {abs($utilization - $::env(FLOOR_UTILIZATION)) > 1.0} {
+  utl::warn FLW 904 [format "utilization %.1f%% is more than a point from the outline's %s%%" \
+    $utilization $::env(FLOOR_UTILIZATION)]
+}
 
 # Macro field
 # Each group is two rows of macros against its core edge. Columns from west to east: the compare channel,
@@ -107,7 +110,8 @@ set row_pitch_macro [expr {8 * $row_height}]
 set rows_per_macro [expr {8 * int(ceil($macro_height / $row_pitch_macro))}]
 set south_outer $core_ly
 set south_inner [expr {$core_ly + $rows_per_macro * $row_height}]
-set north_outer [expr {$core_ly + ($rows - 174 - ($rows - 174 - 4) % 8) * $row_height}]
+set macro_rows [expr {int(ceil($macro_height / $row_height))}]
+set north_outer [expr {$core_ly + ($rows - $macro_rows - ($rows - $macro_rows - 4) % 8) * $row_height}]
 set north_inner [expr {$north_outer - $rows_per_macro * $row_height}]
 set middle_channel [expr {$north_inner - ($south_inner + $macro_height)}]
 puts [format "floorplan: middle channel %.2f um" $middle_channel]
@@ -158,7 +162,7 @@ set region_uy [expr {$south_inner + $macro_height + 4 * $row_height}]
 set region_uy [expr {$core_ly + $row_height * ceil(($region_uy - $core_ly) / $row_height)}]
 create_voltage_domain PD_SW -area [list $region_lx $core_ly $region_ux $region_uy]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_lx $core_ly $core_ux $core_uy] -site $::env(PLACE_SITE) -gap 0.54
+  -core_area [list $core_lx $core_ly $core_ux $core_uy] -site $::env(PLACE_SITE) -gap [expr {2 * $row_height}]
 source $::env(MAKE_TRACKS)
 
 set region [$block findRegion PD_SW]
@@ -185,7 +189,7 @@ set south_ports [get_ports {scan_* test_mode}]
 set axi_end [expr {min($field_lx + $channel_width, 0.5 * $die_width)}]
 set_io_pin_constraint -pin_names $west_ports -region left:*
 set_io_pin_constraint -pin_names $east_ports -region right:*
-set_io_pin_constraint -pin_names $axi_ports -region [format "top:%.2f-%.2f" $margin $axi_end]
-set_io_pin_constraint -pin_names $north_ports -region [format "top:%.2f-%.2f" $axi_end [expr {$die_width - $margin}]]
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" [expr {$region_ux + 2.0}] [expr {$die_width - $margin}]]
+set_io_pin_constraint -pin_names $axi_ports -region [format "top:%.2f-%.2f" $core_lx $axi_end]
+set_io_pin_constraint -pin_names $north_ports -region [format "top:%.2f-%.2f" $axi_end $core_ux]
+set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" [expr {$region_ux + 2.0}] $core_ux]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0

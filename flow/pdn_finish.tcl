@@ -30,6 +30,9 @@ foreach wire [$ground getSWires] {
   }
 }
 
+# Each grid stops short of the border by less than 10 um, so only gaps under that are bridged.
+set dbu [$block getDbUnitsPerMicron]
+set longest_bridge [expr {round(10.0 * $dbu)}]
 set bridges 0
 dict for {track spans} $inside {
   if {![dict exists $outside $track]} {
@@ -40,11 +43,11 @@ dict for {track spans} $inside {
     lassign $span inner_lx inner_ux
     foreach other [dict get $outside $track] {
       lassign $other outer_lx outer_ux
-      if {$outer_ux <= $inner_lx && $inner_lx - $outer_ux < 10000} {
+      if {$outer_ux <= $inner_lx && $inner_lx - $outer_ux < $longest_bridge} {
         odb::dbSBox_create $swire $layer $outer_ux $y_low $inner_lx $y_high STRIPE
         incr bridges
       }
-      if {$outer_lx >= $inner_ux && $outer_lx - $inner_ux < 10000} {
+      if {$outer_lx >= $inner_ux && $outer_lx - $inner_ux < $longest_bridge} {
         odb::dbSBox_create $swire $layer $inner_ux $y_low $outer_lx $y_high STRIPE
         incr bridges
       }
@@ -65,7 +68,6 @@ foreach supply {VDD VDD_SW VSS} {
 # eight go to VDD_SW and the two middle ones to VSS; elsewhere VDD and VSS alternate. Each bump is fed at
 # points 4 um apart along every M9 strap of its net under the pad, since a single point per bump
 # overstates the drop in the thin M9.
-set dbu [$block getDbUnitsPerMicron]
 set pitch 50.0
 set pad 16.0
 set region_ly [$region_box yMin]

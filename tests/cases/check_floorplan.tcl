@@ -33,7 +33,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach {key expected} {FLOOR_UTILIZATION 62 FLOOR_ASPECT 1.5 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7
+foreach {key expected} {FLOOR_UTILIZATION 62 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7
                          SCAN_CHAINS_ON 16 SCAN_CHAINS_SWITCHED 2} {
   set value [expr {[dict exists $settings $key] ? [dict get $settings $key] : "unset"}]
   result "setting $key" [expr {$value eq $expected}] "$value, expected $expected"
@@ -46,6 +46,9 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set ratio [expr {[$die dx] / double([$die dy])}]
 result "die ratio" [expr {abs($ratio - 1.5) <= 0.01}] [format "%.3f:1 (%.2f x %.2f um)" $ratio [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
+set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.2f [expr {$value / $dbu}]}]
+set frozen [expr {[dict exists $settings DIE_AREA] ? [lmap value [dict get $settings DIE_AREA] {format %.2f $value}] : "unset"}]
+result "outline" [expr {$outline eq $frozen}] "die $outline, flow setting DIE_AREA $frozen"
 
 set cell_area 0.0
 set macros {}
