@@ -32,12 +32,21 @@ FINAL_DIR    := $(BUILD)/final
 FINAL_DEF    := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS    := $(FINAL_DIR)/$(TOP).gds
 
-.PHONY: synth synth-check bench mutants coverage early equiv check ci signoff final model clean
+.PHONY: synth synth-check bench mutants coverage early equiv check ci signoff final final-files model clean FORCE
 
 synth: $(SYNTH_NETLIST)
 	tclsh checks/synth_summary.tcl $< $(TOP) $(MAX_CELLS) $(MAX_SLVT_PCT) | tee $(SYNTH_DIR)/summary.txt
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl design.json
+# Synthesis is keyed on its inputs' content, so that a checkout laid anew over a kept build folder does
+# not synthesize again.
+SYNTH_INPUTS := $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl tools/tools.mk design.json
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@flow/content_stamp.sh $@ $(SYNTH_INPUTS)
+
+FORCE:
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@test -n "$(QUEUE_DEPTH)" || (echo "synth: QUEUE_DEPTH not found in rtl/$(TOP).sv"; exit 1)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
@@ -116,7 +125,12 @@ ci:
 	test $$failed -eq 0
 
 # Whole sign-off from the routed layout
-final: $(FINAL_DEF) $(FINAL_GDS) flow-netlist
+# The flow runs first on every call, since its stages restart on their inputs' content, which make's dates
+# cannot show.
+final: finish
+	$(MAKE) --no-print-directory final-files
+
+final-files: $(FINAL_DEF) $(FINAL_GDS) flow-netlist
 
 $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
 	@mkdir -p $(FINAL_DIR)
@@ -127,7 +141,7 @@ $(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds
 	@mkdir -p $(FINAL_DIR)
 	cp $< $@
 
-$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds: $(SYNTH_NETLIST)
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds:
 	$(MAKE) --no-print-directory finish
 
 signoff: $(SYNTH_NETLIST) final

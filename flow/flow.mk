@@ -24,70 +24,74 @@ FLOW_SDC_COPY     := $(FLOW_RESULTS)/1_2_yosys.sdc
 # clock gates and the Q flop.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-# The netlist and SDC copies are marked old, so the flow takes them as they are and never synthesizes.
+# The netlist and SDC copies are marked old, so the flow takes them as they are and never synthesizes. So
+# are the hooks that the flow's own rules name as prerequisites, because their dates say nothing once a
+# checkout is laid anew: stages restart on their inputs' content instead (flow-freshen).
+# The flow's check-klayout is a phony prerequisite of the GDS merge, so it is marked old too, or every call
+# would merge the GDS again.
+FLOW_OLD_FILES := $(FLOW_NETLIST_COPY) $(FLOW_SDC_COPY) $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl tapcell.tcl pdn.tcl) \
+	check-klayout
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(PNR_EXE) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" PNR_SKEW_OPTION="$(PNR_SKEW_OPTION)" PNR_ECO_REPAIR=$(PNR_ECO_REPAIR) \
-	-o $(FLOW_NETLIST_COPY) -o $(FLOW_SDC_COPY)
+	$(addprefix -o ,$(FLOW_OLD_FILES))
 
 # Stage restarts
-# Each hook is tied to the first stage that reads it. When a hook is newer than that stage's database, the
-# database is removed, and the flow's own rules rebuild it and every stage after it. The final report's log
-# goes with it, since the flow knows that step by its log.
-FLOW_STAGE_2_1_floorplan          := floorplan.tcl config.mk flow.mk scan_swap.tcl scan_cells.tcl
-FLOW_STAGE_2_3_floorplan_tapcell  := tapcell.tcl
-FLOW_STAGE_2_4_floorplan_pdn      := pdn.tcl pdn_finish.tcl
-FLOW_STAGE_3_1_place_gp_skip_io   := scan_stitch.tcl scan_cells.tcl
-FLOW_STAGE_3_4_place_resized      := domain_cells.tcl place_repair.tcl
-FLOW_STAGE_4_1_cts                := cts_prepare.tcl cts_finish.tcl
-FLOW_STAGE_6_final                := final_prepare.tcl fill_domain.tcl layer_rc.tcl
-FLOW_STAGES := 2_1_floorplan 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_4_place_resized \
+# Each stage is keyed on the content of the files that it is the first to read. When their hashes differ
+# from those kept beside the results, the stage's database is removed, and the flow's own rules rebuild it
+# and every stage after it. The final report's log goes with it, since the flow knows that step by its log.
+# A database without kept hashes is rebuilt, since nothing then says what made it.
+FLOW_STAMPS  := $(FLOW_RESULTS)/inputs
+FLOW_SCRIPTS := $(FLOW_ROOT)/flow
+FLOW_STAGE_1_synth                := $(FLOW_NETLIST_COPY)
+FLOW_STAGE_2_1_floorplan          := $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl config.mk flow.mk scan_swap.tcl \
+	scan_cells.tcl) $(sort $(wildcard $(FLOW_ROOT)/constraints/*.sdc)) $(FLOW_ROOT)/tools/tools.mk
+FLOW_STAGE_2_3_floorplan_tapcell  := $(FLOW_SCRIPTS)/tapcell.tcl
+FLOW_STAGE_2_4_floorplan_pdn      := $(addprefix $(FLOW_SCRIPTS)/,pdn.tcl pdn_finish.tcl)
+FLOW_STAGE_3_1_place_gp_skip_io   := $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl scan_cells.tcl)
+FLOW_STAGE_3_3_place_gp           := $(FLOW_SCRIPTS)/place_prepare.tcl
+FLOW_STAGE_3_4_place_resized      := $(addprefix $(FLOW_SCRIPTS)/,domain_cells.tcl place_repair.tcl)
+FLOW_STAGE_4_1_cts                := $(addprefix $(FLOW_SCRIPTS)/,cts_prepare.tcl cts_finish.tcl domain_cells.tcl)
+FLOW_STAGE_6_final                := $(addprefix $(FLOW_SCRIPTS)/,final_prepare.tcl fill_domain.tcl layer_rc.tcl via_rc.tcl)
+FLOW_STAGES := 1_synth 2_1_floorplan 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_3_place_gp \
+	3_4_place_resized \
 	4_1_cts 6_final
 
 .PHONY: flow-inputs flow-freshen floorplan place cts global-route route eco finish flow-netlist flow-def flow-clean \
 	flow-picture routed-picture check-floorplan check-floorplan-faults place-report cts-report route-report \
-	place-congestion
+	place-congestion constants-report FORCE
 
+FORCE:
+
+# The netlist is copied only when its content changed, so that a synthesis that gives the same netlist
+# again restarts nothing.
 $(FLOW_NETLIST_COPY): $(FLOW_NETLIST)
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
-	cp -p $< $@
+	@cmp -s $< $@ || { echo "flow: new netlist $<"; cp $< $@; }
 
 # The SDC sources its parts from its own folder, so the copy only sources it by its full path.
 $(FLOW_SDC_COPY): $(FLOW_SDC)
 	@mkdir -p $(FLOW_RESULTS)
-	echo "source $(abspath $(FLOW_SDC))" > $@
+	@echo "source $(abspath $(FLOW_SDC))" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 flow-inputs: $(FLOW_NETLIST_COPY) $(FLOW_SDC_COPY)
 
-# The netlist copy keeps the date of synthesis, so a newer netlist restarts the flow from its first step.
 flow-freshen:
-	@if [ -f $(FLOW_RESULTS)/1_synth.odb ] && [ $(FLOW_NETLIST_COPY) -nt $(FLOW_RESULTS)/1_synth.odb ]; then \
-	  echo "flow: new netlist, restarting from 1_synth"; rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_LOGS)/6_report.log; \
-	fi
-	@for file in $(wildcard $(FLOW_ROOT)/constraints/*.sdc); do \
-	  if [ -f $(FLOW_RESULTS)/2_1_floorplan.odb ] && [ $$file -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then \
-	    echo "flow: $$(basename $$file) changed, restarting from 2_1_floorplan"; \
-	    rm -f $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_LOGS)/6_report.log; break; \
-	  fi; \
-	done
-	@for stage in $(FLOW_STAGES); do \
-	  case $$stage in \
-	    2_1_floorplan) files="$(FLOW_STAGE_2_1_floorplan)" ;; \
-	    2_3_floorplan_tapcell) files="$(FLOW_STAGE_2_3_floorplan_tapcell)" ;; \
-	    2_4_floorplan_pdn) files="$(FLOW_STAGE_2_4_floorplan_pdn)" ;; \
-	    3_1_place_gp_skip_io) files="$(FLOW_STAGE_3_1_place_gp_skip_io)" ;; \
-	    3_4_place_resized) files="$(FLOW_STAGE_3_4_place_resized)" ;; \
-	    4_1_cts) files="$(FLOW_STAGE_4_1_cts)" ;; \
-	    6_final) files="$(FLOW_STAGE_6_final)" ;; \
-	  esac; \
-	  database=$(FLOW_RESULTS)/$$stage.odb; \
-	  for file in $$files; do \
-	    if [ -f $$database ] && [ $(FLOW_ROOT)/flow/$$file -nt $$database ]; then \
-	      echo "flow: $$file changed, restarting from $$stage"; rm -f $$database $(FLOW_LOGS)/6_report.log; break; \
+	@mkdir -p $(FLOW_STAMPS)
+	@$(foreach stage,$(FLOW_STAGES),\
+	  stamp=$(FLOW_STAMPS)/$(stage).sha256; \
+	  (cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_STAGE_$(stage)))) > $$stamp.new || exit 1; \
+	  if cmp -s $$stamp.new $$stamp; then \
+	    rm $$stamp.new; \
+	  else \
+	    if [ -f $(FLOW_RESULTS)/$(stage).odb ]; then \
+	      echo "flow: inputs of $(stage) changed, restarting from it"; \
+	      rm -f $(FLOW_RESULTS)/$(stage).odb $(FLOW_LOGS)/6_report.log; \
 	    fi; \
-	  done; \
-	done
+	    mv $$stamp.new $$stamp; \
+	  fi;)
 
 floorplan: flow-inputs flow-freshen
 	$(FLOW_MAKE) floorplan
@@ -109,19 +113,19 @@ route: flow-inputs flow-freshen
 # On this platform the density fill step only copies the routed database, so the ECO takes its place and
 # writes 6_1_fill.odb, which the final report and the GDS then take up. The routed database is brought up
 # to date first, so that the flow's own rule never finds 6_1_fill.odb older than it.
-ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN  ?= 10
-
 eco: route
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(FLOW_RESULTS)/6_1_fill.odb
 
 finish: eco
 	$(FLOW_MAKE) finish
 
-$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/domain_cells.tcl \
-	$(FLOW_ROOT)/flow/fill_domain.tcl $(PNR_ECO_REPAIR)
-	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+FLOW_ECO_INPUTS := $(addprefix $(FLOW_SCRIPTS)/,eco_route.tcl domain_cells.tcl fill_domain.tcl via_rc.tcl) $(PNR_ECO_REPAIR)
+
+$(FLOW_STAMPS)/6_1_fill.sha256: FORCE
+	@cd $(FLOW_ROOT) && flow/content_stamp.sh $(abspath $@) $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_ECO_INPUTS))
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/6_1_fill.sha256
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco
 	@test $@ -nt $(FLOW_RESULTS)/5_route.odb || (echo "eco: no new $@, see $(FLOW_LOGS)/6_1_eco.log"; exit 1)
 	rm -f $(FLOW_LOGS)/6_report.log
 
@@ -197,15 +201,23 @@ FLOW_MODE      ?= func
 FLOW_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_SLOW_LIBS))
 ROUTED_DB      ?= $(FLOW_RESULTS)/6_final.odb
 
-route-report: $(ROUTED_DB)
-	cd $(FLOW_WORK) && FLOW_HOME=$(FLOW_HOME) FLOW_DB=$< FLOW_MODE_SDC=$(FLOW_ROOT)/constraints/$(FLOW_MODE).sdc \
-	  FLOW_SPEF=$(FLOW_RESULTS)/$(basename $(notdir $<))_$(FLOW_MODE).spef SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" \
+route-report: | $(ROUTED_DB)
+	cd $(FLOW_WORK) && FLOW_HOME=$(FLOW_HOME) FLOW_DB=$(ROUTED_DB) FLOW_MODE_SDC=$(FLOW_ROOT)/constraints/$(FLOW_MODE).sdc \
+	  FLOW_SPEF=$(FLOW_RESULTS)/$(basename $(notdir $(ROUTED_DB)))_$(FLOW_MODE).spef SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" \
 	  $(PNR_EXE) -threads $(or $(NUM_CORES),8) -exit $(FLOW_ROOT)/flow/report_routed.tcl \
-	  > $(FLOW_REPORTS)/$(basename $(notdir $<))_$(FLOW_MODE).txt 2>&1
-	grep -A12 "== summary" $(FLOW_REPORTS)/$(basename $(notdir $<))_$(FLOW_MODE).txt
+	  > $(FLOW_REPORTS)/$(basename $(notdir $(ROUTED_DB)))_$(FLOW_MODE).txt 2>&1
+	grep -A12 "== summary" $(FLOW_REPORTS)/$(basename $(notdir $(ROUTED_DB)))_$(FLOW_MODE).txt
 
 # Overflow estimate of the placed design, from a global route that is thrown away
 place-congestion: $(FLOW_RESULTS)/3_place.odb
 	cd $(FLOW_WORK) && FLOW_DB=$< FLOW_CONGESTION=$(FLOW_REPORTS)/3_place_congestion.rpt \
 	  $(PNR_EXE) -threads $(or $(NUM_CORES),8) -exit $(FLOW_ROOT)/flow/congestion.tcl > $(FLOW_LOGS)/3_place_congestion.log 2>&1
 	grep -E "GRT-(0115|9010|9012)" $(FLOW_LOGS)/3_place_congestion.log || true
+
+# Nets that a mode holds constant, on the final layout with its extracted parasitics
+constants-report: | $(FLOW_RESULTS)/6_final.odb
+	cd $(FLOW_WORK) && FLOW_HOME=$(FLOW_HOME) FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_SDC=$(abspath $(FLOW_SDC)) \
+	  FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef SLOW_LIBS="$(FLOW_SLOW_LIBS)" \
+	  $(PNR_EXE) -threads $(or $(NUM_CORES),8) -exit -no_init $(FLOW_ROOT)/flow/report_constants.tcl \
+	  > $(FLOW_REPORTS)/6_final_constants.txt 2>&1
+	sed -n '/^report_constants/,$$p' $(FLOW_REPORTS)/6_final_constants.txt
