@@ -84,7 +84,8 @@ module larkana_uoc #(
   logic rst_q_n;
   logic iso_q;
   logic flush_q;
-  logic clamp_enable;
+  // Kept by name, since the power intent names this net as the isolation signal.
+  (* keep *) logic clamp_enable;
 
   always_ff @(posedge clk) begin
     iso_q <= pm_iso_en;

@@ -26,7 +26,7 @@ CHECK_MODELS  := $(CHECKS_DIR)/cells.v $(CHECKS_CASES)/clock_gate_models.v sim/f
 CHECK_SIM      = $(SIM_RUN) $(SIM_GATE_OPTS) -I $(CHECKS_CASES)
 CHECK_RTL      = $(shell $(CHECKS_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-CHECKS := check-scan check-reset check-power-down check-clamps check-targets check-routed
+CHECKS := check-scan check-reset check-power-down check-clamps check-upf check-targets check-routed
 
 .PHONY: checks checks-faults check-layout $(CHECKS) $(addsuffix -fault,$(CHECKS))
 
@@ -46,11 +46,12 @@ check_fault = if $(1) > $(2) 2>&1; then echo "$(3): the fault was not found, see
 
 # Layout netlist, DEF and switched cells
 # The database is compared by hand rather than named as a prerequisite, because the Makefile's rule for
-# 6_final.odb would otherwise start synthesis and the flow.
+# 6_final.odb would otherwise start synthesis and the flow. It is known by its date, which only the flow
+# sets, and the export script by its content.
 check-layout:
 	@test -n "$(CHECK_DB)" || { echo "checks: no layout database in $(CHECKS_RESULTS)"; exit 1; }
 	@mkdir -p $(CHECK_LAYOUT)
-	@source="$(abspath $(CHECK_DB)) $$(stat -c %Y $(CHECK_DB)) $$(stat -c %Y $(CHECKS_CASES)/export_layout.tcl)"; \
+	@source="$(abspath $(CHECK_DB)) $$(stat -c %Y $(CHECK_DB)) $$(sha256sum < $(CHECKS_CASES)/export_layout.tcl)"; \
 	if [ ! -f $(CHECK_MEMBERS) ] || [ "$$(cat $(CHECK_LAYOUT)/source 2>/dev/null)" != "$$source" ]; then \
 	  echo "checks: netlist and DEF of $(CHECK_DB)"; rm -f $(CHECK_LAYOUT)/source; \
 	  LAYOUT_DB=$(abspath $(CHECK_DB)) LAYOUT_OUT=$(abspath $(CHECK_LAYOUT)) $(PNR_EXE) -exit -no_init \
@@ -112,6 +113,26 @@ check-clamps-fault: check-layout
 	@$(call bad_layout,bypass-clamp,$(CHECK_DEF),bypass_clamp.def)
 	@$(call check_fault,$(CHECKS_PYTHON) $(CHECKS_CASES)/clamp_check.py --netlist $(CHECK_LAYOUT)/bad/bypass_clamp.v --domain-cells $(CHECK_MEMBERS),$(CHECK_LAYOUT)/bad/clamps_netlist.log,check-clamps on a netlist with a clamp bypassed)
 	@$(call check_fault,$(CHECKS_PYTHON) $(CHECKS_CASES)/clamp_check.py --def $(CHECK_LAYOUT)/bad/bypass_clamp.def,$(CHECK_LAYOUT)/bad/clamps_def.log,check-clamps on a DEF with a clamp bypassed)
+
+# Power intent against the layout: PD_SW's cells, the isolation signal, the clamps and the supplies
+CHECK_UPF ?= upf/$(TOP).upf
+upf_run = $(CHECKS_PYTHON) $(CHECKS_CASES)/check_upf.py --upf $(1) --netlist $(CHECK_NETLIST) --def $(2) \
+	--domain-cells $(CHECK_MEMBERS) --rtl rtl/$(TOP).sv
+# A bad input counts as found only when the item it breaks fails.
+upf_fault = $(call check_fault,$(call upf_run,$(1),$(2)),$(3),$(4)); \
+	grep -q "^FAIL $(5)\." $(3) || { echo "$(4): item $(5) did not fail, see $(3)"; exit 1; }
+
+check-upf: check-layout
+	@$(call check_pass,$(call upf_run,$(CHECK_UPF),$(CHECK_DEF)),$(CHECK_LAYOUT)/upf.log,check-upf)
+
+# The isolation signal iso_q, PD_SW without the tag macro's wrapper, and a clamp placed in the region
+check-upf-fault: check-layout
+	@$(call bad_layout,isolation-signal,$(CHECK_UPF),isolation_signal.upf)
+	@$(call bad_layout,element-out,$(CHECK_UPF),element_out.upf)
+	@$(call bad_layout,clamp-in-region,$(CHECK_DEF),clamp_in_region.def)
+	@$(call upf_fault,$(CHECK_LAYOUT)/bad/isolation_signal.upf,$(CHECK_DEF),$(CHECK_LAYOUT)/bad/upf_signal.log,check-upf with iso_q as the isolation signal,b)
+	@$(call upf_fault,$(CHECK_LAYOUT)/bad/element_out.upf,$(CHECK_DEF),$(CHECK_LAYOUT)/bad/upf_element.log,check-upf with an element left out of PD_SW,a)
+	@$(call upf_fault,$(CHECK_UPF),$(CHECK_LAYOUT)/bad/clamp_in_region.def,$(CHECK_LAYOUT)/bad/upf_clamp.log,check-upf with a clamp in the region,c)
 
 # Targets that sign-off does not measure
 # Cell count and SLVT share come from the synthesis summary, utilization and outline from the floorplan

@@ -127,17 +127,65 @@ def float_output(text, design, wires, directions):
     reader.error("bad layout: no register found behind dc_done")
 
 
+def clamp_in_region(text, design, wires, directions):
+    clamps = clamp_cells(design, wires, directions)
+    name = clamps[len(clamps) // 2][0]
+    region = re.search(r"^REGIONS \d+ ;\s*- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not region:
+        reader.error("bad layout: no region in the DEF")
+    lx, ly, ux, uy = map(int, region.group(2, 3, 4, 5))
+    # A row of the region's top strip, halfway along it, on the kit's site grid (0.054 by 0.27 um)
+    x, y = lx + (ux - lx) // 2 // 54 * 54, uy - 2 * 270
+    escaped = re.escape(name.replace("[", "\\[").replace("]", "\\]"))
+    placed = re.compile(rf"^(\s*- {escaped} \S+ \+ PLACED \( )-?\d+ -?\d+( \))", re.M)
+    text, count = placed.subn(rf"\g<1>{x} {y}\g<2>", text, count=1)
+    if count != 1:
+        reader.error(f"bad layout: no placed component {name} in the DEF")
+    print(f"bad layout: {name} placed at ({x / 1000:g}, {y / 1000:g}), inside region {region.group(1)}")
+    return text
+
+
+# UPF faults
+def isolation_signal(text, design, wires, directions):
+    """The registered isolation enable alone, without test_mode, as the UPF first named it"""
+    text, count = re.subn(r"-isolation_signal (?!iso_q\s)\S+", "-isolation_signal iso_q", text)
+    if count != 1:
+        reader.error("bad layout: no isolation signal other than iso_q in the UPF")
+    print("bad layout: the isolation signal is iso_q")
+    return text
+
+
+def element_out(text, design, wires, directions):
+    """PD_SW's elements as the children of u_wg_hi, with the tag macro's wrapper left out"""
+    children = sorted({"u_wg_hi/" + re.split(r"[/.]", name[len("u_wg_hi/"):])[0]
+                       for name in design.instances if name.startswith("u_wg_hi/")})
+    if "u_wg_hi/u_tag" not in children:
+        reader.error("bad layout: no u_wg_hi/u_tag in the netlist")
+    children.remove("u_wg_hi/u_tag")
+    text, count = re.subn(r"(create_power_domain PD_SW -elements )\{u_wg_hi\}", lambda match: match.group(1) +
+                          "{" + " ".join(children) + "}", text)
+    if count != 1:
+        reader.error("bad layout: no PD_SW with element u_wg_hi in the UPF")
+    print(f"bad layout: PD_SW lists {len(children)} children of u_wg_hi, without u_wg_hi/u_tag")
+    return text
+
+
 # Faults by name
 # bypass-clamp moves the loads of one clamp output to its input, in the netlist or the DEF. scan-enable ties
 # low the scan enable of one switched flop. clamp-test takes test_mode out of the clamp enable, which then
-# follows iso_q alone. float-output leaves the data input of the dc_done register open.
+# follows iso_q alone. float-output leaves the data input of the dc_done register open. clamp-in-region moves
+# one clamp into the switched region of the DEF. In the UPF, isolation-signal names iso_q as the isolation
+# signal, and element-out leaves the tag macro's wrapper out of PD_SW.
 FAULTS = {"bypass-clamp": bypass_clamp_netlist, "scan-enable": scan_enable,
           "clamp-test": clamp_test, "float-output": float_output}
+DEF_FAULTS = {"bypass-clamp": bypass_clamp_def, "clamp-in-region": clamp_in_region}
+UPF_FAULTS = {"isolation-signal": isolation_signal, "element-out": element_out}
 
 
 def main():
     if len(sys.argv) != 5:
-        print(f"usage: make_bad_layout.py {'|'.join(FAULTS)} NETLIST SOURCE TARGET (SOURCE is the netlist or a DEF)")
+        print(f"usage: make_bad_layout.py {'|'.join(FAULTS | DEF_FAULTS | UPF_FAULTS)} NETLIST SOURCE TARGET "
+              "(SOURCE is the netlist, a DEF or a UPF)")
         sys.exit(2)
     fault, netlist_path, source, target = sys.argv[1:]
     directions = reader.pin_directions()
@@ -145,12 +193,11 @@ def main():
     wires = reader.Connectivity(design, directions)
     with open(source) as handle:
         text = handle.read()
-    if source.endswith(".def"):
-        if fault != "bypass-clamp":
-            reader.error(f"bad layout: {fault} applies to the netlist only")
-        text = bypass_clamp_def(text, design, wires, directions)
-    else:
-        text = FAULTS[fault](text, design, wires, directions)
+    kind, faults = {".def": ("a DEF", DEF_FAULTS), ".upf": ("a UPF", UPF_FAULTS)}.get(
+        source[source.rfind("."):], ("the netlist", FAULTS))
+    if fault not in faults:
+        reader.error(f"bad layout: {fault} does not apply to {kind}")
+    text = faults[fault](text, design, wires, directions)
     with open(target, "w") as handle:
         handle.write(text)
 
