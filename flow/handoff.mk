@@ -1,97 +1,186 @@
 # Hand-off views of the routed block
 
-HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_WORK    := $(HANDOFF_DIR)/work
-HANDOFF_RESULTS := $(or $(FLOW_RESULTS),$(BUILD)/flow/results/asap7/$(TOP)/base)
-HANDOFF_DB      := $(HANDOFF_RESULTS)/6_final.odb
-HANDOFF_INPUTS  := $(HANDOFF_DB) $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_RESULTS)/6_final.spef
-HANDOFF_SOURCE  := $(HANDOFF_WORK)/source
+# Every path can be set on the command line or in the environment, so that the views of another layout can
+# be written elsewhere, e.g. make handoff HANDOFF_RESULTS=DIR HANDOFF_DIR=OUT.
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_WORK    ?= $(HANDOFF_DIR)/work
+HANDOFF_RESULTS ?= $(or $(FLOW_RESULTS),$(BUILD)/flow/results/asap7/$(TOP)/base)
+HANDOFF_DB      ?= $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_GDS_IN  ?= $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_SPEF_IN ?= $(HANDOFF_RESULTS)/6_final.spef
+HANDOFF_UPF_IN  ?= upf/$(TOP).upf
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func func_sw_off scan_shift
+# Timing models: func with both supplies on, func_sw_off with VDD_SW off and isolation on
+HANDOFF_MODEL_MODES := func func_sw_off
 HANDOFF_THREADS ?= $(TOOL_THREADS)
 HANDOFF_RUN      = $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit -no_init
 
 # Liberty by corner, as the platform lists them for the flow's Vt flavours
 # The macro has a typical view only, which serves every corner.
-HANDOFF_LIB_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
+HANDOFF_LIB_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
 HANDOFF_VTS     := $(shell sed -n 's/^export *ASAP7_USE_VT *= *//p' flow/config.mk)
-handoff_libs     = $(foreach vt,$(HANDOFF_VTS),$(addprefix $(HANDOFF_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+handoff_lib_names = $(foreach vt,$(HANDOFF_VTS),$(addprefix asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
-	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(HANDOFF_LIB_DIR)/fakeram7_64x256.lib
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) fakeram7_64x256.lib
+handoff_libs      = $(addprefix $(HANDOFF_LIB_DIR)/,$(call handoff_lib_names,$(1)))
 
+# The views, one KIND:FILE:CORNER:MODE word each, which the manifest lists in this order
+HANDOFF_VIEWS := GDS:$(TOP).gds:-:- LEF:$(TOP).lef:-:- netlist:$(TOP).v:-:- DEF:$(TOP).def:-:- \
+	$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),Liberty:$(TOP)_$(mode)_$(corner).lib:$(corner):$(mode))) \
+	$(foreach corner,$(HANDOFF_CORNERS),SPEF:$(TOP)_$(corner).spef:$(corner):-) \
+	$(foreach mode,$(HANDOFF_MODES),SDC:$(TOP)_$(mode).sdc:-:$(mode)) \
+	UPF:$(TOP).upf:-:-
+HANDOFF_FILES  := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(word 2,$(subst :, ,$(view))))
 HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/$(TOP).,v def lef)
-HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
-HANDOFF_SPEFS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
-HANDOFF_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
-HANDOFF_FILES  := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_LAYOUT) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
-	$(HANDOFF_DIR)/$(TOP).upf
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST
 
-# The views are written from an SDC without set_driving_cell, since write_timing_model counts the clock
-# port's driving cell into every arc.
-HANDOFF_VIEW_SDCS := $(patsubst constraints/%,$(HANDOFF_WORK)/sdc/%,$(wildcard constraints/*.sdc))
+# Restarts by content
+# Each input has a stamp of its sha256 sums. The stamp's rule runs on every call, since it depends on the
+# phony handoff-force, but flow/content_stamp.sh writes the stamp again only when a sum changes, so a view
+# that depends on the stamp is rebuilt on new content and never on a new date alone. The flow's results and
+# the platform's libraries are hashed by their names in their own folder, so that the stamp stays the same
+# when that folder is reached by another path. The database is not named as a prerequisite, because the
+# Makefile's rule for 6_final.odb would otherwise start synthesis and the flow.
+HANDOFF_STAMPS     = $(HANDOFF_WORK)/stamps
+HANDOFF_STAMP_TOOL = sh $(abspath flow/content_stamp.sh)
+handoff_stamp      = $(HANDOFF_STAMP_TOOL) $(abspath $@) $(1)
+handoff_stamp_in   = cd $(dir $(1)) && $(HANDOFF_STAMP_TOOL) $(abspath $@) $(notdir $(1))
+handoff_need       = for file in $(1); do test -f $$file || { echo "handoff: no $$file $(2)"; exit 1; }; done
 
-.PHONY: handoff handoff-source check-views check-views-fault
+# Each mode's SDC and the files it sources, two levels deep: sources named relative to the SDC's own folder
+# ([file join $$here NAME]) and sources by full path. The sessions read copies of the files under
+# constraints/ in a folder of their own, so a source that this list misses stops the session.
+handoff_sources    = $(shell sed -n -e 's/^[[:space:]]*source[[:space:]]*\[file join \$$here \([^]]*\)\].*/constraints\/\1/p' \
+	-e 's/^[[:space:]]*source[[:space:]][[:space:]]*\(\/[^[:space:]]*\).*/\1/p' $(1))
+handoff_mode_level = $(sort $(1) $(call handoff_sources,$(filter constraints/%,$(1))))
+handoff_mode_reads = $(call handoff_mode_level,$(call handoff_mode_level,constraints/$(1).sdc))
 
-handoff: $(HANDOFF_FILES)
+.PHONY: handoff handoff-force check-views check-views-fault
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_MANIFEST)
 	@ls -l $^
 
-# The database is compared by hand rather than named as a prerequisite, because the Makefile's rule for
-# 6_final.odb would otherwise start synthesis and the flow. The stamp changes only with the inputs.
-$(HANDOFF_SOURCE): handoff-source
-	@mkdir -p $(@D)
-	@for file in $(HANDOFF_INPUTS); do \
-	  test -f $$file || { echo "handoff: no $$file, run make finish"; exit 1; }; \
-	done
-	@stat -c '%n %Y' $(HANDOFF_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+handoff-force:
+
+# The stamps are named here as well as made by the rules below, so that make never takes one for an
+# intermediate file and deletes it.
+HANDOFF_STAMP_FILES = $(addprefix $(HANDOFF_STAMPS)/,routed_db routed_gds routed_spef upf tool handoff_layout.tcl \
+	handoff_model.tcl handoff_sdc.tcl $(addprefix mode_,$(HANDOFF_MODES)) $(addprefix libs_,$(HANDOFF_CORNERS)))
+
+$(HANDOFF_STAMP_FILES): handoff-force
+
+$(HANDOFF_STAMPS)/routed_db: handoff-force
+	@$(call handoff_need,$(HANDOFF_DB),(run make finish))
+	@$(call handoff_stamp_in,$(HANDOFF_DB))
+
+$(HANDOFF_STAMPS)/routed_gds: handoff-force
+	@$(call handoff_need,$(HANDOFF_GDS_IN),(run make finish))
+	@$(call handoff_stamp_in,$(HANDOFF_GDS_IN))
+
+$(HANDOFF_STAMPS)/routed_spef: handoff-force
+	@$(call handoff_need,$(HANDOFF_SPEF_IN),(run make finish))
+	@$(call handoff_stamp_in,$(HANDOFF_SPEF_IN))
+
+# The router's executable, so that another build of it writes the views again
+$(HANDOFF_STAMPS)/tool: handoff-force
+	@tool=$$(command -v $(PNR_EXE)) || { echo "handoff: no router $(PNR_EXE) (PNR_EXE)"; exit 1; }; \
+	tool=$$(readlink -f $$tool); cd $$(dirname $$tool) && $(HANDOFF_STAMP_TOOL) $(abspath $@) $$(basename $$tool)
+
+$(HANDOFF_STAMPS)/upf: handoff-force
+	@$(call handoff_stamp,$(HANDOFF_UPF_IN))
+
+$(HANDOFF_STAMPS)/handoff_%.tcl: flow/handoff_%.tcl handoff-force
+	@$(call handoff_stamp,$<)
+
+$(HANDOFF_STAMPS)/libs_%: handoff-force
+	@cd $(HANDOFF_LIB_DIR) && $(HANDOFF_STAMP_TOOL) $(abspath $@) $(call handoff_lib_names,$*)
+
+$(foreach mode,$(HANDOFF_MODES),$(eval HANDOFF_READS_$(mode) = $$(call handoff_mode_reads,$(mode))))
+
+$(HANDOFF_STAMPS)/mode_%: handoff-force
+	@$(call handoff_stamp,$(HANDOFF_READS_$*))
+
+# A session's copy of the constraints that a mode reads, with the lines that match $(2) left out
+handoff_mode_copy = rm -rf $(3) && mkdir -p $(3) && \
+	for file in $(filter constraints/%,$(HANDOFF_READS_$(1))); do sed '$(2)' $$file > $(3)/$$(basename $$file) || exit 1; done
+
+# Every view is written under a temporary name and moved into place when its session has passed, so that a
+# session that breaks off leaves no view newer than its inputs.
 
 # Layout
-$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_SOURCE)
-	cp $(HANDOFF_RESULTS)/6_final.gds $@
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_STAMPS)/routed_gds
+	@mkdir -p $(@D)
+	cp $(HANDOFF_GDS_IN) $@.tmp && mv $@.tmp $@
 
-$(HANDOFF_LAYOUT) &: $(HANDOFF_SOURCE) flow/handoff_layout.tcl
-	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$(HANDOFF_DIR)/$(TOP) $(HANDOFF_RUN) flow/handoff_layout.tcl \
+$(HANDOFF_LAYOUT) &: $(HANDOFF_STAMPS)/routed_db $(HANDOFF_STAMPS)/handoff_layout.tcl $(HANDOFF_STAMPS)/tool
+	@mkdir -p $(HANDOFF_WORK)/layout
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$(HANDOFF_WORK)/layout/$(TOP) $(HANDOFF_RUN) flow/handoff_layout.tcl \
 	  > $(HANDOFF_WORK)/layout.log 2>&1 || (tail -n 20 $(HANDOFF_WORK)/layout.log; exit 1)
+	for view in v def lef; do mv $(HANDOFF_WORK)/layout/$(TOP).$$view $(HANDOFF_DIR)/$(TOP).$$view || exit 1; done
 
 # Parasitics
 # ASAP7 has one set of extraction rules, so the final extraction serves every corner.
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_SOURCE)
-	cp $(HANDOFF_RESULTS)/6_final.spef $@
-
-# Timing models, func mode, one session a corner
-# With several corners loaded, the fast view gets the slow corner's clock-to-output.
-$(HANDOFF_WORK)/sdc/%.sdc: constraints/%.sdc
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_STAMPS)/routed_spef
 	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	cp $(HANDOFF_SPEF_IN) $@.tmp && mv $@.tmp $@
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_VIEW_SDCS) flow/handoff_model.tcl $(HANDOFF_SOURCE)
-	HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$< \
-	  HANDOFF_SDC=$(HANDOFF_WORK)/sdc/func.sdc HANDOFF_LIB=$@ $(HANDOFF_RUN) flow/handoff_model.tcl \
-	  > $(HANDOFF_WORK)/model_$*.log 2>&1 || (tail -n 20 $(HANDOFF_WORK)/model_$*.log; exit 1)
+# Timing models, one session a mode and corner
+# With several corners loaded, the fast view gets the slow corner's clock-to-output. The models are written
+# from an SDC without set_driving_cell, since write_timing_model counts the clock port's driving cell into
+# every arc.
+define handoff_model_rule
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_DIR)/$(TOP)_$(2).spef $(HANDOFF_STAMPS)/routed_db \
+	$(HANDOFF_STAMPS)/handoff_model.tcl $(HANDOFF_STAMPS)/mode_$(1) $(HANDOFF_STAMPS)/libs_$(2) $(HANDOFF_STAMPS)/tool
+	@$$(call handoff_mode_copy,$(1),/^[[:space:]]*set_driving_cell/d,$(HANDOFF_WORK)/model_$(1)_$(2))
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$$(call handoff_libs,$(2))" HANDOFF_DB=$(HANDOFF_DB) \
+	  HANDOFF_SPEF=$$< HANDOFF_SDC=$(HANDOFF_WORK)/model_$(1)_$(2)/$(1).sdc HANDOFF_LIB=$$@.tmp \
+	  $$(HANDOFF_RUN) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$(1)_$(2).log 2>&1 \
+	  || (tail -n 20 $(HANDOFF_WORK)/model_$(1)_$(2).log; exit 1)
+	mv $$@.tmp $$@
+endef
+$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_model_rule,$(mode),$(corner)))))
 
 # Constraints, one flat file a mode
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) $(HANDOFF_DIR)/$(TOP)_SS.spef \
-	flow/handoff_sdc.tcl $(HANDOFF_SOURCE)
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_STAMPS)/mode_% $(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_STAMPS)/routed_db \
+	$(HANDOFF_STAMPS)/handoff_sdc.tcl $(HANDOFF_STAMPS)/libs_SS $(HANDOFF_STAMPS)/tool
+	@$(call handoff_mode_copy,$*,,$(HANDOFF_WORK)/sdc_$*)
 	HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_SS.spef \
-	  HANDOFF_MODE_SDC=$< HANDOFF_SDC=$@ $(HANDOFF_RUN) flow/handoff_sdc.tcl \
+	  HANDOFF_MODE_SDC=$(HANDOFF_WORK)/sdc_$*/$*.sdc HANDOFF_SDC=$@.tmp $(HANDOFF_RUN) flow/handoff_sdc.tcl \
 	  > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || (tail -n 20 $(HANDOFF_WORK)/sdc_$*.log; exit 1)
+	mv $@.tmp $@
 
 # Power intent
-$(HANDOFF_DIR)/$(TOP).upf: upf/$(TOP).upf
+$(HANDOFF_DIR)/$(TOP).upf: $(HANDOFF_STAMPS)/upf
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(HANDOFF_UPF_IN) $@.tmp && mv $@.tmp $@
 
-# Read-back of the abstract and the timing models
-VIEWS_CHECK = VIEWS_TOP=$(TOP) FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) $(OPENROAD) -no_splash -exit \
-	tests/cases/check_views.tcl
+# Manifest: kind, file, corner, mode, sha256 and commit of every view
+# It is written on every call, since the commit can change without any view changing, and replaced only when
+# its text changes. Without a git checkout of this project it fails.
+$(HANDOFF_MANIFEST): $(HANDOFF_FILES) handoff-force
+	@HANDOFF_THREADS=$(HANDOFF_THREADS) sh flow/handoff_manifest.sh $@ $(HANDOFF_DIR) $(HANDOFF_VIEWS)
 
+# Read-back of the abstract and every timing model
+VIEWS_CHECK = VIEWS_TOP=$(TOP) VIEWS_MODES="$(HANDOFF_MODEL_MODES)" VIEWS_CORNERS="$(HANDOFF_CORNERS)" \
+	FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) $(OPENROAD) -no_splash -exit tests/cases/check_views.tcl
+
+# As check_pass in tests/cases/checks.mk, with every result line shown, since they are more than 20
 check-views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS)
-	@$(call check_pass,VIEWS_DIR=$(HANDOFF_DIR) $(VIEWS_CHECK),$(HANDOFF_WORK)/check_views.txt,check-views)
+	@mkdir -p $(HANDOFF_WORK)
+	@status=0; VIEWS_DIR=$(HANDOFF_DIR) $(VIEWS_CHECK) > $(HANDOFF_WORK)/check_views.txt 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL)|FAIL |^ERROR|^[0-9]+ passed" $(HANDOFF_WORK)/check_views.txt; \
+	test $$status -eq 0 && grep -q "^PASS" $(HANDOFF_WORK)/check_views.txt \
+	  || { echo "check-views: failed, see $(HANDOFF_WORK)/check_views.txt"; exit 1; }
 
-# The check must fail when the SS view stands in for the FF one.
+# The check must fail when the SS view stands in for the FF one, in each mode on its own.
 check-views-fault: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS)
-	@rm -rf $(HANDOFF_WORK)/fault && mkdir -p $(HANDOFF_WORK)/fault
-	@ln -s $(abspath $(HANDOFF_DIR))/$(TOP).lef $(abspath $(HANDOFF_DIR))/$(TOP)_SS.lib \
-	  $(abspath $(HANDOFF_DIR))/$(TOP)_TT.lib $(HANDOFF_WORK)/fault/
-	@cp $(HANDOFF_DIR)/$(TOP)_SS.lib $(HANDOFF_WORK)/fault/$(TOP)_FF.lib
-	@$(call check_fault,VIEWS_DIR=$(HANDOFF_WORK)/fault $(VIEWS_CHECK),$(HANDOFF_WORK)/check_views_fault.txt,check-views-fault)
+	@for mode in $(HANDOFF_MODEL_MODES); do \
+	  fault=$(HANDOFF_WORK)/fault_$$mode; \
+	  rm -rf $$fault && mkdir -p $$fault || exit 1; \
+	  ln -s $(abspath $(HANDOFF_DIR))/$(TOP).lef $(abspath $(HANDOFF_MODELS)) $$fault/ || exit 1; \
+	  rm $$fault/$(TOP)_$${mode}_FF.lib && cp $(HANDOFF_DIR)/$(TOP)_$${mode}_SS.lib $$fault/$(TOP)_$${mode}_FF.lib || exit 1; \
+	  $(call check_fault,VIEWS_DIR=$$fault $(VIEWS_CHECK),$(HANDOFF_WORK)/check_views_fault_$$mode.txt,check-views-fault ($$mode SS as FF)); \
+	done
