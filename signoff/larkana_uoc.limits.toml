@@ -87,3 +87,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_hit_uops_per_cycle"
 min = 8.0
+
+# Outline fixed at the RTL freeze: the frozen netlist at 62% utilization gives a die of 315.09 x 210.06 um.
+[[goal]]
+figure = "die_area_um2"
+max = 66190
