@@ -144,8 +144,11 @@ $(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds:
 	$(MAKE) --no-print-directory finish
 
+# SIGNOFF_ARGS takes --record after a change that moves the main figures.
+SIGNOFF_ARGS ?=
+
 signoff: $(SYNTH_NETLIST) final
-	$(SIGNOFF) run $(CONFIG) -j 8
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check
 
 # Protocol models, outside CI; they need the rumur package

@@ -22,3 +22,10 @@ set_false_path -from [get_ports test_mode]
 # No mode times its setup at the functional period, so it gets none here and repair builds its tree for
 # slew and load only. Hold stays, since the shift paths' hold is repaired with the functional paths.
 set_false_path -setup -from [get_ports scan_en]
+
+# AXI inputs against clk
+# scan_shift times every input against clk's mean arrival, which comes before the clock of the AXI
+# registers behind the clock gate, so their hold is tighter there than in the functional modes (+7.7 ps at
+# FF, against +15 ps elsewhere). The same hold check is added here, without a setup check, so that repair
+# sees it.
+set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [get_ports -filter "direction == input" s_axi_*]

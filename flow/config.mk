@@ -48,7 +48,7 @@ export GPL_TIMING_DRIVEN              = 1
 export GPL_ROUTABILITY_DRIVEN         = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL           = $(FLOW_SCRIPTS)/place_prepare.tcl
-export PRE_RESIZE_TCL                 = $(FLOW_SCRIPTS)/domain_cells.tcl
+export PRE_RESIZE_TCL                 = $(FLOW_SCRIPTS)/resize_prepare.tcl
 export POST_RESIZE_TCL                = $(FLOW_SCRIPTS)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL           = $(FLOW_SCRIPTS)/domain_cells.tcl
 # Electrical repair aims 10% under the slew and load limits, which sign-off holds at the slow corner with

@@ -20,34 +20,6 @@ foreach inst [$block getInsts] {
 }
 puts "domain_cells: $clamps clamp cells set dont-touch"
 
-# Ports behind clamps
-# Port buffering passes over a port whose driver is dont-touch, so scan_out[17:16] get their buffers here,
-# of the cell that the other outputs got. The clamp is let go for the insertion alone.
-set port_buffer ""
-foreach bterm [$block getBTerms] {
-  set driver [[$bterm getNet] getFirstOutput]
-  if {[$bterm getIoType] eq "OUTPUT" && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    set port_buffer [[[$driver getInst] getMaster] getName]
-    break
-  }
-}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set driver [$net getFirstOutput]
-  if {[$bterm getIoType] ne "OUTPUT" || $driver eq "NULL" || ![regexp {^u_clamp[./]g_bit.*[./]u_cell[./]} [[$driver getInst] getName]]} {
-    continue
-  }
-  if {$port_buffer eq ""} {
-    utl::error FLW 960 "no buffered output port to take the buffer cell from"
-  }
-  set clamp [$driver getInst]
-  $clamp setDoNotTouch 0
-  insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_[$bterm getName] \
-    -net_name port_[$bterm getName]
-  $clamp setDoNotTouch 1
-  puts "domain_cells: [$bterm getName] buffered behind its clamp with $port_buffer"
-}
-
 proc in_domain {inst domain} {
   set group [$inst getGroup]
   return [expr {$group ne "NULL" && [$group getName] eq [$domain getName]}]

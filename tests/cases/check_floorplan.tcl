@@ -224,7 +224,7 @@ proc reached {net} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {[regexp {^u_clamp[./]} [$inst getName]] && $pin eq "A"} {
+    } elseif {[regexp {^u_clamp[./]} [$inst getName]] && [string match AND2* $master] && $pin eq "A"} {
       lappend found [list clamp $inst]
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set next [output_net $inst]
