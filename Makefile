@@ -149,7 +149,7 @@ SIGNOFF_ARGS ?=
 
 signoff: $(SYNTH_NETLIST) final
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory check handoff
 
 # Protocol models, outside CI; they need the rumur package
 model:
