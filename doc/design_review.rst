@@ -237,3 +237,122 @@ The models' other counterexample, a miss kill window one cycle short, is the cas
 replayed in test=order as a lookup of the missed address sent again in cycle a+4, which must get no
 response, and in a+5, which responds in a+9, and as the program A, B, C with B missing, in which rename
 must never see the micro-op after B's taken branch.
+
+First full pass
+===============
+
+Reading the first full pass, from RTL to a whole sign-off run, showed the following faults. Each is
+closed by the run or check in its last column, or its row says why it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - FP-1
+     - The test enable of the AXI clock gate saw 331.8 ps against the 320 ps slew limit at SS in every
+       mode. The flow's constraints held ``test_mode`` at 0, so repair found no slew on its net, which runs
+       from the south edge to the north-west. The flow's extraction also left every via at zero
+       resistance, which read such nets faster than sign-off does.
+     - high
+     - ``test_mode`` gets a false path in the flow instead of a constant, proved by the modes, which all
+       hold it. Repair aims 10% under the slew and load limits, and the routed repair and final extraction
+       count the platform's via resistance. The flow reports every net that a mode holds constant.
+     - sign-off electrical on the closing run; "Closure of the first pass" (constant nets)
+   * - FP-2
+     - ``scan_en`` was left free at the functional period in the flow, so repair built a tree of 1,981
+       buffers for a path that no mode times at that speed.
+     - medium
+     - A setup-only false path from ``scan_en`` in the flow, proved by the modes (both functional modes
+       hold it at 0, ``scan_shift`` times it at 10 ns). Hold repair of the shift paths stays. The tree is
+       now about 990 buffers.
+     - "Closure of the first pass" (buffers, area and power before and after)
+   * - FP-3
+     - With the fixes above, setup fell to +26.1 ps at SS, under the +30.9 ps of the last whole run. The
+       worst paths were the fill inputs into the install flags, which carry hold buffers at the ports.
+     - medium
+     - Repair aims 20 ps past the setup uncertainty at the clock tree and in the routed ECO.
+     - sign-off slack on the closing run
+   * - FP-4
+     - The AXI inputs' hold in ``scan_shift`` at FF was +7.7 ps. That mode times them against ``clk``'s
+       mean arrival, which comes before the clock of the AXI registers behind their gate, and the flow
+       timed them against ``aclk`` only.
+     - medium
+     - The flow adds the same hold check against ``clk``, without a setup check.
+     - sign-off slack, ``scan_shift`` at FF, on the closing run
+   * - FP-5
+     - Timing-driven global placement resized 16 of the 530 clamps to other AND2 cells, and removed the
+       port buffers of 17 inputs and outputs, which left seven AXI inputs without a buffer at sign-off.
+       The UPF check found the clamps and sign-off's port-buffer item the ports.
+     - high
+     - The clamp cells are dont-touch before global placement, and every port that switches and has no
+       buffer gets one before repair at placement.
+     - check-upf (530 of 530 clamps AND2x2_ASAP7_75t_R), sign-off electrical port buffers
+   * - FP-6
+     - Global routing left about 100 edges one or two tracks over the derated capacity, at the pin edges
+       where two macros of a data channel meet.
+     - low
+     - Stands. Widening both data channels by 1.08 um moved nothing (113 edges against 95, the same
+       tightest cell at 106%), because the wires there are the pins' own escapes. Detailed routing is
+       clean.
+     - "Closure of the first pass" (trial with wider channels)
+   * - FP-7
+     - The floorplan sized the die from the netlist on every run, so any change of the netlist would move
+       the frozen outline, and it placed the north macros with a literal row count.
+     - medium
+     - The outline is the flow's fixed DIE_AREA and CORE_AREA, and the script reports the utilization
+       that a netlist reaches in it. Site, row and macro sizes come from the database.
+     - check-floorplan (outline against the setting)
+   * - FP-8
+     - The flow, synthesis and the hand-off views restarted a stage when a file was newer, so a checkout
+       laid anew reran everything and a file copied back with an old date would run nothing.
+     - medium
+     - Every stage is keyed on the sha256 of its inputs.
+     - "Closure of the first pass" (touched and edited files)
+
+Release 1.0
+===========
+
+Preparing the hand-off showed the following faults in the power intent and the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - RL-1
+     - The UPF named ``iso_q`` as the isolation signal, but the clamps take ``iso_q & ~test_mode``. A
+       UPF-aware tool would take the clamps' enable for another net, and in scan test the two differ.
+     - high
+     - Synthesis keeps ``clamp_enable`` by name, and the UPF names it.
+     - check-upf, and its run on a UPF that names ``iso_q``, which fails
+   * - RL-2
+     - The UPF had no power states, so nothing said that VDD_SW turns off while VDD stays on.
+     - medium
+     - Supply port states, power states of both domains and a power state table, with the header switch
+       stated to be the chip's.
+     - check-upf reads the file; no UPF-aware tool runs here
+   * - RL-3
+     - Nothing held the UPF to what was built, since the router cannot read it.
+     - high
+     - check_upf.py: PD_SW's members and the fence, the isolation signal at every clamp enable through
+       buffers only, the clamp cells and their polarity, the supply nets and the region's rails.
+     - check-upf on the closing layout, and its runs on two bad UPFs and a bad DEF, each failing
+   * - RL-4
+     - Only ``func`` timing models were built, so an integrator had no view of the block with VDD_SW off.
+     - medium
+     - ``func_sw_off`` models at every corner, and a manifest of every view with its hash and commit.
+     - check-views (both modes), check-views-fault
+   * - RL-5
+     - The plan's bump sites, pin layers and macro power addition differed from what the flow builds.
+     - low
+     - The plan now gives the flow's figures.
+     - reading "Larkana-UOC plan" against signoff/power_sources.toml and the floorplan

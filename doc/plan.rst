@@ -282,7 +282,11 @@ shifted through it from clamping the domain's scan outputs. Inputs into the doma
 ``uoc_way_group`` and ``uoc_clamp`` keep their hierarchy through synthesis, so that nothing of
 ``u_wg_hi`` is merged with always-on logic and the UPF element names a real instance. The UPF declares
 PD_AON (VDD, VSS) and PD_SW (VDD_SW, VSS, element ``u_wg_hi``), with an isolation strategy on the PD_SW
-outputs that uses ``pm_iso_en``, clamps to 0, sits in the parent and maps to the instantiated clamps.
+outputs whose signal is ``clamp_enable``, clamps to 0, sits in the parent and maps to the instantiated
+clamps. Synthesis keeps ``clamp_enable`` by name, so the UPF names a net that exists in the RTL, the
+synthesized netlist and the final netlist alike. The UPF also gives the supply port states (VDD and VSS
+always on, VDD_SW on or off) and the power states of both domains. The switch itself is the chip's
+header switch, so the block's UPF has no power switch.
 
 Power-down and restore
 ======================
@@ -371,9 +375,9 @@ Outline
 -------
 
 The outline follows from the macros and the cells at the fixed utilization of 62%, in a rectangle 1.5
-wide by 1 tall with west and east as the short edges. The floorplan script derives it from the
-synthesized netlist, counting each register at the size of its scan twin, since the registers are
-swapped to scan flops after the floorplan. At depth 160 this gives the following estimate:
+wide by 1 tall with west and east as the short edges. Cells are counted with each register at the size
+of its scan twin, since the registers are swapped to scan flops after the floorplan. At depth 160 this
+gives the following estimate:
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +404,9 @@ a core of 307.53 x 203.58 um (754 rows) at 61.5%.
 The RTL is frozen at commit ``b4529e5``. Its netlist (68,567 cells at depth 160, 17,690 registers) gives,
 at 62% utilization, a die of 315.09 x 210.06 um (66,188 um2, 1.500:1) and a core of 310.77 x 205.74 um
 (63,938 um2), which is 62.3% full at the floorplan. This outline is the one that joins the sign-off limits.
-From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the
+outline is a fixed setting of the flow (``DIE_AREA`` and ``CORE_AREA``). The floorplan script only reports
+the utilization that the netlist in hand reaches in it, and warns when that is more than a point from 62%.
 
 All coordinates below are in the core, with the origin at its south-west corner, and are those of the
 first placement.
@@ -544,8 +550,7 @@ Pins
      - 38
      - east of the VDD_SW region
 
-The west and east pins use M4 and M6, the north and south pins M5 and M7. Port registers sit next to
-their pins.
+The west and east pins use M4, the north and south pins M5. Port registers sit next to their pins.
 
 Timing budgets
 ==============
@@ -661,8 +666,8 @@ peak workload (back-to-back hits with fills into ways 4-7). Static drop is linea
 from the bumps above it, so the whole budget is its own. At a 0.70 V typical supply 2.4% is 16.8 mV.
 
 Sign-off takes each macro's power from Liberty, about 2.95 mW at 1.05 GHz, and adds ``power.macro_mw``.
-Data and tag macros share one master, so we set ``power.macro_mw`` to about 1.05 mW, which makes each
-macro's total at least 4 mW, the tag figure. This overstates each data macro (2.5 mW) by about 1.5 mW,
+Data and tag macros share one master, so we set ``power.macro_mw`` to 1.1 mW, which makes each macro's
+total at least 4 mW, the tag figure. This overstates each data macro (2.5 mW) by about 1.5 mW,
 which we accept as margin.
 
 .. list-table::
@@ -687,10 +692,11 @@ which we accept as margin.
      - 112 mW
 
 The grid uses M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 meshes under the bumps.
-Signals stay on M1 to M7. The bumps sit at 50 um pitch, and we assume the chip's grid is centred on the
-block, which puts six columns and four rows of sites on the die at x = 34.57 + 50i and y = 31.38 + 50j
-(die coordinates). Eight sites lie wholly over the VDD_SW region (i = 0 to 3, j = 0 and 1). Four VDD_SW
-bumps would meet the requirement without margin, so six of the eight carry VDD_SW.
+Signals stay on M1 to M7. The bumps sit at 50 um pitch on a grid that the grid script places so that
+the VDD_SW region holds four by two whole 16 um pads, which gives six columns and four rows of sites on
+the die at x = 49.28 + 50i and y = 24.95 + 50j (die coordinates). The eight sites over the region are
+i = 0 to 3, j = 0 and 1. Four VDD_SW bumps would meet the requirement without margin, so six of the eight
+carry VDD_SW and the two middle ones VSS. Elsewhere VDD and VSS alternate.
 
 .. list-table::
    :header-rows: 1
@@ -701,17 +707,16 @@ bumps would meet the requirement without margin, so six of the eight carry VDD_S
      - where
    * - VDD_SW
      - 6
-     - (i, j) = (0, 0), (1, 0), (3, 0), (1, 1), (2, 1), (3, 1)
+     - (i, j) = (0, 0), (0, 1), (1, 0), (2, 1), (3, 0), (3, 1)
    * - VDD
-     - 9
-     - (0, 1), and the sites outside the region with i + j even
+     - 8
+     - the sites outside the region with i + j even
    * - VSS
-     - 9
-     - (2, 0), and the sites outside the region with i + j odd
+     - 10
+     - (1, 1), (2, 0), and the sites outside the region with i + j odd
 
-The VDD site at (0, 1) stands over the region's west end. It feeds the south half of the west strip,
-which would otherwise be about 100 um from its nearest VDD bump, through VDD straps on M8 and M9 that
-pass over the fence without connecting into it. The two grounds are joined in metal. M9 is thin, so a
+The south half of the west strip is fed from the VDD bumps at (0, 2) and (1, 3) through the M8 and M9
+meshes, which pass over the fence without connecting into it. The two grounds are joined in metal. M9 is thin, so a
 bump feeds its rail at every point where one of that rail's M9 straps passes under its pad (16 um), not
 at one point, and the M9 straps are spaced so that at least two of each rail pass under every pad. With
 the estimates above, each VDD_SW bump carries about 9.5 mA, each VDD bump about 11 mA and each VSS bump

@@ -1,0 +1,649 @@
+==============================
+Larkana-UOC integration notes
+==============================
+
+Larkana-UOC is the security-partitioned micro-op cache of a server core. It holds 4,096 decoded
+micro-ops in 64 sets of 8 ways and delivers eight micro-ops a cycle to rename through a 160-entry op
+queue. It is one flat block, ``larkana_uoc``, in ASAP7 at 1.05 GHz (952 ps at SS, 0.63 V, 100 C), with
+18 ``fakeram7_64x256`` SRAM macros. Ways 4 to 7, the instance ``u_wg_hi``, sit on a switched supply,
+VDD_SW. Its header switches are outside the block and are driven by the SoC, and 530 clamp cells in the
+always-on domain hold every signal that leaves it. The behaviour at the ports is specified in
+"Larkana-UOC interface", and the design in "Larkana-UOC plan". These notes give the chip integrator what
+the block needs from the chip and what it hands over.
+
+The block is not signed off. The second whole sign-off run, commit ``cfd4c29`` (RTL frozen at
+``b4529e5``), ended in SIGNOFF FAIL with 28 checks passed and one real miss, a slew at the test enable of
+the AXI clock gate (see `Known limits`_). Figures are from that run unless their sentence or table names
+another.
+
+Outline and pins
+================
+
+The outline was fixed at the RTL freeze. West and east are the short edges, and the die's origin is its
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - die
+     - 315.09 x 210.06 um (66,188 um2), 1.500 : 1
+   * - core
+     - 310.77 x 205.74 um (63,938 um2), from (2.16, 2.16) to (312.93, 207.90), a margin of 2.16 um on
+       every side
+   * - utilization, second whole sign-off run, commit ``cfd4c29``
+     - 62.3% at the floorplan, 64.4% placed
+   * - signal layers
+     - M1 to M7
+   * - supply layers
+     - up to M9, with the M8 and M9 meshes under the bumps
+
+Each port group sits on the edge of the unit that reads or drives it, and its port registers sit next to
+their pins. The layout flow places the west and east pins on M4 and the north and south pins on M5. The
+hand-off LEF gives every pin's shape.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 43 9 37
+
+   * - edge
+     - ports
+     - pins
+     - where
+   * - west
+     - ``fe_*`` (fetch), ``fl_*`` (decoder fill), ``dc_*`` (domain commands)
+     - 677
+     - the whole edge, about 0.31 um apart
+   * - east
+     - ``rn_*`` (rename)
+     - 524
+     - the whole edge, about 0.40 um apart
+   * - north
+     - ``s_axi_*`` (AXI4-Lite, ``s_axi_aresetn`` included)
+     - 113
+     - north-west, above the AXI registers
+   * - north
+     - ``pm_sw_off_req``, ``pm_sw_off_ack``, ``pm_iso_en``, ``clk``, ``rst_n``, ``aclk_en``
+     - 6
+     - east of the AXI pins
+   * - south
+     - ``scan_in[17:0]``, ``scan_out[17:0]``, ``scan_en``, ``test_mode``
+     - 38
+     - east of the VDD_SW region
+
+Ports and timing budgets
+========================
+
+Every port is synchronous to ``clk``, except the ``s_axi_`` ports, which are synchronous to ``aclk``.
+Outputs change only at rising clock edges, and on every valid/ready port ready never depends on valid in
+the same cycle ("Larkana-UOC interface", section Conventions). The table gives the budgets of the
+functional modes ``func`` and ``func_sw_off``. Every minimum input and output delay is 0. The delays count
+from the mean arrival of the clock at the block's registers, so the hand-off SDC was written with the
+clock tree built. The last column is what the budget leaves inside the block before derates
+("Larkana-UOC plan", section Timing budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 12 12 8 18 7 11
+
+   * - ports
+     - edge
+     - input delay
+     - output delay
+     - clock
+     - driving cell
+     - load
+     - left inside
+   * - ``fe_*``, ``fl_*``, ``dc_*``
+     - west
+     - 430 ps
+     - 480 ps
+     - ``clk``
+     - BUFx4_ASAP7_75t_R
+     - 5 fF
+     - 492 ps in, 442 ps out
+   * - ``rn_*`` (``rn_credit`` in)
+     - east
+     - 480 ps
+     - 480 ps
+     - ``clk``
+     - BUFx4_ASAP7_75t_R
+     - 5 fF
+     - 442 ps
+   * - ``pm_sw_off_req``, ``pm_iso_en``, ``pm_sw_off_ack``
+     - north
+     - 430 ps
+     - 430 ps
+     - ``clk``
+     - BUFx4_ASAP7_75t_R
+     - 5 fF
+     - 492 ps
+   * - ``rst_n``, ``aclk_en``
+     - north
+     - 430 ps
+     - 
+     - ``clk``
+     - BUFx4_ASAP7_75t_R
+     - 
+     - 492 ps
+   * - ``clk``
+     - north
+     - clock
+     - 
+     - 
+     - BUFx4_ASAP7_75t_R
+     - 
+     - 
+   * - ``s_axi_*``
+     - north
+     - 760 ps
+     - 760 ps
+     - ``aclk``
+     - BUFx4_ASAP7_75t_R
+     - 5 fF
+     - 1,114 ps
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - south
+     - 430 ps
+     - 480 ps
+     - ``clk``
+     - BUFx4_ASAP7_75t_R
+     - 5 fF
+     - 
+   * - every port but ``clk``, in ``scan_shift``
+     - all
+     - 4.0 ns
+     - 4.0 ns
+     - ``clk`` at 10 ns
+     - BUFx4_ASAP7_75t_R
+     - 5 fF
+     - 5.97 ns
+
+The functional modes hold ``test_mode`` and ``scan_en`` at 0, so the chip must hold both low in
+functional operation. Every output is launched from a register at its edge. ``pm_iso_en`` feeds one
+register only, and every ``s_axi_`` input and output is registered on ``aclk``. The register map leaves
+``s_axi_awprot``, ``s_axi_arprot``, address bits 1:0, write data bits 31:10 and strobes 3:2 unread, and
+``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant 0.
+
+Setup is checked at SS with 30 ps of uncertainty, hold at FF with 8 ps, and both with 5% OCV on cells
+and nets and 10% on the macros.
+
+.. list-table:: Slack, second whole sign-off run, commit ``cfd4c29``
+   :header-rows: 1
+   :widths: 60 40
+
+   * - check
+     - worst slack
+   * - setup at SS, ``func`` and ``func_sw_off``
+     - +30.9 ps
+   * - hold at FF, all three modes
+     - +9.3 ps
+   * - setup, ``scan_shift``
+     - +5.51 ns
+
+Clocks
+======
+
+``clk`` is the only clock input, at 952 ps. There is no asynchronous input and no asynchronous clock, so
+the block has no synchronizer. ``aclk`` (1.904 ns, 525 MHz) is a clock that the block makes itself: it is
+the output of the AXI clock gate ``u_aclk_gate`` (ICGx1), which passes every second rising edge of
+``clk``, and the SDC declares it there as ``clk`` divided by two. The AXI4-Lite port runs on ``aclk``,
+while the configuration and counters run on ``clk``.
+
+The SoC drives ``aclk_en`` high in every core cycle that ends in an ``aclk`` rising edge, which is every
+second cycle, in the phase of its own copy of ``aclk``, so that both sides see the same edges. It must
+keep doing so while ``rst_n`` is low, because the core reset is sampled only at ``aclk`` edges
+("Larkana-UOC interface", section Clocks and the aclk phase).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - core cycle
+     - ``aclk_en``
+     - rising edge of ``clk`` that ends the cycle
+   * - n
+     - high
+     - also an ``aclk`` rising edge: ``s_axi_`` inputs are sampled and ``s_axi_`` outputs change
+   * - n+1
+     - low
+     - ``clk`` only
+   * - n+2
+     - high
+     - an ``aclk`` rising edge again
+
+The upper way group has a gate of its own, ``u_hi_gate``, an always-on cell at the edge of the VDD_SW
+region, enabled by the block's power controller. Both gates take ``test_mode`` on their test enable, so
+they pass the clock in scan test, where ``clk`` runs at 10 ns.
+
+The tree is built of LVT BUFx12 cells from the single root ``clk``, with skew bounded at 30 ps at the
+tree builder. In the routed design of "First routing" (run ``eco_q160_aclk_reset``) the ``aclk`` subtree
+held 74 registers and the VDD_SW subtree 786 registers, whose 44 buffers in 6 levels stand inside the
+region.
+
+.. list-table:: Clock figures, second whole sign-off run, commit ``cfd4c29``
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - clock insertion (latency)
+     - 343 ps
+   * - skew
+     - 43.7 ps
+   * - skew between port registers
+     - 35.9 ps
+
+Resets
+======
+
+Both resets are synchronous and active low, and both are sampled only at ``aclk`` edges, so the core and
+the register port enter and leave reset on the same edge ("Larkana-UOC interface", section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - reset
+     - shortest pulse
+     - what it does alone
+   * - ``rst_n``
+     - two core cycles, so that an ``aclk`` edge samples it low
+     - Registered at its pin by a flop that loads only at ``aclk`` edges. Drops every lookup, beat,
+       delivery and command in flight and the open AXI transfers, with no response. Clears the valid
+       bits, the pseudo-LRU state, the queue, the fill buffer, OCC, HITS, FILLS and DROPS, and sets ALLOW
+       to 0xFF, QUOTA to 512, WAY_DISABLE to 0x00 and the rename credits to 48. Rename is reset with the
+       block and returns no credit for the micro-ops that it takes up to cycle A.
+   * - ``s_axi_aresetn``
+     - acts only when an ``aclk`` edge samples it low
+     - Resets the AXI interface alone. Drops the open AXI transfers, which get no response, and keeps the
+       AXI ready outputs low. Cache, configuration, counters and core traffic carry on, and no register
+       changes.
+   * - domain reset
+     - internal
+     - Held on ``u_wg_hi`` while VDD_SW is off and for four cycles after it is restored.
+
+Let ``rst_n`` be low in core cycles s to e. The interface states no required order between the two
+resets. Either may be applied alone, and the AXI side stays in reset while either pin is sampled low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - cycle
+     - event
+   * - s+1
+     - ``fe_req_ready``, ``fl_ready`` and ``dc_ready`` are low, up to and including B
+   * - A, the first ``aclk`` edge that samples ``rst_n`` low (s+1 or s+2)
+     - the outputs up to A still carry what was computed before the reset. The core is in reset from A
+       to B-1, and its state is cleared at edges A+1 to B. From A+1,
+       ``fe_rsp_valid``, ``rn_uop_valid`` and ``dc_done`` are 0 until new work produces them.
+   * - B, the first ``aclk`` edge after A that samples ``rst_n`` high (e+2 or e+3)
+     - the core runs again
+   * - B+1
+     - the core's ready outputs may be high again
+   * - B+2
+     - the first AXI transfer after ``rst_n`` can be made
+
+The isolation register ``iso_q`` has no reset, so a core reset never opens the clamps. What the power
+controller does during a core reset is given under `Power-down and restore`_.
+
+Power-down and restore
+======================
+
+The SoC and the block step through this sequence, counted in core cycles ("Larkana-UOC interface",
+section Power handshake).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 16 66
+
+   * - step
+     - who
+     - cycle
+     - action
+   * - 1
+     - SoC
+     - r
+     - raises ``pm_sw_off_req`` and holds it high. Work accepted up to r runs with ways 4-7 on.
+   * - 2
+     - block
+     - d, at least r+1
+     - clears the valid bits and occupancy of ways 4-7, stops the upper clock and holds the domain's
+       reset. With no command running and the fill buffer empty in r, d is at most r+16. A running
+       domain switch, which takes at least 65 cycles, or waiting beats make it later.
+   * - 3
+     - block
+     - d+1
+     - raises ``pm_sw_off_ack``. Work accepted from r+1 on runs after the clear, with ways 4-7 off:
+       hits come from ways 0-3 and fills use ways 0-3 only.
+   * - 4
+     - SoC
+     - once ``pm_sw_off_ack`` is high
+     - raises ``pm_iso_en``, waits at least two core cycles and opens the header switches.
+   * - 5
+     - SoC
+     - u
+     - to restore, closes the switches, waits for the rail and drops ``pm_sw_off_req``.
+   * - 6
+     - block
+     - u+1 to u+4
+     - runs the upper clock with the domain's reset held, so its flops see four reset edges.
+   * - 7
+     - block
+     - u+5
+     - drops ``pm_sw_off_ack``.
+   * - 8
+     - SoC
+     - v, at least u+5
+     - drops ``pm_iso_en``. Lookups and beats accepted from v+2 on use ways 4-7 again.
+
+The SoC must guarantee the following.
+
+* Isolation is raised before the supply falls. ``pm_iso_en`` goes high only after ``pm_sw_off_ack`` has
+  risen, and the switches open at least two core cycles after it. The clamps take the registered copy
+  ``iso_q``, which closes them in the cycle after ``pm_iso_en`` is high.
+* ``pm_iso_en`` and ``pm_sw_off_req`` stay high for as long as VDD_SW is off. The ``func_sw_off`` mode
+  assumes both, with ``iso_q`` at 1.
+* The restore runs in the order above: the rail is up before ``pm_sw_off_req`` falls, and ``pm_iso_en``
+  falls only after ``pm_sw_off_ack`` has fallen.
+* ``aclk_en`` keeps running during a core reset, which is sampled only at ``aclk`` edges.
+
+A core reset while VDD_SW is off leaves the domain off and isolated. During the reset the power
+controller is loaded at every edge: off, with ``pm_sw_off_ack`` high, the upper clock stopped and the
+domain's reset held, if ``iso_q`` or ``pm_sw_off_req`` is high, and on otherwise. The reset clears the
+valid bits of ways 4-7 anyway, so a power-down requested before or during it is complete at once. If the
+controller is off and ``pm_sw_off_req`` is low in cycle B, the restore of steps 6 and 7 runs with u = B,
+and ``pm_sw_off_ack`` falls in B+5.
+
+Isolation raised out of this order, with the upper group on, is a SoC error, but the block stays safe.
+If ``pm_iso_en`` rises in cycle i and stays high, lookups accepted in i-2 and later do not hit ways 4-7,
+and a lookup accepted in i-3 or earlier keeps its hit. In every cycle in which ``iso_q`` is high, the
+valid bits of ways 4-7 and the occupancy in them are cleared and fills use ways 0-3, and no micro-op read
+from an isolated way is ever delivered. A request dropped before ``pm_sw_off_ack`` has risen is a SoC
+error too: the block finishes the power-down, raises the acknowledge and restores at once. A request
+raised again during a restore is served after the restore. Bits 0 and 1 of the STATUS register show
+``pm_sw_off_ack`` and ``iso_q``.
+
+Supplies and IR drop
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - supply
+     - domain
+     - what it feeds
+   * - VDD
+     - PD_AON
+     - everything but ``u_wg_hi``, including the 530 clamps (``u_clamp``, AND2x2 cells) and the gate
+       ``u_hi_gate``
+   * - VDD_SW
+     - PD_SW
+     - ``u_wg_hi``: the upper tag macro, the eight data macros of ways 4-7, their staging flops, and the
+       compare and way select of those ways
+   * - VSS
+     - both
+     - the common ground, joined in metal across the border of the region
+
+The VDD_SW region is a fence with its own grid: the south way group's footprint and four rows above its
+inner macros. Its rows are cut with a gap of 0.54 um around it, so that its rails never touch the
+always-on ones. Inputs into the domain are not clamped, and every output passes a clamp. The grid uses M1
+and M2 rails, M5, M6 and M7 straps, and M8 and M9 meshes of 2 um straps at a 6 um pitch.
+
+The bumps stand on a 50 um grid of 16 um pads, placed so that the region holds four by two whole pads.
+Six of those eight sites carry VDD_SW, and the other two carry VSS. Each bump is fed at points 4 um apart
+along every M9 strap of its net under its pad. Sign-off fed the supplies only at these points, so its
+drop figures hold for a chip bump plan that puts the same supply on each of these sites. The table gives
+the supply of every site, with its centre in um in the die's coordinates. The eight sites of the two
+lowest rows at x = 49.28 to 199.28 lie over the VDD_SW region.
+
+.. list-table:: Bump sites by centre, y in rows and x in columns
+   :header-rows: 1
+   :stub-columns: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - y / x (um)
+     - 49.28
+     - 99.28
+     - 149.28
+     - 199.28
+     - 249.28
+     - 299.28
+   * - 174.95
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 124.95
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 74.95
+     - VDD_SW
+     - VSS
+     - VDD_SW
+     - VDD_SW
+     - VSS
+     - VDD
+   * - 24.95
+     - VDD_SW
+     - VDD_SW
+     - VSS
+     - VDD_SW
+     - VDD
+     - VSS
+
+That is 24 sites: 6 VDD_SW, at (49.28, 24.95), (49.28, 74.95), (99.28, 24.95), (149.28, 74.95),
+(199.28, 24.95) and (199.28, 74.95), then 8 VDD and 10 VSS. The specification asks for at least four
+VDD_SW bumps over the region.
+
+The specification allows a static drop of at most 3% on VDD, VDD_SW and VSS at 1.25 times the power of
+the peak workload, back-to-back hits with fills into ways 4-7. Static drop is linear in current, so the
+block takes this as 2.4% at the workload's own power, which is what sign-off measures; at a 0.70 V
+typical supply that is 16.8 mV. The block was given the whole budget as its own, because it is fed
+straight from the bumps above it ("Larkana-UOC plan", section Power grid and IR drop). Sign-off measures
+the drop from the bump feed points inward, so any drop at the chip level, up to those points, adds to the
+block's.
+
+.. list-table:: Static drop and power, second whole sign-off run, commit ``cfd4c29``
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - rail
+     - power
+     - static drop
+     - limit
+   * - VDD
+     - 69.6 mW
+     - 1.28%
+     - 2.4%
+   * - VDD_SW
+     - 38.3 mW
+     - 0.86%
+     - 2.4%
+   * - VSS
+     - 108 mW
+     - 1.37%
+     - 2.4%
+
+The block draws 107.9 mW at the workload's peak, of which the macros take 73.1 mW. Power and drop rest
+on the SRAM's Liberty power plus about 1.1 mW per macro, which brings every macro to at least the
+4 mW of a tag macro and overstates each of the eight VDD_SW data macros by about 1.5 mW, so these figures
+are estimates.
+
+Test
+====
+
+The design has full scan. The flops are swapped for scan flops (SDFH) after the floorplan, and the
+chains are stitched by location with both ends near the south edge. Sixteen chains lie in the always-on
+domain (``scan_in[15:0]`` to ``scan_out[15:0]``), and two in VDD_SW (``scan_in[17:16]`` to
+``scan_out[17:16]``), which hold only flops of ``u_wg_hi``. The chains of each domain are balanced in
+length.
+
+.. list-table:: Chain lengths, "First placement" (run ``placed_first``, QUEUE_DEPTH 128)
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - chains
+     - domain
+     - flops per chain
+   * - 0 to 15
+     - always-on
+     - 927 to 928
+   * - 16 and 17
+     - VDD_SW
+     - 391
+
+These lengths are from the netlist at QUEUE_DEPTH 128. No run record gives them for the frozen netlist
+at QUEUE_DEPTH 160.
+
+The two VDD_SW chains leave through clamp bits of ``u_clamp``, whose cells are kept as placed through
+every repair, and each scan output has a port buffer. The clamp enable is ``iso_q & ~test_mode``:
+``test_mode`` high releases the clamps, so that scan data passing through the isolation register never
+clamps the switched chains. In functional operation with the domain isolated, ``scan_out[17:16]`` are
+held at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - port
+     - use
+   * - ``test_mode``
+     - scan test: both clock gates open and the clamps released. Held at 0 in functional operation.
+   * - ``scan_en``
+     - scan shift. Held at 0 in functional operation.
+   * - ``scan_in[17:0]``
+     - chain inputs, 17 and 16 for the VDD_SW chains
+   * - ``scan_out[17:0]``
+     - chain outputs, 17 and 16 through clamps
+
+Shift runs at 100 MHz on ``clk`` (10 ns) with both rails on, ``test_mode`` at 1 and ``pm_iso_en`` at 0,
+which is the ``scan_shift`` mode, with 4.0 ns of input and output budget on every port. The project's
+scan check shifts random data through all 18 chains of the final netlist at once and checks every bit at
+``scan_out``, and it passes.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the routed block to ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 18 32
+
+   * - view
+     - file
+     - corner or mode
+     - note
+   * - GDS
+     - ``larkana_uoc.gds``
+     - 
+     - the final layout
+   * - LEF
+     - ``larkana_uoc.lef``
+     - 
+     - abstract. The supply pins VDD, VDD_SW and VSS are taken from the supplies' wiring, and every
+       occupied layer is blocked over the whole die.
+   * - DEF
+     - ``larkana_uoc.def``
+     - 
+     - the final layout
+   * - netlist
+     - ``larkana_uoc.v``
+     - 
+     - the final layout's netlist, without taps, fill and decaps
+   * - Liberty
+     - ``larkana_uoc_func_SS.lib``, ``larkana_uoc_func_TT.lib``, ``larkana_uoc_func_FF.lib``
+     - SS, TT, FF; ``func``
+     - timing model of the routed block with both supplies on, one per corner, with propagated clocks and
+       extracted parasitics
+   * - Liberty
+     - ``larkana_uoc_func_sw_off_SS.lib``, ``larkana_uoc_func_sw_off_TT.lib``,
+       ``larkana_uoc_func_sw_off_FF.lib``
+     - SS, TT, FF; ``func_sw_off``
+     - timing model with VDD_SW off and isolation on, one per corner, made in the same way
+   * - SPEF
+     - ``larkana_uoc_SS.spef``, ``larkana_uoc_TT.spef``, ``larkana_uoc_FF.spef``
+     - SS, TT, FF
+     - one extraction, copied for every corner, since ASAP7 has one set of extraction rules
+   * - SDC
+     - ``larkana_uoc_func.sdc``, ``larkana_uoc_func_sw_off.sdc``, ``larkana_uoc_scan_shift.sdc``
+     - ``func``, ``func_sw_off``, ``scan_shift``
+     - one flat file per mode, written with the clock tree and the SS parasitics
+   * - UPF
+     - ``larkana_uoc.upf``
+     - 
+     - PD_AON (VDD, VSS) and PD_SW (VDD_SW, VSS, element ``u_wg_hi``), with the isolation strategy
+       mapped to the instantiated clamps
+   * - manifest
+     - ``MANIFEST``
+     - 
+     - kind, file, corner, mode, sha256 and commit of every view, the commit marked dirty when tracked
+       files had uncommitted changes
+
+The timing models are written in two modes, ``func`` and ``func_sw_off``, each library named by its
+mode and corner, and the flat SDC of each mode goes with them. No timing model is built for
+``scan_shift``, which has its flat SDC only. An integrator who needs
+``func_sw_off`` uses the ``func_sw_off`` models. The SRAM's typical view stands in the models of all
+three corners.
+
+A ``func_sw_off`` model is the block in its powered-down state. ``pm_iso_en``, ``pm_sw_off_req``,
+``scan_en`` and ``test_mode`` are held by case analysis there, so they appear as input pins without
+timing arcs, and ``scan_out[17:16]``, which leave the switched group through clamps, have no
+clock-to-output arc. Every other arc is within 0.01 ps of the ``func`` model but one setup entry on
+``s_axi_awaddr[9]``. A Liberty file cannot carry case analysis, so the integrator sets the same
+constants at the chip level when timing that state. Inputs into the powered-down group keep their setup
+and hold arcs, which is pessimistic but safe.
+
+Known limits
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - limit
+     - what it means
+   * - open slew miss
+     - In the second whole sign-off run, commit ``cfd4c29``, the test-enable pin of the AXI clock gate,
+       ``u_aclk_gate.u_icg/SE``, sees 331.8 ps against the 320 ps limit at SS in every mode. The net runs
+       from ``test_mode`` on the south edge to the gate in the north-west, and repair no longer buffers it
+       because the flow holds ``test_mode`` at 0. It is the one real miss of that run.
+   * - SRAM timing view
+     - The kit gives the SRAM a typical view only (218 ps clock to output, 50 ps setup and hold), which
+       serves every corner with a 10% derate. Every figure that rests on it, the timing models included, is
+       an estimate, and the setup and hold margins are thin, tens of picoseconds.
+   * - UPF
+     - The layout flow does not read the UPF, because the router's UPF reader stops at its supply
+       commands. The domain is built by the flow's own scripts, and the UPF is a hand-off view only.
+   * - DRC windows
+     - On this kit the sign-off deck checks only part of the die. In the second whole sign-off run,
+       commit ``cfd4c29``, it ran on 141 of the die's 704 windows and found nothing outside the 12 rules
+       that stock blocks also break (151,881 markers, not judged).
+   * - LVS
+     - ASAP7 has no LVS deck, so LVS traces metal and vias to every cell pin without extracting devices.
+   * - power and IR
+     - They rest on the SRAM's Liberty power plus a fixed addition per macro, so they are estimates.
+   * - isolation pulse
+     - A one-cycle isolation pulse out of sequence that meets a fill's occupancy move can leave the upper
+       occupancy one off. It is a SoC error case, and an assertion flags it.
+   * - ``scan_en`` tree
+     - Repair builds ``scan_en`` as a functional-speed tree of about 1,300 buffers.
+   * - global routing
+     - About 130 edges are one or two tracks over the derated capacity beside the macro pins. None is over
+       the real capacity, and detailed routing is clean.
+   * - project checks
+     - CI judges router violations, slack and electrical misses from the flow's reports, and opens and
+       shorts only by sign-off's routing check, which runs outside CI. The flow restarts a stage by file
+       date, not content. One mutant survives, a stuck clamp enable on a scan output bit that the RTL
+       ties low, which no test at the ports can see.
