@@ -111,7 +111,7 @@ check: synth-check $(FLOW_CHECKS) checks checks-faults check-views check-views-f
 
 # Continuous integration
 # Each step runs even after another has failed, and the last line counts them.
-CI_STEPS ?= synth bench mutants place finish final handoff early equiv check
+CI_STEPS ?= synth bench mutants place finish final handoff-views early equiv check
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -57,9 +57,13 @@ handoff_sources    = $(shell sed -n -e 's/^[[:space:]]*source[[:space:]]*\[file 
 handoff_mode_level = $(sort $(1) $(call handoff_sources,$(filter constraints/%,$(1))))
 handoff_mode_reads = $(call handoff_mode_level,$(call handoff_mode_level,constraints/$(1).sdc))
 
-.PHONY: handoff handoff-force check-views check-views-fault
+.PHONY: handoff handoff-views handoff-force check-views check-views-fault
 
+# The manifest names the commit, so it needs git and a checkout; CI builds the views alone.
 handoff: $(HANDOFF_FILES) $(HANDOFF_MANIFEST)
+	@ls -l $^
+
+handoff-views: $(HANDOFF_FILES)
 	@ls -l $^
 
 handoff-force:
