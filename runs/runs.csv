@@ -23,3 +23,7 @@ eco_flow_test_mode_held,build/synth 68567 cells,6_final,35.8,0,10.8,,0,41597,tes
 signoff_first,build/synth 68567 cells,6_final,44.2,0,9.2,,0,40941,whole sign-off run of f768756; IR 2.72% VDD and 2.68% VSS over 2.4%; scan_out[17:16] unbuffered
 eco_m8m9_doubled,build/synth 68567 cells,6_final,25.6,0,11.4,,0,,M8 and M9 straps 2 um at 6 um; clamps dont-touch after port buffering; flow report (SS setup; FF hold)
 signoff_second,build/synth 68567 cells,6_final,30.9,0,9.3,,0,40941,whole sign-off run of cfd4c29; IR 1.28% VDD 0.86% VDD_SW 1.37% VSS; one slew miss at u_aclk_gate SE
+closure_a,build/synth 68131 cells,6_final,26.1,0,16.1,95,0,,test_mode false path; scan_en setup-only false path; via resistance in extraction; sign-off slack and electrical (slew passes)
+congestion_wide,build/synth 68131 cells,5_1_grt,,,,113,,,trial: data channels 290 sites instead of 270; same tightest cell at 106%; not kept
+closure_e,build/synth 67850 cells,6_final,60.3,0,7.7,,0,,repair margins 20 ps; clamps dont-touch before global placement; scan_shift hold at AXI inputs; 7 ports without buffers
+closure_g,build/synth 67850 cells,6_final,42.8,0,13.9,95,0,40939,AXI hold against clk in the flow; port buffers before repair; sign-off slack and electrical pass
