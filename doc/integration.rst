@@ -11,10 +11,10 @@ always-on domain hold every signal that leaves it. The behaviour at the ports is
 "Larkana-UOC interface", and the design in "Larkana-UOC plan". These notes give the chip integrator what
 the block needs from the chip and what it hands over.
 
-The block is not signed off. The second whole sign-off run, commit ``cfd4c29`` (RTL frozen at
-``b4529e5``), ended in SIGNOFF FAIL with 28 checks passed and one real miss, a slew at the test enable of
-the AXI clock gate (see `Known limits`_). Figures are from that run unless their sentence or table names
-another.
+The block is signed off. The release run, ``make signoff`` on a fresh clone of commit ``a1d2f9b`` (RTL
+frozen at ``b4529e5``, with the clamp enable kept by name since), ended in SIGNOFF PASS in every mode with
+29 checks passed, and the project's own checks passed on the same layout. Figures are from that run,
+"Third whole sign-off run", unless their sentence or table names another.
 
 Outline and pins
 ================
@@ -33,8 +33,8 @@ south-west corner.
    * - core
      - 310.77 x 205.74 um (63,938 um2), from (2.16, 2.16) to (312.93, 207.90), a margin of 2.16 um on
        every side
-   * - utilization, second whole sign-off run, commit ``cfd4c29``
-     - 62.3% at the floorplan, 64.4% placed
+   * - utilization
+     - 62.3% at the floorplan, 64.0% placed
    * - signal layers
      - M1 to M7
    * - supply layers
@@ -170,18 +170,18 @@ register only, and every ``s_axi_`` input and output is registered on ``aclk``. 
 Setup is checked at SS with 30 ps of uncertainty, hold at FF with 8 ps, and both with 5% OCV on cells
 and nets and 10% on the macros.
 
-.. list-table:: Slack, second whole sign-off run, commit ``cfd4c29``
+.. list-table:: Slack, release run, commit ``a1d2f9b``
    :header-rows: 1
    :widths: 60 40
 
    * - check
      - worst slack
    * - setup at SS, ``func`` and ``func_sw_off``
-     - +30.9 ps
+     - +42.8 ps
    * - hold at FF, all three modes
-     - +9.3 ps
+     - +13.9 ps
    * - setup, ``scan_shift``
-     - +5.51 ns
+     - +3.96 ns
 
 Clocks
 ======
@@ -223,18 +223,18 @@ tree builder. In the routed design of "First routing" (run ``eco_q160_aclk_reset
 held 74 registers and the VDD_SW subtree 786 registers, whose 44 buffers in 6 levels stand inside the
 region.
 
-.. list-table:: Clock figures, second whole sign-off run, commit ``cfd4c29``
+.. list-table:: Clock figures, release run, commit ``a1d2f9b``
    :header-rows: 1
    :widths: 60 40
 
    * - figure
      - value
    * - clock insertion (latency)
-     - 343 ps
+     - 333 ps
    * - skew
-     - 43.7 ps
+     - 32.6 ps
    * - skew between port registers
-     - 35.9 ps
+     - 21.1 ps
 
 Resets
 ======
@@ -454,7 +454,7 @@ straight from the bumps above it ("Larkana-UOC plan", section Power grid and IR 
 the drop from the bump feed points inward, so any drop at the chip level, up to those points, adds to the
 block's.
 
-.. list-table:: Static drop and power, second whole sign-off run, commit ``cfd4c29``
+.. list-table:: Static drop and power, release run, commit ``a1d2f9b``
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -463,19 +463,19 @@ block's.
      - static drop
      - limit
    * - VDD
-     - 69.6 mW
-     - 1.28%
+     - 69.8 mW
+     - 1.00%
      - 2.4%
    * - VDD_SW
-     - 38.3 mW
-     - 0.86%
+     - 38.4 mW
+     - 1.02%
      - 2.4%
    * - VSS
      - 108 mW
-     - 1.37%
+     - 1.35%
      - 2.4%
 
-The block draws 107.9 mW at the workload's peak, of which the macros take 73.1 mW. Power and drop rest
+The block draws 108.3 mW at the workload's peak, of which the macros take 73.1 mW. Power and drop rest
 on the SRAM's Liberty power plus about 1.1 mW per macro, which brings every macro to at least the
 4 mW of a tag macro and overstates each of the eight VDD_SW data macros by about 1.5 mW, so these figures
 are estimates.
@@ -489,7 +489,7 @@ domain (``scan_in[15:0]`` to ``scan_out[15:0]``), and two in VDD_SW (``scan_in[1
 ``scan_out[17:16]``), which hold only flops of ``u_wg_hi``. The chains of each domain are balanced in
 length.
 
-.. list-table:: Chain lengths, "First placement" (run ``placed_first``, QUEUE_DEPTH 128)
+.. list-table:: Chain lengths of the closing layout (the project's scan check)
    :header-rows: 1
    :widths: 25 25 50
 
@@ -498,13 +498,13 @@ length.
      - flops per chain
    * - 0 to 15
      - always-on
-     - 927 to 928
+     - 1,056 (even chains) and 1,057 (odd chains)
    * - 16 and 17
      - VDD_SW
-     - 391
+     - 393
 
-These lengths are from the netlist at QUEUE_DEPTH 128. No run record gives them for the frozen netlist
-at QUEUE_DEPTH 160.
+The odd chains and the two VDD_SW chains invert the data between ``scan_in`` and ``scan_out``, since
+they are stitched through the flops' inverted outputs. The isolation register ``iso_q`` is on chain 3.
 
 The two VDD_SW chains leave through clamp bits of ``u_clamp``, whose cells are kept as placed through
 every repair, and each scan output has a port buffer. The clamp enable is ``iso_q & ~test_mode``:
@@ -583,8 +583,9 @@ Hand-off views
    * - UPF
      - ``larkana_uoc.upf``
      - 
-     - PD_AON (VDD, VSS) and PD_SW (VDD_SW, VSS, element ``u_wg_hi``), with the isolation strategy
-       mapped to the instantiated clamps
+     - PD_AON (VDD, VSS) and PD_SW (VDD_SW, VSS, element ``u_wg_hi``), the supply port and power
+       states (VDD_SW on or off), and the isolation strategy on ``clamp_enable``, mapped to the
+       instantiated clamps
    * - manifest
      - ``MANIFEST``
      - 
@@ -614,22 +615,19 @@ Known limits
 
    * - limit
      - what it means
-   * - open slew miss
-     - In the second whole sign-off run, commit ``cfd4c29``, the test-enable pin of the AXI clock gate,
-       ``u_aclk_gate.u_icg/SE``, sees 331.8 ps against the 320 ps limit at SS in every mode. The net runs
-       from ``test_mode`` on the south edge to the gate in the north-west, and repair no longer buffers it
-       because the flow holds ``test_mode`` at 0. It is the one real miss of that run.
    * - SRAM timing view
      - The kit gives the SRAM a typical view only (218 ps clock to output, 50 ps setup and hold), which
        serves every corner with a 10% derate. Every figure that rests on it, the timing models included, is
        an estimate, and the setup and hold margins are thin, tens of picoseconds.
    * - UPF
      - The layout flow does not read the UPF, because the router's UPF reader stops at its supply
-       commands. The domain is built by the flow's own scripts, and the UPF is a hand-off view only.
+       commands. The domain is built by the flow's own scripts, and the project's UPF check holds the UPF
+       to the final netlist and DEF (members of PD_SW, isolation signal, clamp cells, supplies). No
+       UPF-aware tool has read the file.
    * - DRC windows
-     - On this kit the sign-off deck checks only part of the die. In the second whole sign-off run,
-       commit ``cfd4c29``, it ran on 141 of the die's 704 windows and found nothing outside the 12 rules
-       that stock blocks also break (151,881 markers, not judged).
+     - On this kit the sign-off deck checks only part of the die. In the release run it ran on 141 of
+       the die's 704 windows and found nothing outside the 13 rules that stock blocks also break
+       (152,245 markers, not judged).
    * - LVS
      - ASAP7 has no LVS deck, so LVS traces metal and vias to every cell pin without extracting devices.
    * - power and IR
@@ -637,13 +635,10 @@ Known limits
    * - isolation pulse
      - A one-cycle isolation pulse out of sequence that meets a fill's occupancy move can leave the upper
        occupancy one off. It is a SoC error case, and an assertion flags it.
-   * - ``scan_en`` tree
-     - Repair builds ``scan_en`` as a functional-speed tree of about 1,300 buffers.
    * - global routing
-     - About 130 edges are one or two tracks over the derated capacity beside the macro pins. None is over
-       the real capacity, and detailed routing is clean.
+     - 95 edges are one or two tracks over the derated capacity, at the macro pin edges where two macros
+       of a data channel meet. None is over the real capacity, and detailed routing is clean.
    * - project checks
      - CI judges router violations, slack and electrical misses from the flow's reports, and opens and
-       shorts only by sign-off's routing check, which runs outside CI. The flow restarts a stage by file
-       date, not content. One mutant survives, a stuck clamp enable on a scan output bit that the RTL
-       ties low, which no test at the ports can see.
+       shorts only by sign-off's routing check, which runs outside CI. One mutant survives, a stuck clamp
+       enable on a scan output bit that the RTL ties low, which no test at the ports can see.

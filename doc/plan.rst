@@ -368,6 +368,12 @@ What each reset does at the ports, cycle by cycle, is given in "Larkana-UOC inte
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. Setup is checked at SS and hold at FF, with 5% OCV
 on cells and nets and 10% on the macros, which have a typical view only.
 
+The layout flow times all three modes at once with one set of constraints, which holds no net by case
+analysis, since repair leaves a constant net unbuffered. ``test_mode`` has a false path there and
+``scan_en`` a setup-only one, both proved by the table above, in which every mode holds ``test_mode`` and
+no mode times ``scan_en`` at the functional period. The AXI inputs also get the hold check against
+``clk`` that ``scan_shift`` makes.
+
 Floorplan
 =========
 
@@ -806,5 +812,7 @@ Besides sign-off, the project's own scripts check the following:
   ``u_wg_hi`` forced unknown and its state filled with unknowns, which must keep serving hits from ways
   0-3 with no unknown on any always-on output and return to eight ways with correct data after restore,
 * a check on the netlist and the placed design that every net leaving the region passes through a clamp,
+* a check that holds the UPF to the final netlist and DEF: the members of PD_SW and the fence, the
+  isolation signal at every clamp enable, the clamp cells and their polarity, and the supplies,
 * utilization, keep-outs, pin sides, macro orientation, chains and routing layers against this plan,
 * the SLVT share (at most 35% of cells), port-register skew and insertion delay, and the outline.

@@ -27,3 +27,4 @@ closure_a,build/synth 68131 cells,6_final,26.1,0,16.1,95,0,,test_mode false path
 congestion_wide,build/synth 68131 cells,5_1_grt,,,,113,,,trial: data channels 290 sites instead of 270; same tightest cell at 106%; not kept
 closure_e,build/synth 67850 cells,6_final,60.3,0,7.7,,0,,repair margins 20 ps; clamps dont-touch before global placement; scan_shift hold at AXI inputs; 7 ports without buffers
 closure_g,build/synth 67850 cells,6_final,42.8,0,13.9,95,0,40939,AXI hold against clk in the flow; port buffers before repair; sign-off slack and electrical pass
+signoff_third,build/synth 67850 cells,6_final,42.8,0,13.9,95,0,40699,release run: make signoff --record on a fresh clone of a1d2f9b; SIGNOFF PASS 29 passed; IR 1.00% VDD 1.02% VDD_SW 1.35% VSS; 108.3 mW

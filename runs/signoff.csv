@@ -2,15 +2,15 @@ name,figure,value
 larkana_uoc,bench_hit_uops_per_cycle,8
 larkana_uoc,bench_peak_end_ns,1664.1
 larkana_uoc,bench_peak_start_ns,773.976
-larkana_uoc,cell_area_um2,12931.5
+larkana_uoc,cell_area_um2,12689.2
 larkana_uoc,core_area_um2,63937.8
 larkana_uoc,die_area_um2,66187.8
 larkana_uoc,excepted_endpoints,0
 larkana_uoc,exceptions,9
-larkana_uoc,hold_slack_ns,0.009253
+larkana_uoc,hold_slack_ns,0.013888
 larkana_uoc,period_ns,0.952
-larkana_uoc,power_mw,107.938
-larkana_uoc,setup_slack_ns,0.030935
-larkana_uoc,synth_cells,68113
+larkana_uoc,power_mw,108.255
+larkana_uoc,setup_slack_ns,0.042847
+larkana_uoc,synth_cells,67832
 larkana_uoc,timed_endpoints,139426
-larkana_uoc,wire_length_um,1.05849e+06
+larkana_uoc,wire_length_um,1.07667e+06
