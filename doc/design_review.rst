@@ -262,7 +262,7 @@ closed by the run or check in its last column, or its row says why it stands.
      - ``test_mode`` gets a false path in the flow instead of a constant, proved by the modes, which all
        hold it. Repair aims 10% under the slew and load limits, and the routed repair and final extraction
        count the platform's via resistance. The flow reports every net that a mode holds constant.
-     - sign-off electrical on the closing run; "Closure of the first pass" (constant nets)
+     - sign-off electrical, "Third whole sign-off run"; "Closure of the first pass" (constant nets)
    * - FP-2
      - ``scan_en`` was left free at the functional period in the flow, so repair built a tree of 1,981
        buffers for a path that no mode times at that speed.
@@ -276,14 +276,14 @@ closed by the run or check in its last column, or its row says why it stands.
        worst paths were the fill inputs into the install flags, which carry hold buffers at the ports.
      - medium
      - Repair aims 20 ps past the setup uncertainty at the clock tree and in the routed ECO.
-     - sign-off slack on the closing run
+     - sign-off slack, "Third whole sign-off run" (+42.8 ps)
    * - FP-4
      - The AXI inputs' hold in ``scan_shift`` at FF was +7.7 ps. That mode times them against ``clk``'s
        mean arrival, which comes before the clock of the AXI registers behind their gate, and the flow
        timed them against ``aclk`` only.
      - medium
      - The flow adds the same hold check against ``clk``, without a setup check.
-     - sign-off slack, ``scan_shift`` at FF, on the closing run
+     - sign-off slack, ``scan_shift`` at FF, "Third whole sign-off run" (+13.9 ps)
    * - FP-5
      - Timing-driven global placement resized 16 of the 530 clamps to other AND2 cells, and removed the
        port buffers of 17 inputs and outputs, which left seven AXI inputs without a buffer at sign-off.
@@ -345,7 +345,7 @@ Preparing the hand-off showed the following faults in the power intent and the v
      - high
      - check_upf.py: PD_SW's members and the fence, the isolation signal at every clamp enable through
        buffers only, the clamp cells and their polarity, the supply nets and the region's rails.
-     - check-upf on the closing layout, and its runs on two bad UPFs and a bad DEF, each failing
+     - check-upf on the released layout, and its runs on two bad UPFs and a bad DEF, each failing
    * - RL-4
      - Only ``func`` timing models were built, so an integrator had no view of the block with VDD_SW off.
      - medium
