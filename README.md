@@ -46,8 +46,8 @@ runs.
 | DRC | no class beyond a stock block's | 0 violations (141 of 704 windows) | sign-off drc |
 | LVS | clean | 7 of 7 items: 0 opens of 87,176 nets, 0 shorts | sign-off lvs |
 
-The DRC deck of this kit runs on sample windows of the die: 141 of the die's 704 windows in the release run. It judges the markers of 12
-rules that stock blocks also break as the kit's, not the block's. LVS traces metal and vias from every
+The DRC deck of this kit runs on sample windows of the die: 141 of the die's 704 windows in the release
+run. It judges the markers of 13 rules that stock blocks also break as the kit's, not the block's. LVS traces metal and vias from every
 pin through the layout and compares the connections with the netlist, with no device extraction, since
 ASAP7 has no LVS deck. Figures that rest on the SRAM's typical-only timing and power views are estimates.
 
@@ -66,8 +66,8 @@ Closed: SIGNOFF PASS in every mode from a fresh clone (`runs/signoff_third.rst`)
 checks on the same layout, and the closure of the first pass (`runs/closure_first_pass.rst`): the slew at
 the AXI clock gate's test enable, `scan_en` built for slew and load (987 buffers instead of 1,981), setup
 and hold margins raised to +42.8 ps and +13.9 ps, every switching port buffered, the clamps kept as
-synthesized, the outline fixed in the flow settings, and restarts keyed on content. `signoff/pending` is
-empty.
+synthesized, the outline fixed in the flow settings, and restarts keyed on content. Nothing is pending,
+so there is no `signoff/pending`.
 
 Open or not checked, with the reason:
 - The DRC deck checks 141 sample windows of the die's 704, and LVS on ASAP7 traces metal to every pin
