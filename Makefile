@@ -137,9 +137,13 @@ $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
 	FLOW_DB=$(abspath $<) FLOW_DEF=$(abspath $@) $(PNR_EXE) -exit -no_init flow/write_def.tcl > $(FINAL_DIR)/def.log 2>&1 \
 	  || (tail -n 20 $(FINAL_DIR)/def.log; exit 1)
 
+# The GDS merge writes the time of the run into every header, so the GDS is written again with fixed
+# times, and a rebuild of the same layout gives the same bytes.
+GDS_FIXED_TIMES := python3 flow/gds_fixed_times.py
+
 $(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds
 	@mkdir -p $(FINAL_DIR)
-	cp $< $@
+	$(GDS_FIXED_TIMES) $< $@
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds:
 	$(MAKE) --no-print-directory finish

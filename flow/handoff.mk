@@ -116,7 +116,7 @@ handoff_mode_copy = rm -rf $(3) && mkdir -p $(3) && \
 # Layout
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_STAMPS)/routed_gds
 	@mkdir -p $(@D)
-	cp $(HANDOFF_GDS_IN) $@.tmp && mv $@.tmp $@
+	$(or $(GDS_FIXED_TIMES),python3 flow/gds_fixed_times.py) $(HANDOFF_GDS_IN) $@.tmp && mv $@.tmp $@
 
 $(HANDOFF_LAYOUT) &: $(HANDOFF_STAMPS)/routed_db $(HANDOFF_STAMPS)/handoff_layout.tcl $(HANDOFF_STAMPS)/tool
 	@mkdir -p $(HANDOFF_WORK)/layout
