@@ -13,6 +13,7 @@ JOBS      ?= 4
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/eco1.mk
 include tests/cases/checks.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -111,7 +112,8 @@ check: synth-check $(FLOW_CHECKS) checks checks-faults check-views check-views-f
 
 # Continuous integration
 # Each step runs even after another has failed, and the last line counts them.
-CI_STEPS ?= synth bench mutants place finish final handoff-views early equiv check
+CI_STEPS ?= synth bench mutants place finish final handoff-views early equiv check \
+	eco1-bench-on-1.0 eco1-bench eco1 eco1-equiv eco1-checks
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -151,9 +153,12 @@ $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds:
 # SIGNOFF_ARGS takes --record after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
+# Release 1.0 and its ECO (release 1.1) are signed off one after the other, each with the project's own
+# checks and hand-off views on the same layout.
 signoff: $(SYNTH_NETLIST) final
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check handoff
+	$(MAKE) --no-print-directory eco1-signoff eco1-checks eco1-handoff
 
 # Protocol models, outside CI; they need the rumur package
 model:

@@ -165,16 +165,17 @@ check-targets-fault: check-layout
 	@$(call check_fault,$(call targets_run,$(CHECK_LAYOUT)/bad/power_sources.toml),$(CHECK_LAYOUT)/bad/targets.log,check-targets with the VDD_SW bumps off the region)
 
 # Routed flow gates
-CHECK_FLOW_LOGS := $(BUILD)/flow/logs/asap7/$(TOP)/base
+CHECK_FLOW_LOGS  := $(BUILD)/flow/logs/asap7/$(TOP)/base
+CHECK_ROUTE_JSON ?= $(CHECK_FLOW_LOGS)/5_2_route.json
 
 check-routed:
-	$(call check_pass,$(CHECKS_PYTHON) $(CHECKS_CASES)/check_routed.py $(CHECK_FLOW_LOGS)/5_2_route.json \
+	$(call check_pass,$(CHECKS_PYTHON) $(CHECKS_CASES)/check_routed.py $(CHECK_ROUTE_JSON) \
 	  $(CHECK_FLOW_LOGS)/6_report.json signoff/pending,$(CHECKS_DIR)/routed.log,check-routed)
 
 # A routed run with one router violation left
 check-routed-fault:
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECKS_PYTHON) -c "import json,sys; d=json.load(open(sys.argv[1])); d['detailedroute__route__drc_errors']=1; \
-	  json.dump(d, open(sys.argv[2], 'w'))" $(CHECK_FLOW_LOGS)/5_2_route.json $(CHECKS_DIR)/route_one_violation.json
+	  json.dump(d, open(sys.argv[2], 'w'))" $(CHECK_ROUTE_JSON) $(CHECKS_DIR)/route_one_violation.json
 	$(call check_fault,$(CHECKS_PYTHON) $(CHECKS_CASES)/check_routed.py $(CHECKS_DIR)/route_one_violation.json \
 	  $(CHECK_FLOW_LOGS)/6_report.json signoff/pending,$(CHECKS_DIR)/routed_fault.log,check-routed-fault)
