@@ -10,6 +10,11 @@ BUILD     := build
 SIGNOFF   ?= signoff
 JOBS      ?= 4
 
+# The GDS merge writes the time of the run into every header, so each GDS is written again with fixed
+# times, and a rebuild of the same layout gives the same bytes.
+GDS_FIXED_TIMES := python3 flow/gds_fixed_times.py
+GDS_FIXED_STAMP := $(BUILD)/stamps/gds_fixed_times.sha256
+
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
@@ -139,11 +144,11 @@ $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
 	FLOW_DB=$(abspath $<) FLOW_DEF=$(abspath $@) $(PNR_EXE) -exit -no_init flow/write_def.tcl > $(FINAL_DIR)/def.log 2>&1 \
 	  || (tail -n 20 $(FINAL_DIR)/def.log; exit 1)
 
-# The GDS merge writes the time of the run into every header, so the GDS is written again with fixed
-# times, and a rebuild of the same layout gives the same bytes.
-GDS_FIXED_TIMES := python3 flow/gds_fixed_times.py
+# The GDS with fixed times, rewritten when the script's content changes
+$(GDS_FIXED_STAMP): FORCE
+	@flow/content_stamp.sh $@ flow/gds_fixed_times.py
 
-$(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds
+$(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds $(GDS_FIXED_STAMP)
 	@mkdir -p $(FINAL_DIR)
 	$(GDS_FIXED_TIMES) $< $@
 

@@ -128,7 +128,7 @@ $(ECO1_FINAL_DEF): $(ECO1_RESULTS)/6_final.odb
 	FLOW_DB=$(abspath $<) FLOW_DEF=$(abspath $@) $(PNR_EXE) -exit -no_init flow/write_def.tcl > $(ECO1_FINAL_DIR)/def.log 2>&1 \
 	  || (tail -n 20 $(ECO1_FINAL_DIR)/def.log; exit 1)
 
-$(ECO1_FINAL_GDS): $(ECO1_RESULTS)/6_final.gds
+$(ECO1_FINAL_GDS): $(ECO1_RESULTS)/6_final.gds $(GDS_FIXED_STAMP)
 	@mkdir -p $(ECO1_FINAL_DIR)
 	$(GDS_FIXED_TIMES) $< $@
 

@@ -114,7 +114,7 @@ handoff_mode_copy = rm -rf $(3) && mkdir -p $(3) && \
 # session that breaks off leaves no view newer than its inputs.
 
 # Layout
-$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_STAMPS)/routed_gds
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_STAMPS)/routed_gds $(GDS_FIXED_STAMP)
 	@mkdir -p $(@D)
 	$(or $(GDS_FIXED_TIMES),python3 flow/gds_fixed_times.py) $(HANDOFF_GDS_IN) $@.tmp && mv $@.tmp $@
 
