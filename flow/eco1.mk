@@ -22,7 +22,8 @@ ECO1_OLD_DIR    := $(ECO1_DIR)/test_on_1.0
 ECO1_OLD_DESIGN := $(ECO1_OLD_DIR)/design.json
 
 .PHONY: eco1 eco1-src eco1-synth eco1-bench eco1-bench-on-1.0 eco1-mutants eco1-coverage eco1-start eco1-layout \
-	eco1-final eco1-equiv eco1-signoff eco1-checks eco1-handoff eco1-handoff-views eco1-route-report
+	eco1-final eco1-equiv eco1-signoff eco1-checks eco1-handoff eco1-handoff-views eco1-route-report \
+	eco1-picture
 
 eco1: eco1-final
 
@@ -175,3 +176,15 @@ eco1-handoff: eco1-final
 
 eco1-handoff-views: eco1-final
 	$(MAKE) --no-print-directory handoff-views check-views $(ECO1_HANDOFF_VARS)
+
+# Close-up of the new cells in the final GDS (M1 to M3), each outlined from its place in the DEF
+ECO1_PICTURE_WINDOW ?= 12.2 110.4 16.2 112.6
+ECO1_CELL_LEF       := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+eco1-picture: $(ECO1_FINAL_DEF) $(ECO1_FINAL_GDS)
+	boxes=$$(awk -v lef=$(ECO1_CELL_LEF) 'BEGIN { while ((getline line < lef) > 0) { split(line, word, " "); \
+	    if (word[1] == "MACRO") cell = word[2]; if (word[1] == "SIZE") { width[cell] = word[2]; height[cell] = word[4] } } } \
+	  $$1 == "-" && $$2 ~ /^eco1_.*_gate$$/ && $$5 == "PLACED" { x = $$7 / 1000; y = $$8 / 1000; \
+	    printf "%s,%s,%s,%s ", x, y, x + width[$$3], y + height[$$3] }' $(ECO1_FINAL_DEF)); \
+	test -n "$$boxes" || { echo "eco1-picture: no eco1 gates in $(ECO1_FINAL_DEF)"; exit 1; }; \
+	$(PYTHON_EXE) flow/picture_window.py $(ECO1_FINAL_GDS) runs/eco1_cells.png $(ECO1_PICTURE_WINDOW) $$boxes
