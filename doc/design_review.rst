@@ -356,3 +356,31 @@ Preparing the hand-off showed the following faults in the power intent and the v
      - low
      - The plan now gives the flow's figures.
      - reading "Larkana-UOC plan" against signoff/power_sources.toml and the floorplan
+
+Release 1.1
+===========
+
+Release 1.0 listed one place where the block did not do what its specification says. Release 1.1 mends it
+by a functional ECO on the released layout (run record "ECO 1 (release 1.1)").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - EC-1
+     - A one-cycle ``pm_iso_en`` pulse out of sequence whose ``iso_q`` cycle meets an upper-group beat's
+       slot k+2 clears the new line with the valid bits, but the beat's occupancy move lands in k+3,
+       after the clear. OCC of the beat's domain stays one too high, and with an eviction the old owner's
+       upper count (read as domain 0 through the closed clamps) wraps to 511. Quotas are judged on OCC.
+       The specification left the outcome of that cycle free.
+     - medium
+     - In release 1.1, "Larkana-UOC interface", section Power handshake, gives the outcome by the beat's
+       slots: a clear in k+2 cancels an install in ways 4-7, which moves no occupancy. The allocator drops
+       the move of an upper install that meets ``iso_q``, which two OA21 cells add to the released layout.
+     - test=iso (pulses at k-4 to k+4 for a fill into an invalid way, an eviction, and an eviction with
+       k = b+5), which fails on the RTL of 1.0 and passes on 1.1; the release run of 1.1

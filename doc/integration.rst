@@ -11,10 +11,12 @@ always-on domain hold every signal that leaves it. The behaviour at the ports is
 "Larkana-UOC interface", and the design in "Larkana-UOC plan". These notes give the chip integrator what
 the block needs from the chip and what it hands over.
 
-The block is signed off. The release run, ``make signoff`` on a fresh clone of commit ``a1d2f9b`` (RTL
-frozen at ``b4529e5``, with the clamp enable kept by name since), ended in SIGNOFF PASS in every mode with
-29 checks passed, and the project's own checks passed on the same layout. Figures are from that run,
-"Third whole sign-off run", unless their sentence or table names another.
+The block is signed off as release 1.1, which is release 1.0 with one functional ECO on its routed
+layout (two OA21 gates, no cell moved). The release run, ``make signoff`` on a fresh clone of commit
+``b711d87``, signed off 1.0 and then 1.1, each with SIGNOFF PASS in every mode and 29 checks passed, and
+the project's own checks passed on both layouts. Figures are from that run ("ECO 1 (release 1.1)" in the
+run records) and are the same for both releases unless their sentence or table says otherwise. The
+views of 1.1 are the ones to integrate (see `Hand-off views`_).
 
 Outline and pins
 ================
@@ -170,7 +172,7 @@ register only, and every ``s_axi_`` input and output is registered on ``aclk``. 
 Setup is checked at SS with 30 ps of uncertainty, hold at FF with 8 ps, and both with 5% OCV on cells
 and nets and 10% on the macros.
 
-.. list-table:: Slack, release run, commit ``a1d2f9b``
+.. list-table:: Slack, release run of 1.1, commit ``b711d87``
    :header-rows: 1
    :widths: 60 40
 
@@ -223,7 +225,7 @@ tree builder. In the routed design of "First routing" (run ``eco_q160_aclk_reset
 held 74 registers and the VDD_SW subtree 786 registers, whose 44 buffers in 6 levels stand inside the
 region.
 
-.. list-table:: Clock figures, release run, commit ``a1d2f9b``
+.. list-table:: Clock figures, release run of 1.1, commit ``b711d87``
    :header-rows: 1
    :widths: 60 40
 
@@ -361,8 +363,12 @@ and ``pm_sw_off_ack`` falls in B+5.
 Isolation raised out of this order, with the upper group on, is a SoC error, but the block stays safe.
 If ``pm_iso_en`` rises in cycle i and stays high, lookups accepted in i-2 and later do not hit ways 4-7,
 and a lookup accepted in i-3 or earlier keeps its hit. In every cycle in which ``iso_q`` is high, the
-valid bits of ways 4-7 and the occupancy in them are cleared and fills use ways 0-3, and no micro-op read
-from an isolated way is ever delivered. A request dropped before ``pm_sw_off_ack`` has risen is a SoC
+valid bits of ways 4-7 and the occupancy in them are cleared, and no micro-op read from an isolated way is
+ever delivered. From release 1.1 on this holds for a pulse of any length: a beat whose slot k or k+1
+meets ``iso_q`` uses ways 0-3, one whose install in ways 4-7 meets it in k+2 leaves no line and moves no
+occupancy, and OCC always counts exactly the valid lines of each domain ("Larkana-UOC interface" of 1.1,
+section Power handshake). In release 1.0 a one-cycle pulse that met an install in k+2 left OCC one too
+high. A request dropped before ``pm_sw_off_ack`` has risen is a SoC
 error too: the block finishes the power-down, raises the acknowledge and restores at once. A request
 raised again during a restore is served after the restore. Bits 0 and 1 of the STATUS register show
 ``pm_sw_off_ack`` and ``iso_q``.
@@ -454,7 +460,7 @@ straight from the bumps above it ("Larkana-UOC plan", section Power grid and IR 
 the drop from the bump feed points inward, so any drop at the chip level, up to those points, adds to the
 block's.
 
-.. list-table:: Static drop and power, release run, commit ``a1d2f9b``
+.. list-table:: Static drop and power, release run of 1.1, commit ``b711d87``
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -535,7 +541,15 @@ scan check shifts random data through all 18 chains of the final netlist at once
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the routed block to ``build/handoff/``.
+The views of release 1.1 are those of the ECO's layout. ``make eco1-handoff`` writes them to
+``build/eco1/handoff/``, with a manifest of their hashes (``runs/handoff_manifest_1.1.tsv`` in the
+repository). The two ECO gates change the GDS, DEF, netlist and parasitics, and move the timing models
+by 0.26 ps at most. The flat SDCs of ``func`` and ``func_sw_off`` name another register as the reference
+pin of the port delays, the one nearest the mean clock arrival, with the same values. The LEF, the
+``scan_shift`` SDC and the UPF keep their content. ``make handoff`` still writes the views of release 1.0 to
+``build/handoff/`` (``runs/handoff_manifest.tsv``). Both GDS files are written with fixed header times,
+so a rebuild from a clean checkout repeats every hash of its manifest. The list below holds for both
+releases.
 
 .. list-table::
    :header-rows: 1
@@ -625,16 +639,13 @@ Known limits
        to the final netlist and DEF (members of PD_SW, isolation signal, clamp cells, supplies). No
        UPF-aware tool has read the file.
    * - DRC windows
-     - On this kit the sign-off deck checks only part of the die. In the release run it ran on 141 of
-       the die's 704 windows and found nothing outside the 13 rules that stock blocks also break
-       (152,245 markers, not judged).
+     - On this kit the sign-off deck checks only part of the die, a fifth of its 704 windows in each run.
+       On the 1.1 layout the release run and two further draws checked 263 windows (37.4%) and found
+       nothing outside the 13 rules that stock blocks also break, whose markers are not judged.
    * - LVS
      - ASAP7 has no LVS deck, so LVS traces metal and vias to every cell pin without extracting devices.
    * - power and IR
      - They rest on the SRAM's Liberty power plus a fixed addition per macro, so they are estimates.
-   * - isolation pulse
-     - A one-cycle isolation pulse out of sequence that meets a fill's occupancy move can leave the upper
-       occupancy one off. It is a SoC error case, and an assertion flags it.
    * - global routing
      - 95 edges are one or two tracks over the derated capacity, at the macro pin edges where two macros
        of a data channel meet. None is over the real capacity, and detailed routing is clean.

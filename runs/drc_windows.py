@@ -48,6 +48,7 @@ def main():
     columns, lines = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
     total = columns * lines
     union = set()
+    print("# Written by runs/drc_windows.py from the DRC folders of the runs below; do not edit.")
     print("run,windows_drawn,windows_checked,new_in_union,union_checked,union_share_pct")
     for entry in sys.argv[3:]:
         name, folder = entry.split("=", 1)

@@ -28,3 +28,4 @@ congestion_wide,build/synth 68131 cells,5_1_grt,,,,113,,,trial: data channels 29
 closure_e,build/synth 67850 cells,6_final,60.3,0,7.7,,0,,repair margins 20 ps; clamps dont-touch before global placement; scan_shift hold at AXI inputs; 7 ports without buffers
 closure_g,build/synth 67850 cells,6_final,42.8,0,13.9,95,0,40939,AXI hold against clk in the flow; port buffers before repair; sign-off slack and electrical pass
 signoff_third,build/synth 67850 cells,6_final,42.8,0,13.9,95,0,40699,release run: make signoff --record on a fresh clone of a1d2f9b; SIGNOFF PASS 29 passed; IR 1.00% VDD 1.02% VDD_SW 1.35% VSS; 108.3 mW
+eco1,build/eco1/synth 68238 cells (patched RTL; layout of 1.0 plus 2 gates),6_final,42.9,0,13.9,,0,40699,release run of 1.1: make signoff --record on a fresh clone of b711d87; SIGNOFF PASS 29 passed for 1.1 and again for 1.0; frozen: 2 cells added 0 moved 0 removed 7 nets rerouted; IR 1.00% VDD 1.02% VDD_SW 1.35% VSS; 108.3 mW; DRC clean on 263 of 704 windows over 3 draws

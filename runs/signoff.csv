@@ -14,3 +14,18 @@ larkana_uoc,setup_slack_ns,0.042847
 larkana_uoc,synth_cells,67832
 larkana_uoc,timed_endpoints,139426
 larkana_uoc,wire_length_um,1.07667e+06
+larkana_uoc_eco1,bench_hit_uops_per_cycle,8
+larkana_uoc_eco1,bench_peak_end_ns,1664.1
+larkana_uoc_eco1,bench_peak_start_ns,773.976
+larkana_uoc_eco1,cell_area_um2,12689.4
+larkana_uoc_eco1,core_area_um2,63937.8
+larkana_uoc_eco1,die_area_um2,66187.8
+larkana_uoc_eco1,excepted_endpoints,0
+larkana_uoc_eco1,exceptions,9
+larkana_uoc_eco1,hold_slack_ns,0.013942
+larkana_uoc_eco1,period_ns,0.952
+larkana_uoc_eco1,power_mw,108.255
+larkana_uoc_eco1,setup_slack_ns,0.04285
+larkana_uoc_eco1,synth_cells,68238
+larkana_uoc_eco1,timed_endpoints,139426
+larkana_uoc_eco1,wire_length_um,1.07671e+06
