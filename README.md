@@ -67,7 +67,7 @@ copy of the sources in `build/eco1/src`, synthesizes that copy, and adds two OA2
 database of 1.0 without moving or removing any of its cells (`runs/eco1.rst`). Its DEF, GDS and netlist
 are in `build/eco1/final/`, and `make eco1-handoff` writes its hand-off views to `build/eco1/handoff/`.
 The design commit of 1.1 is `b711d87`, signed off by the release run on a fresh clone of it. The commits
-from `d07f7e9` to `@RECORDS@` add its records and two build aids that change no result of a clean build:
+from `d07f7e9` to `c52d9e8` add its records and two build aids that change no result of a clean build:
 the fixed-time GDS copies keyed on their script's content, and the close-up picture and DRC window count.
 
 Release 1.0 is unchanged. Its sources, scripts and layout are those of commit `a1d2f9b`, whose records
