@@ -41,8 +41,8 @@ and ``test=iso`` fails at the pulse in k+1 of each case, which is ``iso_q`` in k
     CHECK FAIL cycle 5788: OCC[8] read 2 after beat evicting domain 7 in way 4, k = b+5, pm_iso_en in k+1, expected 1
     BENCH FAIL
 
-These are the simulator's lines. Under the sign-off command the run stops at the first of them, where
-the RTL's own assertion ``occupancy_bounded`` fires on the take from a zero count. With the fix every run
+These are the simulator's lines. Under the sign-off command the run prints the first of them and then
+stops where the RTL's own assertion ``occupancy_bounded`` fires on the take from a zero count. With the fix every run
 passes (15 of 15 items, ``make eco1-bench``).
 
 The fix
@@ -89,8 +89,9 @@ with no violation.
      - (14.202, 111.24), N
      - 1
 
-The new nets are ``eco1_u_alloc_add_q_d`` and ``eco1_u_alloc_take_q_d``, and the refill cells are named
-``eco1_fill_*``. The picture ``runs/eco1_cells.png`` (``make eco1-picture``) shows M1 to M3 around the
+The new nets are ``eco1_u_alloc_add_q_d`` and ``eco1_u_alloc_take_q_d``. The first gate fills the two
+cells it replaced exactly, and the gap left beside the second is closed by ``eco1_fill_404_230``
+(DECAPx2) and ``eco1_fill_404_236`` (FILLERxp5). The picture ``runs/eco1_cells.png`` (``make eco1-picture``) shows M1 to M3 around the
 two gates, which are outlined in red.
 
 The whole stage, with the flow's final report and GDS merge, takes under two minutes on 8 threads. Its
