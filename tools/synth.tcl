@@ -1,6 +1,6 @@
 # Synthesis at the slow corner
 
-# Words before -- are settings (top, sdc, out, threads, vt) or, in upper case, parameters of the top. The
+# Words before -- are settings (top, sdc, out, threads, vt, map_vt) or, in upper case, parameters of the top. The
 # sources follow the --.
 set settings [dict create vt "RVT LVT" threads 4]
 set parameters {}
@@ -49,7 +49,17 @@ read_liberty $library_dir/fakeram7_64x256.lib
 
 # Cells barred as in the platform, plus every flop without a scan twin, since flops are swapped for SDFH after
 # the floorplan and only DFFHQN has one. Scan flops come from that swap, and clock gates only from the RTL.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+# A flavour that is read but not in map_vt serves only the kit cells that the RTL instantiates (the clamp
+# AND and the clock gate are RVT), so that a grade can be mapped to LVT alone.
+set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+if {[dict exists $settings map_vt]} {
+  foreach vt [dict get $settings vt] {
+    if {$vt ni [dict get $settings map_vt]} {
+      lappend barred *_ASAP7_75t_[string range $vt 0 end-2]
+    }
+  }
+}
+set_dont_use $barred
 unset_dont_use ICGx1_ASAP7_75t_*
 
 # Registers as written

@@ -4,11 +4,13 @@ TOOLS_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 TOOL_THREADS ?= 4
 
 # Synthesis
-# The script takes NAME=value words, then -- and the sources. SYNTH_VT lists the Vt flavours it may mix.
-SYNTH       ?= gatesyn
-SYNTH_VT    ?= RVT LVT
-SYNTH_OPTS  ?= threads=$(TOOL_THREADS)
-SYNTH_RUN    = $(SYNTH) $(TOOLS_DIR)/synth.tcl $(SYNTH_OPTS) "vt=$(SYNTH_VT)"
+# The script takes NAME=value words, then -- and the sources. SYNTH_VT lists the Vt flavours it reads and
+# SYNTH_MAP_VT, where set, those of them that it may map to.
+SYNTH        ?= gatesyn
+SYNTH_VT     ?= RVT LVT
+SYNTH_MAP_VT ?=
+SYNTH_OPTS   ?= threads=$(TOOL_THREADS)
+SYNTH_RUN     = $(SYNTH) $(TOOLS_DIR)/synth.tcl $(SYNTH_OPTS) "vt=$(SYNTH_VT)" $(if $(SYNTH_MAP_VT),"map_vt=$(SYNTH_MAP_VT)")
 SYNTH_NOTES  = grep -E '^Note: \[FLOW-04[0-6]\]'
 
 # Place and route, for OpenROAD-flow-scripts' OPENROAD_EXE
