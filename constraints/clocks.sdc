@@ -4,7 +4,7 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
-create_clock -name clk -period 952 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # AXI clock gate output
 set aclk_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" u_aclk_gate*]

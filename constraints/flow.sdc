@@ -2,6 +2,7 @@
 
 set here [file dirname [info script]]
 
+source [file join $here grade.sdc]
 source [file join $here clocks.sdc]
 source [file join $here derates.sdc]
 source [file join $here ports_north.sdc]

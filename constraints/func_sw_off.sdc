@@ -2,6 +2,7 @@
 
 set here [file dirname [info script]]
 
+source [file join $here grade.sdc]
 source [file join $here clocks.sdc]
 
 # Functional mode: the scan muxes and the clock gates' test enables are off.

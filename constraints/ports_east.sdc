@@ -8,7 +8,7 @@ set_load 5 $east_outputs
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 480 $east_inputs
+set_input_delay {*}$outside -max $output_budget $east_inputs
 set_input_delay {*}$outside -min 0 $east_inputs
-set_output_delay {*}$outside -max 480 $east_outputs
+set_output_delay {*}$outside -max $output_budget $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs

@@ -17,15 +17,15 @@ source /opt/signoff/sdc.tcl
 
 # AXI4-Lite is registered on aclk at both ends
 set outside [at_mean_arrival aclk]
-set_input_delay {*}$outside -max 760 $axi_inputs
+set_input_delay {*}$outside -max $axi_budget $axi_inputs
 set_input_delay {*}$outside -min 0 $axi_inputs
-set_output_delay {*}$outside -max 760 $axi_outputs
+set_output_delay {*}$outside -max $axi_budget $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 430 $power_inputs
+set_input_delay {*}$outside -max $handshake_budget $power_inputs
 set_input_delay {*}$outside -min 0 $power_inputs
-set_output_delay {*}$outside -max 430 $power_outputs
+set_output_delay {*}$outside -max $handshake_budget $power_outputs
 set_output_delay {*}$outside -min 0 $power_outputs
-set_input_delay {*}$outside -max 430 $core_inputs
+set_input_delay {*}$outside -max $input_budget $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs

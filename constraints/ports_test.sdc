@@ -8,7 +8,7 @@ set_load 5 $test_outputs
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 430 $test_inputs
+set_input_delay {*}$outside -max $input_budget $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 480 $test_outputs
+set_output_delay {*}$outside -max $output_budget $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs

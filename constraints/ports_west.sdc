@@ -8,7 +8,7 @@ set_load 5 $west_outputs
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 430 $west_inputs
+set_input_delay {*}$outside -max $input_budget $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
-set_output_delay {*}$outside -max 480 $west_outputs
+set_output_delay {*}$outside -max $output_budget $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
