@@ -1,6 +1,6 @@
 # ECO 1 on the released layout: no occupancy move after an upper install that meets isolation
 
-# The patch (eco/eco1.patch) gates the D inputs of u_alloc.add_q and u_alloc.take_q with
+# The patch (eco/eco1_fix.patch) gates the D inputs of u_alloc.add_q and u_alloc.take_q with
 # ~(iso_q & fill_victim[2]). Each register gets one OA21 cell, D = (~iso_q | ~fill_victim[2]) & D_old,
 # whose inputs are taken from the nearest copies of ~iso_q and ~fill_victim[2] already in the layout.
 # Every cell of the release keeps its place. The new cells go into runs of filler and decap cells beside
