@@ -19,6 +19,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 -include flow/eco1.mk
+-include flow/grade_1g2.mk
 include tests/cases/checks.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -38,14 +39,15 @@ FINAL_DIR    := $(BUILD)/final
 FINAL_DEF    := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS    := $(FINAL_DIR)/$(TOP).gds
 
-.PHONY: synth synth-check bench mutants coverage early equiv check ci signoff final final-files model clean FORCE
+.PHONY: synth synth-check bench mutants coverage early equiv check ci signoff signoff-1.0 signoff-1.1 signoff-2.0 \
+	release-2.0 check-manifests check-manifests-fault final final-files model clean FORCE
 
 synth: $(SYNTH_NETLIST)
 	tclsh checks/synth_summary.tcl $< $(TOP) $(MAX_CELLS) $(MAX_SLVT_PCT) | tee $(SYNTH_DIR)/summary.txt
 
 # Synthesis is keyed on its inputs' content, so that a checkout laid anew over a kept build folder does
 # not synthesize again.
-SYNTH_INPUTS := $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl tools/tools.mk design.json
+SYNTH_INPUTS := $(RTL_FILES) $(sort $(filter-out %_1g2.sdc,$(wildcard constraints/*.sdc))) tools/synth.tcl tools/tools.mk design.json
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@flow/content_stamp.sh $@ $(SYNTH_INPUTS)
@@ -118,7 +120,9 @@ check: synth-check $(FLOW_CHECKS) checks checks-faults check-views check-views-f
 # Continuous integration
 # Each step runs even after another has failed, and the last line counts them.
 CI_STEPS ?= synth bench mutants place finish final handoff-views early equiv check \
-	eco1-bench-on-1.0 eco1-bench eco1 eco1-equiv eco1-checks
+	eco1-bench-on-1.0 eco1-bench eco1 eco1-equiv eco1-checks \
+	grade-1g2-bench grade-1g2 grade-1g2-early grade-1g2-equiv grade-1g2-checks grade-1g2-handoff-views \
+	check-manifests check-manifests-fault
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -158,12 +162,40 @@ $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds:
 # SIGNOFF_ARGS takes --record after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-# Release 1.0 and its ECO (release 1.1) are signed off one after the other, each with the project's own
-# checks and hand-off views on the same layout.
-signoff: $(SYNTH_NETLIST) final
+# Release 1.0, its ECO (release 1.1) and the 1.2 GHz grade (release 2.0) are signed off one after the
+# other, each with the project's own checks and hand-off views on the same layout. RELEASES may name fewer.
+RELEASES ?= 1.0 1.1 2.0
+
+signoff: $(addprefix signoff-,$(RELEASES))
+
+signoff-1.0: $(SYNTH_NETLIST) final
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check handoff
+
+signoff-1.1:
 	$(MAKE) --no-print-directory eco1-signoff eco1-checks eco1-handoff
+
+signoff-2.0:
+	$(MAKE) --no-print-directory grade-1g2-signoff grade-1g2-checks grade-1g2-handoff
+
+# Release 2.0 from a clean checkout: a rebuild of 1.0 and 1.1 whose views must repeat every hash of their
+# recorded manifests, then the grade's views, checks and sign-off. The views and manifests come before a
+# sign-off run with --record writes runs/signoff.csv, so that each manifest names a clean commit.
+release-2.0:
+	$(MAKE) --no-print-directory check-manifests
+	$(MAKE) --no-print-directory grade-1g2-handoff grade-1g2-checks
+	$(MAKE) --no-print-directory grade-1g2-signoff
+
+check-manifests: final
+	$(MAKE) --no-print-directory handoff eco1-handoff
+	tests/cases/compare_manifest.sh runs/handoff_manifest.tsv $(BUILD)/handoff/MANIFEST
+	tests/cases/compare_manifest.sh runs/handoff_manifest_1.1.tsv $(BUILD)/eco1/handoff/MANIFEST
+
+# The comparison must fail on a manifest whose GDS hash is changed.
+check-manifests-fault:
+	@test -f $(BUILD)/handoff/MANIFEST || { echo "check-manifests-fault: no $(BUILD)/handoff/MANIFEST"; exit 1; }
+	@sed 's/^\(GDS\t[^\t]*\t[^\t]*\t[^\t]*\t\)[0-9a-f]*/\10000/' $(BUILD)/handoff/MANIFEST > $(BUILD)/handoff/MANIFEST.bad
+	@$(call check_fault,tests/cases/compare_manifest.sh runs/handoff_manifest.tsv $(BUILD)/handoff/MANIFEST.bad,$(BUILD)/handoff/manifest_fault.log,check-manifests with a changed GDS hash)
 
 # Protocol models, outside CI; they need the rumur package
 model:

@@ -91,11 +91,16 @@ set column_step [expr {$site_width * ceil(($macro_width + $macro_gap) / $site_wi
 set channel_width [expr {$site_width * 270}]
 set field_width [expr {3 * $channel_width + 5 * $column_step}]
 
-# West strip and east third share the rest of the width by their cells, at equal density.
+# West strip and east third share the rest of the width by their cells, at equal density. A grade that
+# must keep the macro field and bump sites of an earlier release names that release's strip in sites.
 set west_area [dict get $module_area west]
 set east_area [dict get $module_area east]
 set side_width [expr {$core_width - $field_width}]
-set west_width [expr {$site_width * round($side_width * $west_area / ($west_area + $east_area) / $site_width)}]
+if {[info exists ::env(WEST_STRIP_SITES)] && $::env(WEST_STRIP_SITES) ne ""} {
+  set west_width [expr {$site_width * $::env(WEST_STRIP_SITES)}]
+} else {
+  set west_width [expr {$site_width * round($side_width * $west_area / ($west_area + $east_area) / $site_width)}]
+}
 set field_lx [expr {$core_lx + $west_width}]
 set field_ux [expr {$field_lx + $field_width}]
 puts [format "floorplan: west strip %.1f um (%.0f um2 of cells), field %.1f um, east %.1f um (%.0f um2)" \
@@ -180,16 +185,22 @@ puts [format "floorplan: region PD_SW %.2f %.2f %.2f %.2f holds %d instances" \
 
 # Pins
 # Ports go to the edge of the unit that reads or drives them. The AXI port sits above the register
-# block in the north-west, and the scan ports on the south edge east of the switched region.
-set west_ports [get_ports {fe_* fl_* dc_*}]
-set east_ports [get_ports {rn_*}]
-set axi_ports [get_ports {s_axi_*}]
-set north_ports [get_ports {pm_* clk rst_n aclk_en}]
-set south_ports [get_ports {scan_* test_mode}]
-set axi_end [expr {min($field_lx + $channel_width, 0.5 * $die_width)}]
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $east_ports -region right:*
-set_io_pin_constraint -pin_names $axi_ports -region [format "top:%.2f-%.2f" $core_lx $axi_end]
-set_io_pin_constraint -pin_names $north_ports -region [format "top:%.2f-%.2f" $axi_end $core_ux]
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" [expr {$region_ux + 2.0}] $core_ux]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+# block in the north-west, and the scan ports on the south edge east of the switched region. A speed grade
+# that drops into the place of an earlier release takes that release's pins instead (PINS_TCL).
+if {[info exists ::env(PINS_TCL)] && $::env(PINS_TCL) ne ""} {
+  source $::env(PINS_TCL)
+  puts "floorplan: [llength [get_ports *]] ports, pins from $::env(PINS_TCL)"
+} else {
+  set west_ports [get_ports {fe_* fl_* dc_*}]
+  set east_ports [get_ports {rn_*}]
+  set axi_ports [get_ports {s_axi_*}]
+  set north_ports [get_ports {pm_* clk rst_n aclk_en}]
+  set south_ports [get_ports {scan_* test_mode}]
+  set axi_end [expr {min($field_lx + $channel_width, 0.5 * $die_width)}]
+  set_io_pin_constraint -pin_names $west_ports -region left:*
+  set_io_pin_constraint -pin_names $east_ports -region right:*
+  set_io_pin_constraint -pin_names $axi_ports -region [format "top:%.2f-%.2f" $core_lx $axi_end]
+  set_io_pin_constraint -pin_names $north_ports -region [format "top:%.2f-%.2f" $axi_end $core_ux]
+  set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" [expr {$region_ux + 2.0}] $core_ux]
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+}

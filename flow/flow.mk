@@ -7,7 +7,7 @@ FLOW_VARIANT ?= base
 # Named as the Makefile names it, relative to the folder make runs in, so that its synthesis rule applies
 FLOW_NETLIST ?= $(patsubst $(CURDIR)/%,%,$(FLOW_ROOT)/build/synth/larkana_uoc.v)
 FLOW_SDC     ?= $(FLOW_ROOT)/constraints/flow.sdc
-FLOW_CONFIG  := $(FLOW_ROOT)/flow/config.mk
+FLOW_CONFIG  ?= $(FLOW_ROOT)/flow/config.mk
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/larkana_uoc/$(FLOW_VARIANT)
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/larkana_uoc/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/larkana_uoc/$(FLOW_VARIANT)
@@ -21,8 +21,8 @@ FLOW_SDC_COPY     := $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # The platform bars every SDF cell, which after the scan swap leaves no flop that repair may size. Its
 # list is set anew on the command line, the only place that overrides it, without SDF but still without
-# clock gates and the Q flop.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+# clock gates and the Q flop. A grade's make file may bar more (FLOW_DONT_USE_MORE).
+FLOW_DONT_USE := $(strip *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* $(FLOW_DONT_USE_MORE))
 
 # The netlist and SDC copies are marked old, so the flow takes them as they are and never synthesizes. So
 # are the hooks that the flow's own rules name as prerequisites, because their dates say nothing once a
@@ -43,10 +43,13 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefil
 # and every stage after it. The final report's log goes with it, since the flow knows that step by its log.
 # A database without kept hashes is rebuilt, since nothing then says what made it.
 FLOW_STAMPS  := $(FLOW_RESULTS)/inputs
+# The constraints of 1.05 GHz, unless a grade's make file names its own as well
+FLOW_SDC_FILES ?= $(filter-out %_1g2.sdc,$(wildcard $(FLOW_ROOT)/constraints/*.sdc))
 FLOW_SCRIPTS := $(FLOW_ROOT)/flow
 FLOW_STAGE_1_synth                := $(FLOW_NETLIST_COPY)
 FLOW_STAGE_2_1_floorplan          := $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl config.mk flow.mk scan_swap.tcl \
-	scan_cells.tcl) $(sort $(wildcard $(FLOW_ROOT)/constraints/*.sdc)) $(FLOW_ROOT)/tools/tools.mk
+	scan_cells.tcl) $(filter-out $(FLOW_SCRIPTS)/config.mk,$(FLOW_CONFIG)) $(sort $(FLOW_SDC_FILES)) \
+	$(FLOW_ROOT)/tools/tools.mk $(FLOW_FLOORPLAN_INPUTS)
 FLOW_STAGE_2_3_floorplan_tapcell  := $(FLOW_SCRIPTS)/tapcell.tcl
 FLOW_STAGE_2_4_floorplan_pdn      := $(addprefix $(FLOW_SCRIPTS)/,pdn.tcl pdn_finish.tcl)
 FLOW_STAGE_3_1_place_gp_skip_io   := $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl scan_cells.tcl)
@@ -61,7 +64,7 @@ FLOW_STAGES := 1_synth 2_1_floorplan 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1
 
 .PHONY: flow-inputs flow-freshen floorplan place cts global-route route eco finish flow-netlist flow-def flow-clean \
 	flow-picture routed-picture check-floorplan check-floorplan-faults place-report cts-report route-report \
-	place-congestion constants-report FORCE
+	place-congestion constants-report classes-report FORCE
 
 FORCE:
 
@@ -182,18 +185,21 @@ check-floorplan-faults: $(FLOW_PLACED_DEF)
 
 # Timing at the slow corner, functional mode, after placement and after the clock tree
 FLOW_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-FLOW_SLOW_LIBS := $(foreach vt,RVT LVT,$(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+FLOW_REPORT_VTS ?= RVT LVT
+FLOW_SLOW_LIBS := $(foreach vt,$(FLOW_REPORT_VTS),$(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(FLOW_LIB_DIR)/fakeram7_64x256.lib
 
 place-report: $(FLOW_RESULTS)/3_place.odb
 	cd $(FLOW_WORK) && FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DB=$< SLOW_LIBS="$(FLOW_SLOW_LIBS)" \
+	  FLOW_MODE_SDC=$(FLOW_ROOT)/constraints/$(FLOW_MODE).sdc \
 	  $(PNR_EXE) -exit $(FLOW_ROOT)/flow/report_placed.tcl > $(FLOW_REPORTS)/3_place_func_slow.txt 2>&1
 	grep -A4 "== summary" $(FLOW_REPORTS)/3_place_func_slow.txt
 
 cts-report: $(FLOW_RESULTS)/4_cts.odb
 	cd $(FLOW_WORK) && FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DB=$< SLOW_LIBS="$(FLOW_SLOW_LIBS)" FLOW_TREE_BUILT=1 \
+	  FLOW_MODE_SDC=$(FLOW_ROOT)/constraints/$(FLOW_MODE).sdc \
 	  $(PNR_EXE) -exit $(FLOW_ROOT)/flow/report_placed.tcl > $(FLOW_REPORTS)/4_cts_func_slow.txt 2>&1
 	grep -A4 "== summary" $(FLOW_REPORTS)/4_cts_func_slow.txt
 
@@ -208,6 +214,14 @@ route-report: | $(ROUTED_DB)
 	  $(PNR_EXE) -threads $(or $(NUM_CORES),8) -exit $(FLOW_ROOT)/flow/report_routed.tcl \
 	  > $(FLOW_REPORTS)/$(basename $(notdir $(ROUTED_DB)))_$(FLOW_MODE).txt 2>&1
 	grep -A12 "== summary" $(FLOW_REPORTS)/$(basename $(notdir $(ROUTED_DB)))_$(FLOW_MODE).txt
+
+# Failing setup endpoints by class at the slow corner, in one mode
+classes-report: | $(ROUTED_DB)
+	cd $(FLOW_WORK) && FLOW_HOME=$(FLOW_HOME) FLOW_DB=$(ROUTED_DB) FLOW_MODE_SDC=$(FLOW_ROOT)/constraints/$(FLOW_MODE).sdc \
+	  FLOW_SPEF=$(FLOW_RESULTS)/$(basename $(notdir $(ROUTED_DB)))_$(FLOW_MODE).spef SLOW_LIBS="$(FLOW_SLOW_LIBS)" \
+	  $(PNR_EXE) -threads $(or $(NUM_CORES),8) -exit $(FLOW_ROOT)/flow/report_classes.tcl \
+	  > $(FLOW_REPORTS)/$(basename $(notdir $(ROUTED_DB)))_$(FLOW_MODE)_classes.txt 2>&1
+	sed -n '/== classes/,$$p' $(FLOW_REPORTS)/$(basename $(notdir $(ROUTED_DB)))_$(FLOW_MODE)_classes.txt
 
 # Overflow estimate of the placed design, from a global route that is thrown away
 place-congestion: $(FLOW_RESULTS)/3_place.odb

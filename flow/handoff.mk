@@ -16,10 +16,10 @@ HANDOFF_MODEL_MODES := func func_sw_off
 HANDOFF_THREADS ?= $(TOOL_THREADS)
 HANDOFF_RUN      = $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit -no_init
 
-# Liberty by corner, as the platform lists them for the flow's Vt flavours
+# Liberty by corner, as the platform lists them for the flow's Vt flavours, unless a grade names its own
 # The macro has a typical view only, which serves every corner.
 HANDOFF_LIB_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
-HANDOFF_VTS     := $(shell sed -n 's/^export *ASAP7_USE_VT *= *//p' flow/config.mk)
+HANDOFF_VTS     ?= $(shell sed -n 's/^export *ASAP7_USE_VT *= *//p' flow/config.mk)
 handoff_lib_names = $(foreach vt,$(HANDOFF_VTS),$(addprefix asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
 	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) fakeram7_64x256.lib
@@ -49,13 +49,15 @@ handoff_stamp      = $(HANDOFF_STAMP_TOOL) $(abspath $@) $(1)
 handoff_stamp_in   = cd $(dir $(1)) && $(HANDOFF_STAMP_TOOL) $(abspath $@) $(notdir $(1))
 handoff_need       = for file in $(1); do test -f $$file || { echo "handoff: no $$file $(2)"; exit 1; }; done
 
-# Each mode's SDC and the files it sources, two levels deep: sources named relative to the SDC's own folder
+# Each mode's SDC (constraints/MODE.sdc, or constraints/MODE_1g2.sdc with HANDOFF_SDC_SUFFIX=_1g2 for the
+# 1.2 GHz grade) and the files it sources, three levels deep: sources named relative to the SDC's own folder
 # ([file join $$here NAME]) and sources by full path. The sessions read copies of the files under
 # constraints/ in a folder of their own, so a source that this list misses stops the session.
 handoff_sources    = $(shell sed -n -e 's/^[[:space:]]*source[[:space:]]*\[file join \$$here \([^]]*\)\].*/constraints\/\1/p' \
 	-e 's/^[[:space:]]*source[[:space:]][[:space:]]*\(\/[^[:space:]]*\).*/\1/p' $(1))
 handoff_mode_level = $(sort $(1) $(call handoff_sources,$(filter constraints/%,$(1))))
-handoff_mode_reads = $(call handoff_mode_level,$(call handoff_mode_level,constraints/$(1).sdc))
+handoff_mode_reads = $(call handoff_mode_level,$(call handoff_mode_level,$(call handoff_mode_level,\
+	constraints/$(1)$(HANDOFF_SDC_SUFFIX).sdc)))
 
 .PHONY: handoff handoff-views handoff-force check-views check-views-fault
 
@@ -139,7 +141,7 @@ $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_DIR)/$(TOP)_$(2).spef $(HANDOFF_S
 	$(HANDOFF_STAMPS)/handoff_model.tcl $(HANDOFF_STAMPS)/mode_$(1) $(HANDOFF_STAMPS)/libs_$(2) $(HANDOFF_STAMPS)/tool
 	@$$(call handoff_mode_copy,$(1),/^[[:space:]]*set_driving_cell/d,$(HANDOFF_WORK)/model_$(1)_$(2))
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$$(call handoff_libs,$(2))" HANDOFF_DB=$(HANDOFF_DB) \
-	  HANDOFF_SPEF=$$< HANDOFF_SDC=$(HANDOFF_WORK)/model_$(1)_$(2)/$(1).sdc HANDOFF_LIB=$$@.tmp \
+	  HANDOFF_SPEF=$$< HANDOFF_SDC=$(HANDOFF_WORK)/model_$(1)_$(2)/$(1)$(HANDOFF_SDC_SUFFIX).sdc HANDOFF_LIB=$$@.tmp \
 	  $$(HANDOFF_RUN) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$(1)_$(2).log 2>&1 \
 	  || (tail -n 20 $(HANDOFF_WORK)/model_$(1)_$(2).log; exit 1)
 	mv $$@.tmp $$@
@@ -152,7 +154,7 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_STAMPS)/mode_% $(HANDOFF_DIR)/$(TOP)_SS.s
 	$(HANDOFF_STAMPS)/handoff_sdc.tcl $(HANDOFF_STAMPS)/libs_SS $(HANDOFF_STAMPS)/tool
 	@$(call handoff_mode_copy,$*,,$(HANDOFF_WORK)/sdc_$*)
 	HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_SS.spef \
-	  HANDOFF_MODE_SDC=$(HANDOFF_WORK)/sdc_$*/$*.sdc HANDOFF_SDC=$@.tmp $(HANDOFF_RUN) flow/handoff_sdc.tcl \
+	  HANDOFF_MODE_SDC=$(HANDOFF_WORK)/sdc_$*/$*$(HANDOFF_SDC_SUFFIX).sdc HANDOFF_SDC=$@.tmp $(HANDOFF_RUN) flow/handoff_sdc.tcl \
 	  > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || (tail -n 20 $(HANDOFF_WORK)/sdc_$*.log; exit 1)
 	mv $@.tmp $@
 

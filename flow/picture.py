@@ -60,7 +60,7 @@ def read_def(path, sizes):
                 regions.append(tuple(numbers[:4]))
             elif section == "PINS" and words[0] == "-":
                 pin_name = words[1]
-            elif section == "PINS" and "PLACED" in words:
+            elif section == "PINS" and ("PLACED" in words or "FIXED" in words):
                 match = re.search(r"\( (-?\d+) (-?\d+) \)", line)
                 pins.append((pin_name, float(match.group(1)) / units, float(match.group(2)) / units))
             elif section == "NETS" and ("ROUTED" in words or words[0] == "NEW"):

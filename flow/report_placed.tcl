@@ -8,7 +8,7 @@ foreach library $::env(SLOW_LIBS) {
   read_liberty $library
 }
 read_db $::env(FLOW_DB)
-read_sdc $::env(FLOW_ROOT)/constraints/func.sdc
+read_sdc $::env(FLOW_MODE_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

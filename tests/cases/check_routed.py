@@ -27,7 +27,11 @@ def listed(rows, key):
     return any(row == key or (row.endswith("*") and key.startswith(row[:-1])) for row in rows)
 
 
+if len(sys.argv) not in (4, 5):
+    print("usage: check_routed.py ROUTE_JSON REPORT_JSON PENDING [NAME]")
+    sys.exit(2)
 route_json, report_json, pending = sys.argv[1:4]
+name = sys.argv[4] if len(sys.argv) == 5 else "larkana_uoc"
 route = metrics(route_json)
 report = metrics(report_json)
 rows = pending_rows(pending)
@@ -35,12 +39,12 @@ failures = 0
 
 # Gates and where the flow reports them
 gates = [
-    ("router violations", route, "detailedroute__route__drc_errors", lambda v: v == 0, "larkana_uoc:routing"),
-    ("antenna nets", route, "detailedroute__antenna__violating__nets", lambda v: v == 0, "larkana_uoc:antenna"),
-    ("setup slack (ps)", report, "finish__timing__setup__ws", lambda v: v >= 0, "larkana_uoc:slack"),
-    ("hold slack (ps)", report, "finish__timing__hold__ws", lambda v: v >= 0, "larkana_uoc:slack"),
-    ("slew misses", report, "finish__timing__drv__max_slew", lambda v: v == 0, "larkana_uoc:electrical"),
-    ("capacitance misses", report, "finish__timing__drv__max_cap", lambda v: v == 0, "larkana_uoc:electrical"),
+    ("router violations", route, "detailedroute__route__drc_errors", lambda v: v == 0, f"{name}:routing"),
+    ("antenna nets", route, "detailedroute__antenna__violating__nets", lambda v: v == 0, f"{name}:antenna"),
+    ("setup slack (ps)", report, "finish__timing__setup__ws", lambda v: v >= 0, f"{name}:slack"),
+    ("hold slack (ps)", report, "finish__timing__hold__ws", lambda v: v >= 0, f"{name}:slack"),
+    ("slew misses", report, "finish__timing__drv__max_slew", lambda v: v == 0, f"{name}:electrical"),
+    ("capacitance misses", report, "finish__timing__drv__max_cap", lambda v: v == 0, f"{name}:electrical"),
 ]
 
 for label, source, key, good, pending_key in gates:

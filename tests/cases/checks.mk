@@ -138,7 +138,8 @@ check-upf-fault: check-layout
 # Cell count and SLVT share come from the synthesis summary, utilization and outline from the floorplan
 # check of the placed design, and the bumps, latency and skew from the layout database.
 CHECK_BUMPS ?= $(CHECKS_RESULTS)/power_sources.toml
-targets_run = TARGET_DB=$(abspath $(CHECK_DB)) TARGET_SDC=constraints/func.sdc TARGET_LIBS="$(CHECK_SS_LIBS)" \
+CHECK_TARGET_SDC ?= constraints/func.sdc
+targets_run = TARGET_DB=$(abspath $(CHECK_DB)) TARGET_SDC=$(CHECK_TARGET_SDC) TARGET_LIBS="$(CHECK_SS_LIBS)" \
 	TARGET_BUMPS=$(1) TARGET_SPEF=$(CHECK_SPEF) $(PNR_EXE) -exit -no_init $(CHECKS_CASES)/check_targets.tcl
 
 CHECK_PLACED_DEF ?= $(PLACED_DEF)
@@ -157,20 +158,26 @@ check-targets: check-layout $(CHECK_PLACED_DEF)
 	@$(call check_pass,$(call targets_run,$(CHECK_BUMPS)),$(CHECK_LAYOUT)/targets.log,check-targets)
 	@sed -n '/^clock /,/information/p' $(CHECK_LAYOUT)/targets.log
 
-# A bump list whose VDD_SW sites are moved 200 um north, off the region
+# A bump list whose VDD_SW sites are moved 200 um north, off the region, and a layout netlist whose cells
+# are all taken as SLVT, over the 35% share
 check-targets-fault: check-layout
 	@test -f $(CHECK_BUMPS) || { echo "check-targets-fault: no bump list $(CHECK_BUMPS)"; exit 1; }
 	@mkdir -p $(CHECK_LAYOUT)/bad
 	@awk '$$1 == "#" && $$2 == "VDD_SW" { $$4 = $$4 + 200 } { print }' $(CHECK_BUMPS) > $(CHECK_LAYOUT)/bad/power_sources.toml
 	@$(call check_fault,$(call targets_run,$(CHECK_LAYOUT)/bad/power_sources.toml),$(CHECK_LAYOUT)/bad/targets.log,check-targets with the VDD_SW bumps off the region)
+	@sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(CHECK_NETLIST) > $(CHECK_LAYOUT)/bad/all_slvt.v
+	@$(call check_fault,tclsh checks/synth_summary.tcl $(CHECK_LAYOUT)/bad/all_slvt.v $(TOP) 1000000000 $(MAX_SLVT_PCT),$(CHECK_LAYOUT)/bad/slvt.log,check-targets with every cell taken as SLVT)
 
 # Routed flow gates
 CHECK_FLOW_LOGS  := $(BUILD)/flow/logs/asap7/$(TOP)/base
 CHECK_ROUTE_JSON ?= $(CHECK_FLOW_LOGS)/5_2_route.json
+# Misses that the pending list names stand open, under the sign-off configuration's name
+CHECK_PENDING    ?= tb/pending
+CHECK_NAME       ?= $(TOP)
 
 check-routed:
 	$(call check_pass,$(CHECKS_PYTHON) $(CHECKS_CASES)/check_routed.py $(CHECK_ROUTE_JSON) \
-	  $(CHECK_FLOW_LOGS)/6_report.json signoff/pending,$(CHECKS_DIR)/routed.log,check-routed)
+	  $(CHECK_FLOW_LOGS)/6_report.json $(CHECK_PENDING) $(CHECK_NAME),$(CHECKS_DIR)/routed.log,check-routed)
 
 # A routed run with one router violation left
 check-routed-fault:
@@ -178,4 +185,4 @@ check-routed-fault:
 	$(CHECKS_PYTHON) -c "import json,sys; d=json.load(open(sys.argv[1])); d['detailedroute__route__drc_errors']=1; \
 	  json.dump(d, open(sys.argv[2], 'w'))" $(CHECK_ROUTE_JSON) $(CHECKS_DIR)/route_one_violation.json
 	$(call check_fault,$(CHECKS_PYTHON) $(CHECKS_CASES)/check_routed.py $(CHECKS_DIR)/route_one_violation.json \
-	  $(CHECK_FLOW_LOGS)/6_report.json signoff/pending,$(CHECKS_DIR)/routed_fault.log,check-routed-fault)
+	  $(CHECK_FLOW_LOGS)/6_report.json $(CHECK_PENDING) $(CHECK_NAME),$(CHECKS_DIR)/routed_fault.log,check-routed-fault)
