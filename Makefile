@@ -118,18 +118,32 @@ endif
 check: synth-check $(FLOW_CHECKS) checks checks-faults check-views check-views-fault
 
 # Continuous integration
-# Each step runs even after another has failed, and the last line counts them.
-CI_STEPS ?= synth bench mutants place finish final handoff-views early equiv check \
-	eco1-bench-on-1.0 eco1-bench eco1 eco1-equiv eco1-checks \
-	grade-1g2-bench grade-1g2 grade-1g2-early grade-1g2-equiv grade-1g2-checks grade-1g2-handoff-views \
-	check-manifests check-manifests-fault
+# Each step runs even after another has failed, and the last line counts them. The steps of 1.0 and 1.1
+# and those of the 2.0 grade build in folders of their own, so their two lanes run side by side; the
+# steps that read both lanes' results come last. The first lane prints as it goes, the second after it.
+CI_LANE_1 ?= synth bench mutants place finish final handoff-views early equiv check \
+	eco1-bench-on-1.0 eco1-bench eco1 eco1-equiv eco1-checks
+CI_LANE_2 ?= grade-1g2-bench grade-1g2 grade-1g2-early grade-1g2-equiv grade-1g2-handoff-views
+CI_LAST   ?= grade-1g2-checks check-manifests check-manifests-fault
+CI_STEPS   = $(CI_LANE_1) $(CI_LANE_2) $(CI_LAST)
+CI_DIR    := $(BUILD)/ci
+
+ci_lane = for step in $(1); do \
+	  echo "=== $$step (started $$(date +%T))"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "$$step passed" >> $(CI_DIR)/status; \
+	  else echo "$$step failed" >> $(CI_DIR)/status; fi; \
+	done
 
 ci:
-	@passed=0; failed=0; failures=""; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/status
+	@( $(call ci_lane,$(CI_LANE_2)) ) > $(CI_DIR)/lane_2.log 2>&1 & lane_2=$$!; \
+	$(call ci_lane,$(CI_LANE_1)); \
+	wait $$lane_2; \
+	echo "=== lane 2 ($(CI_LANE_2))"; cat $(CI_DIR)/lane_2.log
+	@$(call ci_lane,$(CI_LAST))
+	@passed=$$(grep -c ' passed$$' $(CI_DIR)/status); failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  grep -qx "$$step passed" $(CI_DIR)/status || { failed=$$((failed + 1)); failures="$$failures $$step"; }; \
 	done; \
 	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
