@@ -122,7 +122,7 @@ check: synth-check $(FLOW_CHECKS) checks checks-faults check-views check-views-f
 # and those of the 2.0 grade build in folders of their own, so their two lanes run side by side; the
 # steps that read both lanes' results come last. The first lane prints as it goes, the second after it.
 CI_LANE_1 ?= synth bench mutants place finish final handoff-views early equiv check \
-	eco1-bench-on-1.0 eco1-bench eco1 eco1-equiv eco1-checks
+	eco1-bench-on-1.0 eco1-bench eco1-corners eco1-corners-on-1.0 eco1 eco1-equiv eco1-checks
 CI_LANE_2 ?= grade-1g2-bench grade-1g2 grade-1g2-early grade-1g2-equiv grade-1g2-handoff-views
 CI_LAST   ?= grade-1g2-checks check-manifests check-manifests-fault
 CI_STEPS   = $(CI_LANE_1) $(CI_LANE_2) $(CI_LAST)

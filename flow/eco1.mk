@@ -21,7 +21,7 @@ ECO1_FINAL_V   := $(ECO1_FINAL_DIR)/$(TOP).v
 ECO1_OLD_DIR    := $(ECO1_DIR)/test_on_1.0
 ECO1_OLD_DESIGN := $(ECO1_OLD_DIR)/design.json
 
-.PHONY: eco1 eco1-src eco1-synth eco1-bench eco1-bench-on-1.0 eco1-mutants eco1-coverage eco1-start eco1-layout \
+.PHONY: eco1 eco1-src eco1-synth eco1-bench eco1-bench-on-1.0 eco1-corners eco1-corners-on-1.0 eco1-mutants eco1-coverage eco1-start eco1-layout \
 	eco1-final eco1-equiv eco1-signoff eco1-checks eco1-handoff eco1-handoff-views eco1-route-report \
 	eco1-picture
 
@@ -75,6 +75,23 @@ eco1-bench-on-1.0: $(ECO1_OLD_DESIGN)
 	@status=0; $(SIGNOFF) run $(ECO1_CONFIG) -D design=$(ECO1_OLD_DESIGN) -j $(JOBS) --only design,bench \
 	  --out $(ECO1_OLD_DIR)/signoff_bench > $(ECO1_OLD_DIR)/bench.log 2>&1 || status=$$?; \
 	python3 tests/cases/eco1_bench_on_1_0.py $$status $(ECO1_OLD_DIR)/signoff_bench/report.json
+
+# Corners of the isolation pulse that the locked test leaves open, against the reference model. On 1.1
+# the cases that fail must be exactly the listed misses, and on 1.0 a case outside them must fail. The
+# cell models are made by name, since the checks' make file is read after this one.
+ECO1_CORNERS_MISSES := tests/cases/eco1_corners_misses.txt
+eco1_corners_run = $(SIM_RUN) --timescale 1ns/1ps --top eco1_corners_tb $(CHECK_MODELS) \
+	$(addprefix $(1)/src/,$(RTL_FILES) model/uoc_model.sv) tests/cases/eco1_corners_tb.sv > $(1)/corners.log 2>&1
+
+eco1-corners: $(ECO1_DESIGN)
+	@$(MAKE) --no-print-directory $(CHECKS_DIR)/cells.v
+	-@$(call eco1_corners_run,$(ECO1_DIR))
+	python3 tests/cases/eco1_corners_judge.py $(ECO1_DIR)/corners.log $(ECO1_CORNERS_MISSES)
+
+eco1-corners-on-1.0: $(ECO1_OLD_DESIGN)
+	@$(MAKE) --no-print-directory $(CHECKS_DIR)/cells.v
+	-@$(call eco1_corners_run,$(ECO1_OLD_DIR))
+	python3 tests/cases/eco1_corners_judge.py --fault $(ECO1_OLD_DIR)/corners.log $(ECO1_CORNERS_MISSES)
 
 eco1-mutants: $(ECO1_DESIGN)
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) --only mutants --out $(ECO1_DIR)/signoff_mutants
