@@ -119,12 +119,16 @@ check: synth-check $(FLOW_CHECKS) checks checks-faults check-views check-views-f
 
 # Continuous integration
 # Each step runs even after another has failed, and the last line counts them. The steps of 1.0 and 1.1
-# and those of the 2.0 grade build in folders of their own, so their two lanes run side by side; the
-# steps that read both lanes' results come last. The first lane prints as it goes, the second after it.
-CI_LANE_1 ?= synth bench mutants place finish final handoff-views early equiv check \
-	eco1-bench-on-1.0 eco1-bench eco1-corners eco1-corners-on-1.0 eco1 eco1-equiv eco1-checks
-CI_LANE_2 ?= grade-1g2-bench grade-1g2 grade-1g2-early grade-1g2-equiv grade-1g2-handoff-views
-CI_LAST   ?= grade-1g2-checks check-manifests check-manifests-fault
+# and those of the 2.0 grade build in folders of their own, so their two lanes run side by side. The
+# second lane first synthesizes the patched copy of 1.1, whose netlist the grade's leakage report reads,
+# long before the first lane reaches the ECO, and it takes the mutants of 1.0 to even the lanes out. The
+# first lane prints as it goes, the second after it.
+CI_LANE_1 ?= synth bench place finish final handoff-views early equiv check \
+	eco1-bench-on-1.0 eco1-bench eco1-corners eco1-corners-on-1.0 eco1 eco1-equiv eco1-checks \
+	check-manifests check-manifests-fault
+CI_LANE_2 ?= eco1-synth grade-1g2-bench grade-1g2 grade-1g2-early grade-1g2-equiv grade-1g2-handoff-views \
+	mutants grade-1g2-checks
+CI_LAST   ?=
 CI_STEPS   = $(CI_LANE_1) $(CI_LANE_2) $(CI_LAST)
 CI_DIR    := $(BUILD)/ci
 
