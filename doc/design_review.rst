@@ -384,3 +384,89 @@ by a functional ECO on the released layout (run record "ECO 1 (release 1.1)").
        the move of an upper install that meets ``iso_q``, which two OA21 cells add to the released layout.
      - test=iso (pulses at k-4 to k+4 for a fill into an invalid way, an eviction, and an eviction with
        k = b+5), which fails on the RTL of 1.0 and passes on 1.1; the release run of 1.1
+   * - EC-2
+     - Found after release 1.1 by the corner bench of our own, in the SoC error case of an isolation
+       pulse with the upper group on. With ``iso_q`` high in slot k or k+1 of a beat, the quota test in k+1 reads the occupancy from before the clear, because
+       ``u_alloc.at_quota_q`` is registered from the cycle before. A domain that was at quota only through
+       its lines in ways 4-7 then has its beat dropped (DROPS +1), where the reference model clears first
+       and installs the beat in ways 0-3. The interface text restricts the usable mask in those slots but
+       does not say which occupancy the quota test reads. The outcome is a dropped fill, never an install
+       that the model refuses, and the same RTL is in 2.0.
+     - low
+     - Open, in ``signoff/pending``. Either the text settles the quota test on the occupancy before the
+       clear, or the allocator takes the clear into ``at_quota_q``, which is an RTL change for a later
+       release.
+     - ``make eco1-corners``: 354 of 370 cases pass on 1.1, and the 16 that fail are exactly the listed
+       ones (``tests/cases/eco1_corners_misses.txt``); on 1.0, 28 further cases fail (every pulse at k+1,
+       and the occupancy after the cancelled installs)
+
+Release 2.0, the 1.2 GHz grade
+==============================
+
+The plan's section on the grade and its locked limits were read for the faults that a faster clock brings
+to the budgets, the shared settings and the drop-in (rows SG-1 to SG-4). The rows after them come from
+the grade's own runs (run record "The 1.2 GHz grade (release 2.0)").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - SG-1
+     - The grade's configuration would include the settings that 1.0 and 1.1 share. Their modes read the
+       SDCs of 952 ps, so the grade fails its own period, and their macro power of 1.1 mW gives each macro
+       about 4.4 mW at 1.2 GHz, under the 4.57 mW that the tag figure scales to. An included file cannot be
+       overridden, and raising the shared value moves 1.0 and 1.1 off their records.
+     - high
+     - ``signoff/larkana_uoc_1g2.toml`` includes only the locked grade limits and the bump feed points, and
+       has its own modes (``constraints/*_1g2.sdc``) and macro power (1.3 mW, every macro 4.66 mW).
+       ``signoff/larkana_uoc_block.toml`` is unchanged.
+     - the release run of 2.0: sdc, power and goals (macro power at least 82.28 mW)
+   * - SG-2
+     - A VDD_SW region moved for the grade sits under other bump sites, since the core's bump map is the
+       same for every grade, and the domain draws more at 1.2 GHz.
+     - high
+     - The region, the macro field and the grid stay as in 1.1. The grade's own first runs moved them all
+       0.11 um west, because the floorplan script shares the width beside the macro field by cell area,
+       so the grade now names 1.1's west strip (311 sites).
+     - the grade's sign-off (rebuilt, which holds its feed points to ``signoff/power_sources.toml``, and
+       ir) and the bump check of check-targets on the grade's layout
+   * - SG-3
+     - Bounding only the die's area would pass a die of 325 x 203.6 um or reordered pins, and the grade
+       would not drop into 1.1's place.
+     - medium
+     - Locked goals on the die's width and height; the grade's ``[frozen]`` table keeps 1.1's pins, pin
+       order and outline. The pins come from 1.1's final DEF (``flow/pins_1g2.tcl``).
+     - the grade's sign-off: goals and frozen
+   * - SG-4
+     - A new exception was to rest on an assertion in the testbench, which is locked.
+     - medium
+     - A proof, or an assertion in the RTL or in a testbench of our own. The grade adds no exception, so
+       the two of 1.0 (``test_mode`` false path, ``scan_en`` setup) carry over with their proofs.
+     - the grade's sign-off: exceptions; the run record
+   * - GR-1
+     - The routed layout of 1.1 timed at 833 ps misses by 49 ps at SS (sign-off, 129 endpoints), spread
+       over the register unit's counters, the upper tag macro into the allocator, the queue's counts, the
+       west inputs, AXI and the compare-to-enable cycle (-4.7 ps by the router's timer).
+     - high
+     - Synthesis at 833 ps mapped to LVT, LVT flops, tree, taps and fill, SLVT open to repair. No RTL
+       change, since no report showed logic that synthesis and placement could not bring in.
+     - runs ``grade_a`` to ``grade_e``; the release run of 2.0
+   * - GR-2
+     - Pins placed from 1.1's DEF but left PLACED are moved again by the flow's later pin placement (1,301
+       of 1,358 in run ``grade_c``).
+     - medium
+     - The pins are placed FIXED.
+     - the grade's sign-off: frozen (pins, pin order)
+   * - GR-3
+     - Sign-off of the grade. Every check must pass in every mode on one run from a clean checkout, and
+       the same run must show that 1.0 and 1.1 still build unchanged.
+     - release
+     - ``make release-2.0`` rebuilds 1.0 and 1.1 and compares their views with the recorded manifests,
+       then builds the grade's views, runs the project's checks on its layout and signs it off.
+     - the release run of 2.0 on a fresh clone of ``2e1e272``: SIGNOFF PASS, 30 checks passed, every
+       hash of 1.0 and 1.1 repeated

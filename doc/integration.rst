@@ -16,7 +16,9 @@ layout (two OA21 gates, no cell moved). The release run, ``make signoff`` on a f
 ``b711d87``, signed off 1.0 and then 1.1, each with SIGNOFF PASS in every mode and 29 checks passed, and
 the project's own checks passed on both layouts. Figures are from that run ("ECO 1 (release 1.1)" in the
 run records) and are the same for both releases unless their sentence or table says otherwise. The
-views of 1.1 are the ones to integrate (see `Hand-off views`_).
+views of 1.1 are the ones to integrate (see `Hand-off views`_). Release 2.0 is the same block at the
+core's 1.2 GHz grade, signed off in every mode by its own release run, and drops into the same place
+(see `The 1.2 GHz grade (release 2.0)`_).
 
 Outline and pins
 ================
@@ -368,7 +370,10 @@ ever delivered. From release 1.1 on this holds for a pulse of any length: a beat
 meets ``iso_q`` uses ways 0-3, one whose install in ways 4-7 meets it in k+2 leaves no line and moves no
 occupancy, and OCC always counts exactly the valid lines of each domain ("Larkana-UOC interface" of 1.1,
 section Power handshake). In release 1.0 a one-cycle pulse that met an install in k+2 left OCC one too
-high. A request dropped before ``pm_sw_off_ack`` has risen is a SoC
+high. One difference from the reference model remains in this error case, in 1.1 and 2.0 alike (review
+row EC-2). With ``iso_q`` high in a beat's slot k or k+1, the quota test reads the occupancy from before
+the clear, so a domain that was at quota only through its lines in ways 4-7 has that beat dropped, where
+the model installs it in ways 0-3. The beat is still delivered, and OCC stays exact. A request dropped before ``pm_sw_off_ack`` has risen is a SoC
 error too: the block finishes the power-down, raises the acknowledge and restores at once. A request
 raised again during a restore is served after the restore. Bits 0 and 1 of the STATUS register show
 ``pm_sw_off_ack`` and ``iso_q``.
@@ -620,6 +625,75 @@ clock-to-output arc. Every other arc is within 0.01 ps of the ``func`` model but
 constants at the chip level when timing that state. Inputs into the powered-down group keep their setup
 and hold arcs, which is pessimistic but safe.
 
+The 1.2 GHz grade (release 2.0)
+===============================
+
+Release 2.0 is the same block for the core's 1.2 GHz grade. Its function, cycle for cycle, is that of
+1.1, from the same RTL, and it drops into the same place: the outline, the pins and their order, the
+macro places, the VDD_SW region, the bump sites and their supplies, the UPF and the scan chains are
+those of 1.1. Everything in these notes holds for it, with the clocks, budgets, power and views below in
+place of those of 1.05 GHz. The release run of 2.0 (run record "The 1.2 GHz grade (release 2.0)") gives
+its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - 1.1
+     - 2.0
+   * - ``clk`` at SS
+     - 952 ps (1.05 GHz)
+     - 833 ps (1.2 GHz)
+   * - ``aclk``, ``clk`` divided by two
+     - 1.904 ns
+     - 1.666 ns
+   * - scan shift
+     - 10 ns
+     - 10 ns
+   * - west inputs, ``pm_`` both ways, ``rst_n``, ``aclk_en``, ``scan_en``, ``test_mode``, ``scan_in``
+     - 430 ps
+     - 377 ps
+   * - west outputs, ``rn_`` both ways, ``scan_out`` (functional modes)
+     - 480 ps
+     - 420 ps
+   * - ``s_axi_`` both ways, on ``aclk``
+     - 760 ps
+     - 665 ps
+   * - every port in ``scan_shift``
+     - 4.0 ns
+     - 4.0 ns
+
+Each budget keeps its share of the period, so a neighbour that closes at the same clock sees the same
+split. Uncertainty (30 ps setup, 8 ps hold), OCV and the corners are unchanged, and so are the SoC's
+obligations on ``aclk_en``, the resets and the power handshake, counted in core cycles.
+
+The grade's cells are LVT, with SLVT where repair needed it, and the RTL's clamp ANDs and clock gates
+stay RVT. Its leakage is therefore higher than that of 1.1, but it is small beside the dynamic power.
+The block's power at the grade's workload and its drop are in the table below. The macros are counted
+at 4.66 mW each, the 4.57 mW of a tag macro at 1.2 GHz with the same energy per access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - 1.1
+     - 2.0
+   * - power at the workload
+     - 108.3 mW
+     - 126.6 mW
+   * - static drop VDD / VDD_SW / VSS
+     - 1.00% / 1.02% / 1.35%
+     - 1.37% / 0.91% / 1.58%
+
+The grade's views are written by ``make grade-1g2-handoff`` to ``build/grade_1g2/handoff/``, with the same
+files and names as those of 1.1 (see `Hand-off views`_) and a manifest of their hashes
+(``runs/handoff_manifest_2.0.tsv`` in the repository). Its Liberty models carry the grade's timing, and
+its flat SDCs the grade's periods and budgets. The pins and the UPF are those of 1.1, and the LEF differs
+from 1.1's only in two implant layers (SLVTN, SLVTP) that the grade's SLVT cells occupy and that the
+abstract blocks over the whole die, so a chip that holds 1.1 takes 2.0 without a floorplan change.
+
 Known limits
 ============
 
@@ -641,14 +715,21 @@ Known limits
    * - DRC windows
      - On this kit the sign-off deck checks only part of the die, a fifth of its 704 windows in each run.
        On the 1.1 layout the release run and two further draws checked 263 windows (37.4%) and found
-       nothing outside the 13 rules that stock blocks also break, whose markers are not judged.
+       nothing outside the 13 rules that stock blocks also break, whose markers are not judged. On the
+       2.0 layout the release run and four further draws checked 327 windows (46.4%) with the same
+       result.
    * - LVS
      - ASAP7 has no LVS deck, so LVS traces metal and vias to every cell pin without extracting devices.
    * - power and IR
      - They rest on the SRAM's Liberty power plus a fixed addition per macro, so they are estimates.
    * - global routing
-     - 95 edges are one or two tracks over the derated capacity, at the macro pin edges where two macros
-       of a data channel meet. None is over the real capacity, and detailed routing is clean.
+     - 95 edges (222 in 2.0) are one or two tracks over the derated capacity, at the macro pin edges
+       where two macros of a data channel meet. None is over the real capacity, and detailed routing is
+       clean.
+   * - quota after an isolation pulse
+     - In the SoC error case of an isolation pulse with the upper group on, a beat whose slot k or k+1
+       meets ``iso_q`` is judged on the occupancy from before the clear (review row EC-2), so it can be
+       dropped where the reference model installs it. The interface text leaves this open.
    * - project checks
      - CI judges router violations, slack and electrical misses from the flow's reports, and opens and
        shorts only by sign-off's routing check, which runs outside CI. One mutant survives, a stuck clamp

@@ -800,6 +800,111 @@ The model writes a fill's valid bit and pseudo-LRU touch with the macros in slot
 cycle earlier. Both are invisible at the ports, because no tag read falls in k+1 to k+3. The
 counterexamples are replayed in the testbench (see "Larkana-UOC design review").
 
+The 1.2 GHz grade
+=================
+
+The core that the block serves also comes in a faster grade. For it we close the block of release 1.1 at
+a core clock of 1.2 GHz (833 ps at SS, 0.63 V, 100 C) and release it as 2.0. The function is that of 1.1
+cycle for cycle, from the same RTL. The outline (315.09 x 210.06 um), the pins and their order, the
+macros, the layers, the power intent, the scan chains, the uncertainty (30 ps setup, 8 ps hold), the 5%
+OCV, the IR limit and the SLVT ceiling of 35% are those of 1.1, so the block drops into the same place
+in the core. Releases 1.0 and 1.1 stay buildable and unchanged.
+
+Clocks and budgets
+------------------
+
+``aclk`` stays ``clk`` divided by two (1.666 ns, 600 MHz), and scan shift stays at 100 MHz. The
+neighbours close at the same clock, so each port budget keeps its share of the period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ports
+     - 1.05 GHz
+     - share
+     - 1.2 GHz
+     - left inside
+   * - west inputs (``fe_``, ``fl_``, ``dc_``), ``pm_`` both ways, resets, ``aclk_en``
+     - 430 ps
+     - 45.2% of clk
+     - 377 ps
+     - 426 ps
+   * - west outputs, ``rn_`` both ways, ``scan_out`` in the functional modes
+     - 480 ps
+     - 50.4% of clk
+     - 420 ps
+     - 383 ps
+   * - ``s_axi_``, each way, on aclk
+     - 760 ps
+     - 39.9% of aclk
+     - 665 ps
+     - 971 ps
+   * - scan ports in ``scan_shift``
+     - 4.0 ns
+     -
+     - 4.0 ns
+     - 5.97 ns
+
+``constraints/grade.sdc`` holds the period and budgets of both grades. The mode files of 1.0 read the
+1.05 GHz figures, and the grade's own files (``func_1g2.sdc``, ``func_sw_off_1g2.sdc``,
+``scan_shift_1g2.sdc`` and ``flow_1g2.sdc``) name the grade and source the same modes. No exception is
+added, so the proofs of the existing two (``test_mode`` and the setup of ``scan_en``) carry over.
+
+Where 1.1 stands at 833 ps
+--------------------------
+
+Timed at the grade's constraints, the routed layout of 1.1 misses by 49 ps at SS in the functional modes
+(sign-off, 129 endpoints) or 59 ps by the router's timer (259 endpoints), and meets hold as before. The
+misses are spread over every class of path rather than set by one, which the run record "The 1.2 GHz
+grade" gives by class. The longest are the 32-bit counters in the register unit, the upper tag macro
+into the allocator's occupancy move, the queue's credit count and the west inputs into the fill buffer.
+The compare-to-enable cycle misses by about 5 ps in the router's timer.
+
+Cells
+-----
+
+With the outline fixed, cell area can grow about 8% before placed utilization reaches the 65% that the
+floorplan check allows, so threshold voltage is the first lever and upsizing the second. The grade is
+synthesized at 833 ps and mapped to LVT alone. RVT is read only for the clamp AND and the clock gate that
+the RTL instantiates. The flops, the clock tree, the taps and the fill are LVT as well, and repair may
+take SLVT where a path needs it. The project's own check holds the SLVT share of the final netlist to 35%
+of cells, and ``flow/report_leakage.py`` counts the cells and leakage of each flavour and what SLVT adds
+over LVT, at synthesis and on the final netlist.
+
+An LVT cell leaks about ten times as much as its RVT twin (the leakage report of the synthesized
+netlists of 1.1 and the grade at TT), but the block's leakage is small beside the power of the macros and
+the clock, so we take the cost.
+
+No RTL change was needed, since no report showed logic that synthesis and placement could not bring in.
+In the release run of 2.0 the grade meets with +40.9 ps of setup at SS and +10.7 ps of hold at FF, and the
+compare-to-enable cycle keeps +53.6 ps (run record "The 1.2 GHz grade (release 2.0)"). Repair took SLVT
+for 0.4% of the cells.
+
+Floorplan and pins
+------------------
+
+The floorplan script, macro places, switched region, grid and bump sites are those of 1.0, so
+``signoff/power_sources.toml`` is unchanged and the VDD_SW region stays under its six bump sites. The
+script shares the width beside the macro field between the west strip and the east section by their
+cell area, and the grade's LVT cells would make the strip two sites narrower and move the field, the
+region and the bump grid 0.11 um west. The grade therefore names 1.1's strip of 311 sites
+(``WEST_STRIP_SITES``), and its grid step writes the committed feed points byte for byte, which its
+sign-off checks. The pins are not placed anew either. ``flow/pins_1g2.tcl`` places each of the 1,358 pins where the final layout of
+1.1 has it, and it is written from that DEF by ``flow/pins_from_def.py``. The pins stay fixed, or the
+flow's later pin placement would move them.
+
+Macro power and IR drop
+-----------------------
+
+The macros' energy per access is the same in both grades, so their power scales with the clock: 2.5 mW a
+data macro and 4 mW a tag macro at 1.05 GHz are 2.86 and 4.57 mW at 1.2 GHz. The macro's own Liberty
+gives about 3.36 mW at 1.2 GHz (2.83 mW of internal power, scaled by 952/833, and 0.13 mW of leakage), so
+the grade's sign-off adds 1.3 mW to each macro. In the release run that made every macro 4.66 mW, over
+the 4.57 mW asked, and all 18 together 83.9 mW. The shared setting of 1.0 and 1.1 (1.1 mW) stays as it
+is. The grid and the bumps are unchanged, and the drop is measured again at the grade's workload power:
+1.37% on VDD, 0.91% on VDD_SW and 1.58% on VSS at 126.6 mW, against 2.4%.
+
 Checks of our own
 =================
 

@@ -342,3 +342,62 @@ Not run or weak
 - Mutants and coverage of the patched copy run only in the whole sign-off run, not in CI.
 - DRC has checked 263 of the die's 704 windows (37.4%), and LVS traces metal without extracting
   devices; the rest of the die and the devices are not checked.
+
+Corner bench (after the release)
+--------------------------------
+
+The second and third points above were taken up after the release by a bench of our own,
+``tests/cases/eco1_corners_tb.sv``. It drives the RTL of 1.1 and the reference model together, cycle by
+cycle, as the locked bench does, compares every response, micro-op and register read, and after each
+case compares the valid and pseudo-LRU rows through the hierarchy. Its 370 cases are a pulse at k-4 to
+k+4 of a beat into each of ways 4-7 (an invalid way, an eviction, and an eviction with k = b+5), the
+occupancy after each carried into later quota decisions without a flush-all, a pulse meeting a duplicate
+held in ways 4-7, a domain at quota only through a line in ways 4-7, and the pseudo-LRU touch of an
+install cancelled in k+2. That touch cannot show in a later victim choice, since every install that
+makes an upper way valid again rewrites the bits it wrote, so the bench reads the LRU row directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - run
+     - cases passed
+     - cases failed
+     - time
+   * - 1.1, simulator
+     - 354
+     - 16
+     - under 4 s for 168,470 cycles
+   * - 1.1, Verilator
+     - 354
+     - 16
+     - 2 s, after a 2-minute build
+   * - 1.0 (test patch only), simulator
+     - 326
+     - 44
+     - under 4 s
+   * - 1.0, Verilator, error limit 1,000
+     - 326
+     - 44
+     - 2 s
+
+On 1.0 the 28 further failures are every pulse at k+1 with its quota case, and the occupancy after the
+cancelled installs (OCC[0] reads 511 through the closed clamps), as the locked test found. Duplicates in
+ways 4-7 agree with the model at every offset, because the compare-valid bits are masked in k and the
+clamps close the upper match in k+1.
+
+The 16 failures on 1.1 are one disagreement, in the dup case whose held line is the domain's only one
+(QUOTA 1) and the at-quota case, with the pulse in k-1 or k, for each of ways 4-7::
+
+    FAIL atquota: domain at QUOTA 1 through its line in way 4, beat into an empty set, pm_iso_en in k-1:
+      13 checks failed (beat in cycle 143588, slot k 143590, pm_iso_en in 143589, so iso_q in 143590),
+      first at cycle 143677: RTL: OCC[11] read 0 (0x00000000), the model gives 1
+
+``u_alloc.at_quota_q`` is registered from the occupancy of the cycle before, so in slot k+1 it still
+holds the count from before the clear that ``iso_q`` makes in k or k+1. The block drops the beat (DROPS
++1), where the model clears first and installs it in way 0. The interface text restricts the usable mask
+in k and k+1 but does not say which occupancy the quota test reads, so this is listed as review row EC-2
+and in ``signoff/pending``, not mended: ``make eco1-corners`` passes only while the failing cases are
+exactly those of ``tests/cases/eco1_corners_misses.txt``, and ``make eco1-corners-on-1.0`` only while
+1.0 fails further cases. Both run in CI. Still not run: a beat whose slot is pushed by queue space or by
+command holds, isolation with ``test_mode`` high, and these cases on a gate-level netlist.

@@ -29,3 +29,9 @@ closure_e,build/synth 67850 cells,6_final,60.3,0,7.7,,0,,repair margins 20 ps; c
 closure_g,build/synth 67850 cells,6_final,42.8,0,13.9,95,0,40939,AXI hold against clk in the flow; port buffers before repair; sign-off slack and electrical pass
 signoff_third,build/synth 67850 cells,6_final,42.8,0,13.9,95,0,40699,release run: make signoff --record on a fresh clone of a1d2f9b; SIGNOFF PASS 29 passed; IR 1.00% VDD 1.02% VDD_SW 1.35% VSS; 108.3 mW
 eco1,build/eco1/synth 68238 cells (patched RTL; layout of 1.0 plus 2 gates),6_final,42.9,0,13.9,,0,40699,release run of 1.1: make signoff --record on a fresh clone of b711d87; SIGNOFF PASS 29 passed for 1.1 and again for 1.0; frozen: 2 cells added 0 moved 0 removed 7 nets rerouted; IR 1.00% VDD 1.02% VDD_SW 1.35% VSS; 108.3 mW; DRC clean on 263 of 704 windows over 3 draws
+grade_1.1_at_833,build/eco1/synth 68256 cells (the layout of 1.1),6_final,-58.9,-4291.3,13.9,95,0,,the routed layout of 1.1 timed at the 1.2 GHz grade's constraints; router's timer func SS; sign-off -49.1 ps with 129 endpoints; 259 failing endpoints sorted by class in runs/grade_1g2.rst
+grade_a,build/grade_1g2/synth 69146 cells (LVT),6_final,59.5,0,13.0,,0,,synthesis at 833 ps mapped to LVT; SLVT open to repair (2.7% of 95673 cells); pins placed by the flow; flow final report
+grade_b,build/grade_1g2/synth 69146 cells (LVT),6_final,29.7,0,12.2,199,0,41760,pins of 1.1 fixed; whole sign-off run: setup +36.2 ps hold +11.5 ps; 125.9 mW; every check passed but record; SLVT 1.9%; bump grid 0.11 um west of 1.1
+grade_c,build/grade_1g2/synth 69146 cells (LVT),6_final,30.0,0,12.9,,0,,pins of 1.1 left PLACED: the flow moved 1301 of 1358; not kept
+grade_e,build/grade_1g2/synth 69146 cells (LVT),6_final,34.3,0,10.5,222,0,,west strip of 1.1 (311 sites): macros region and feed points as in 1.1; SLVT 0.4% of 95260 cells; router's timer +34.3 setup +8.2 hold; compare to enable +49.0 ps
+release_2.0,build/grade_1g2/synth 69146 cells (LVT; sign-off counts 69128),6_final,40.9,0,10.7,222,0,41749,release run of 2.0: make release-2.0 --record on a fresh clone of 2e1e272; SIGNOFF PASS 30 passed; layout identical to grade_e; IR 1.37% VDD 0.91% VDD_SW 1.58% VSS; 126.6 mW; SLVT 0.4%; DRC clean on 141 of 704 windows; 1.0 and 1.1 rebuilt to every hash of their manifests

@@ -5,59 +5,81 @@ in 64 sets of 8 ways, each line up to eight 64-bit micro-ops, and delivers eight
 to rename through a 160-entry op queue. Every line is tagged with its virtual address, context, domain and
 privilege, and per-domain way masks, quotas and counters divide the capacity between tenants. Ways 4 to 7
 sit on a switched supply (VDD_SW) with their own grid and clamps. The block is one flat level,
-`larkana_uoc`, with 18 fakeram7_64x256 macros, in ASAP7 at 1.05 GHz (952 ps at SS, 0.63 V, 100 C).
+`larkana_uoc`, with 18 fakeram7_64x256 macros, in ASAP7 at 1.05 GHz (952 ps at SS, 0.63 V, 100 C), and
+in a 1.2 GHz grade (833 ps) with the same function, outline and pins.
 
-![Routed layout](runs/routed.png)
+![Routed layout of release 2.0](runs/routed_1g2.png)
 
-The specification is in `doc/plan.rst` (design, floorplan, clocking, budgets) and `doc/interface.rst`
-(ports, registers and the order of events). `doc/integration.rst` holds the notes for chip integration,
-and `doc/design_review.rst` the review table. Release 1.1 is release 1.0 with one functional ECO on its
-routed layout (`eco/`, `runs/eco1.rst`); its specification is that of 1.0 with the patch in
-`eco/eco1_test.patch`.
+The specification is in `doc/plan.rst` (design, floorplan, clocking, budgets, the 1.2 GHz grade) and
+`doc/interface.rst` (ports, registers and the order of events). `doc/integration.rst` holds the notes for
+chip integration, and `doc/design_review.rst` the review table. Release 1.1 is release 1.0 with one
+functional ECO on its routed layout (`eco/`, `runs/eco1.rst`); its specification is that of 1.0 with the
+patch in `eco/eco1_test.patch`. Release 2.0 is 1.1 closed at 1.2 GHz (`runs/grade_1g2.rst`).
 
 ## Targets and results
 
-Figures are from the release run of 1.1, `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit
-`b711d87` with an empty build folder, which signed off 1.0 and then 1.1 (record in `runs/eco1.rst`,
-figures in `runs/signoff.csv`), unless the last column names another run. The table gives 1.1; where 1.0
-differs, its figure follows in brackets. `runs/runs.csv` is the table of layout runs.
+The 1.1 column is from the release run of 1.1, `make signoff SIGNOFF_ARGS=--record` on a fresh clone of
+commit `b711d87` (record in `runs/eco1.rst`); where 1.0 differs, its figure follows in brackets. The 2.0
+column is from the release run of 2.0, `make release-2.0 SIGNOFF_ARGS=--record` on a fresh clone of
+commit `2e1e272` with an empty build folder (record in `runs/grade_1g2.rst`). Both wrote their figures to
+`runs/signoff.csv`; `runs/runs.csv` is the table of layout runs. Where a target of 2.0 differs, the
+second column gives it in brackets.
 
-| target | required | measured | run |
-|---|---|---|---|
-| sign-off, modes `func`, `func_sw_off`, `scan_shift` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable (1.0 the same) | release run |
-| ECO on the released layout | no cell moved or removed, cells as the patch needs, pins, outline and clock tree kept | 2 cells added, 0 moved, 0 removed, 0 resized, 7 nets rerouted; pins, pin order, outline, placement and clock tree unchanged | sign-off frozen and goals |
-| OCC after a one-cycle isolation pulse out of sequence | the valid lines of each domain, exactly | as the model at every offset k-4 to k+4 (1.0 fails at k+1) | bench, test=iso; `make eco1-bench-on-1.0` |
-| core clock, setup at SS (func, func_sw_off) | 952 ps, 30 ps uncertainty, 5% OCV | +42.8 ps | sign-off slack |
-| hold at FF, all three modes | 8 ps uncertainty | +13.9 ps | sign-off slack |
-| aclk (525 MHz) and scan shift (100 MHz) | met | met; scan_shift setup +3.96 ns | sign-off slack |
-| compare to enable, registered tag read data to data-macro enable | one cycle | +128.0 ps at SS (estimate, typical-only SRAM view) | sign-off slack, func (run closure_g, the layout of 1.0) |
-| slew, capacitance, port buffers | within Liberty and SDC limits | all items pass | sign-off electrical |
-| hit throughput | 8 micro-ops per cycle | 8.000 | bench, test=workload |
-| latency, hit into an empty queue | at most 8 cycles | 7 cycles (checked exactly) | bench |
-| static IR drop, VDD / VDD_SW / VSS | at most 2.4% at the workload's power | 1.00% / 1.02% / 1.35% at 108.3 mW | sign-off ir |
-| VDD_SW bumps over the region | at least 4 | 6 | check-targets |
-| die area | at most 66,190 um2 | 66,188 um2 (315.09 x 210.06 um, 1.500 : 1) | sign-off goals |
-| utilization | 62% | 62.3% at the floorplan, 63.3% placed | floorplan report, check-floorplan |
-| signal layers | M1 to M7 | M1 to M7, no router violation | sign-off routing |
-| SLVT share | at most 35% of cells | 0% | check-targets |
-| synthesized cells | at most 110,000 | 68,256 for the patched RTL (1.0: 67,850), QUEUE_DEPTH 160 | synthesis |
-| clamps on every net leaving VDD_SW | all | 530 of 530, all AND2x2_ASAP7_75t_R | check-clamps, check-upf |
-| power intent held to the layout | passes | 4 of 4 items | check-upf |
-| power-down simulation on the final netlist | passes | passes; fails without the clear of ways 4-7 | check-power-down |
-| scan shift through all 18 chains | passes | passes (1,056 to 1,057 flops, 393 on VDD_SW) | check-scan |
-| coverage | 90% of lines and branches | 100% of lines (616) and branches (239) | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (survivor below) | sign-off mutants |
-| DRC | no class beyond a stock block's | 0 violations on 263 of the 704 windows, three draws (1.0: 141 windows) | sign-off drc, `--seed 1` and `--seed 2` |
-| LVS | clean | 7 of 7 items: 0 opens of 87,178 nets (1.0: 87,176), 0 shorts | sign-off lvs |
+| target | required (2.0) | 1.1 | 2.0 | from |
+|---|---|---|---|---|
+| sign-off, modes `func`, `func_sw_off`, `scan_shift` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable (1.0 the same) | SIGNOFF PASS, 30 checks passed, 4 not applicable | release runs |
+| drop-in of 2.0 in 1.1's place | (pins, pin order and outline of 1.1) | | pins, pin order and outline: 0 changes against 1.1's final DEF; the same macro places and bump feed points | sign-off frozen, goals, rebuilt |
+| ECO on the released layout | no cell moved or removed, cells as the patch needs, pins, outline and clock tree kept | 2 cells added, 0 moved, 0 removed, 0 resized, 7 nets rerouted; pins, pin order, outline, placement and clock tree unchanged | | sign-off frozen and goals |
+| OCC after a one-cycle isolation pulse out of sequence | the valid lines of each domain, exactly | as the model at every offset k-4 to k+4 (1.0 fails at k+1) | the same, at 833 ps | bench, test=iso |
+| core clock, setup at SS (func, func_sw_off) | 952 ps (833 ps), 30 ps uncertainty, 5% OCV | +42.8 ps | +40.9 ps | sign-off slack |
+| hold at FF, all three modes | 8 ps uncertainty | +13.9 ps | +10.7 ps | sign-off slack |
+| aclk and scan shift (100 MHz) | 525 MHz (600 MHz), met | met; scan_shift setup +3.96 ns | met; aclk +141.7 ps, scan_shift setup +4.71 ns | sign-off slack |
+| compare to enable, registered tag read data to data-macro enable | one cycle | +128.0 ps at SS (estimate, typical-only SRAM view; run closure_g) | +53.6 ps at SS at 833 ps (estimate, typical-only SRAM view; the router's timer on sign-off's SS parasitics) | see `runs/grade_1g2.rst` |
+| port budgets | 430/480/760 ps (377/420/665 ps) | met | met | sign-off sdc, slack |
+| slew, capacitance, port buffers | within Liberty and SDC limits | all items pass | all items pass | sign-off electrical |
+| hit throughput | 8 micro-ops per cycle | 8.000 | 8.000 | bench, test=workload |
+| latency, hit into an empty queue | at most 8 cycles | 7 cycles (checked exactly) | 7 cycles (checked exactly) | bench |
+| power at the workload | | 108.3 mW | 126.6 mW | sign-off power |
+| macro power | each macro at least 4 mW (4.57 mW) | 4.06 mW each | 4.66 mW each, 83.90 mW in all | sign-off power, goals |
+| static IR drop, VDD / VDD_SW / VSS | at most 2.4% at the workload's power | 1.00% / 1.02% / 1.35% at 108.3 mW | 1.37% / 0.91% / 1.58% at 126.6 mW | sign-off ir |
+| VDD_SW bumps over the region | at least 4, the sites of 1.1 | 6 | 6, the same sites and feed points | check-targets, sign-off rebuilt |
+| die | at most 66,190 um2 (and 315.09 x 210.06 um) | 66,188 um2 (315.09 x 210.06 um, 1.500 : 1) | 66,188 um2 (315.09 x 210.06 um, 1.500 : 1) | sign-off goals |
+| utilization | 62% | 62.3% at the floorplan, 63.3% placed | 62.4% at the floorplan, 63.2% placed | floorplan report, check-floorplan |
+| signal layers | M1 to M7 | M1 to M7, no router violation | M1 to M7, no router violation | sign-off routing |
+| SLVT share | at most 35% of cells | 0% | 0% at synthesis, 0.4% of the final netlist (350 of 95,260 cells) | check-targets |
+| synthesized cells | at most 110,000 | 68,256 for the patched RTL (1.0: 67,850), QUEUE_DEPTH 160 | 69,146, mapped to LVT | synthesis |
+| leakage that SLVT adds over LVT | reported | none | +4.6 uW at TT and +26 uW at SS, on 350 cells; the final netlist leaks 150 uW at TT | `make grade-1g2-leakage` |
+| clamps on every net leaving VDD_SW | all | 530 of 530, all AND2x2_ASAP7_75t_R | 530 of 530, all AND2x2_ASAP7_75t_R | check-clamps, check-upf |
+| power intent held to the layout | passes | 4 of 4 items | 4 of 4 items | check-upf |
+| power-down simulation on the final netlist | passes | passes; fails without the clear of ways 4-7 | the same | check-power-down |
+| scan shift through all 18 chains | passes | passes (1,056 to 1,057 flops, 393 on VDD_SW) | passes (2,314 shift cycles) | check-scan |
+| coverage | 90% of lines and branches | 100% of lines (616) and branches (239) | 100% of lines (616) and branches (239) | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (survivor below) | 29 of 30 and 20 of 20 (the same survivor) | sign-off mutants |
+| DRC | no class beyond a stock block's | 0 violations on 263 of the 704 windows, three draws (1.0: 141 windows) | 0 violations on 327 of the 704 windows, five draws | sign-off drc, `--seed 1` to `--seed 4` |
+| LVS | clean | 7 of 7 items: 0 opens of 87,178 nets (1.0: 87,176), 0 shorts | 7 of 7 items: 0 opens of 101,033 nets, 0 shorts | sign-off lvs |
 
 The DRC deck of this kit runs on sample windows of the die, a fifth of them in each run, weighted toward
-the windows with more wires; the release run and two further draws together checked 263 of the 704
-(`runs/drc_windows_1.1.csv`). It judges the markers of 13 rules that stock blocks also break as the
-kit's, not the block's. LVS traces metal and vias from every pin through the layout and compares the
-connections with the netlist, with no device extraction, since ASAP7 has no LVS deck. Figures that rest
+the windows with more wires; for 1.1 the release run and two further draws together checked 263 of the
+704 (`runs/drc_windows_1.1.csv`), and for 2.0 the release run and four further draws checked 327
+(`runs/drc_windows_2.0.csv`). It judges the markers of 13 rules that stock blocks also break (14 or 15
+on the layout of 2.0) as the kit's, not the block's. LVS traces metal and vias from every pin through
+the layout and compares the connections with the netlist, with no device extraction, since ASAP7 has no LVS deck. Figures that rest
 on the SRAM's typical-only timing and power views are estimates.
 
 ## Releases
+
+Release 2.0 is the block of 1.1 at the core's 1.2 GHz grade: 833 ps at SS, `aclk` at 1.666 ns, port
+budgets that keep their share of the period, and every other target of 1.0. The RTL is that of 1.1 (the
+sources of 1.0 with both patches of `eco/`), copied to `build/grade_1g2/src` as the ECO's copy is, and
+not changed. Synthesis at 833 ps maps it to LVT, repair may take SLVT, and the layout keeps 1.1's pins
+(`flow/pins_1g2.tcl`, written from 1.1's final DEF), macro places, switched region and bump sites. Its
+settings are in `flow/config_1g2.mk`, `flow/grade_1g2.mk`, `constraints/*_1g2.sdc` and
+`signoff/larkana_uoc_1g2.toml`; `make grade-1g2` builds it in `build/grade_1g2/final/` and
+`make grade-1g2-handoff` its views in `build/grade_1g2/handoff/` (`runs/handoff_manifest_2.0.tsv`). The
+design commit of 2.0 is `2e1e272`, signed off by the release run on a fresh clone of it, which also
+rebuilt 1.0 and 1.1 and repeated every hash of their manifests. The commits after it run CI in two
+lanes, add the ECO 1 corner bench with its listed miss (review row EC-2), and bring the run records and
+documents; none of them changes what a release builds.
 
 Release 1.1 is release 1.0 with ECO 1, which mends the occupancy count after a one-cycle isolation pulse
 out of sequence (review row EC-1). The patches in `eco/` settle the outcome of that cycle in the
@@ -66,45 +88,65 @@ drop the allocator's occupancy move of an upper install that meets `iso_q`. `mak
 copy of the sources in `build/eco1/src`, synthesizes that copy, and adds two OA21 gates to the routed
 database of 1.0 without moving or removing any of its cells (`runs/eco1.rst`). Its DEF, GDS and netlist
 are in `build/eco1/final/`, and `make eco1-handoff` writes its hand-off views to `build/eco1/handoff/`.
-The design commit of 1.1 is `b711d87`, signed off by the release run on a fresh clone of it. The commits
-from `d07f7e9` to `c52d9e8` add its records and two build aids that change no result of a clean build:
-the fixed-time GDS copies keyed on their script's content, and the close-up picture and DRC window count.
+The design commit of 1.1 is `b711d87`, signed off by the release run on a fresh clone of it.
 
-Release 1.0 is unchanged. Its sources, scripts and layout are those of commit `a1d2f9b`, whose records
-were added in `dce4328`; `make final` still builds it in `build/final/` and `make handoff` its views in
-`build/handoff/`, and the release run of 1.1 signed it off again (SIGNOFF PASS, 29 checks passed, its own
-checks and hand-off views passing). The commits since `a1d2f9b` leave the RTL, constraints, flow settings
-and layout scripts of 1.0 as they were. Around it they change documents, run records, CI steps and make
-rules (the ECO's targets, the shared part of the sign-off configuration, a variable for the routed metrics
-that the checks read), and the GDS, which is now written with fixed header times: two builds of 1.0, the
-kept build folder and the release run's fresh clone, gave the same hash for every view of its manifest
-(`runs/handoff_manifest.tsv`), and so did two builds of 1.1 (`runs/handoff_manifest_1.1.tsv`).
+Release 1.0 is built by `make final` in `build/final/` and `make handoff` writes its views to
+`build/handoff/`. Its sources and layout are those of commit `a1d2f9b`. Since then the constraints take
+the period and budgets from a table of grades, synthesis may be told which flavours it maps to, and the
+floorplan script may be given fixed pins and a fixed west strip, each with the values of 1.0 as the
+default. The release run of 2.0 rebuilt 1.0 and 1.1 from a fresh clone of `2e1e272` and repeated every
+hash of their manifests (`runs/handoff_manifest.tsv`, `runs/handoff_manifest_1.1.tsv`), the SDC and
+Liberty views included, so both are unchanged. The manifest of 1.1 now names that clean commit; the
+earlier one named `b711d87` with a dirty tree, because it was written after sign-off had rewritten
+`runs/signoff.csv`.
 
-Closed in 1.1: SIGNOFF PASS of the ECO in every mode with equivalence to the patched RTL, the frozen check
-and its goals (2 cells added, none moved or removed, 7 nets rerouted), the project's own checks and
-hand-off views on the ECO's layout, the test that fails on 1.0 and passes on 1.1, CI running the ECO on
-the routed database that it builds, DRC on further windows (below), and repeatable GDS hashes. Nothing is
-pending, so there is no `signoff/pending`.
+Closed in 2.0: SIGNOFF PASS of `larkana_uoc_1g2` in `func`, `func_sw_off` and `scan_shift`
+from a clean checkout, with the grade's frozen pins, pin order and outline, its goals (die width and
+height, macro power, throughput) and its feed points equal to those of 1.1; the project's own checks on
+the same layout (scan shift, four-state reset, power-down, clamps, UPF, targets, routed gates, views),
+each with its run on a bad input, and the SLVT share and leakage counted at synthesis and on the final
+netlist; a rebuild of 1.0 and 1.1 in the same run that repeated every hash of their manifests; CI with
+the grade's flow through routing and the equivalence of its layout with its RTL. No RTL change and no
+new timing exception was needed. `tb/pending` holds no row of the project's, and `signoff/pending` one
+row of a project's own check, the ECO 1 corner bench (EC-2 below), which no sign-off check reads.
 
 Open or not checked, with the reason:
 - The DRC deck draws a fifth of the die's windows in each run, favouring those with more wires. The
-  release run and two further draws on the 1.1 layout checked 263 of the 704 windows (37.4%) with
-  no violation; the rest of the die was not checked. LVS on ASAP7 traces metal to every pin without
-  extracting devices.
+  release run of 2.0 and four further draws on its GDS checked 327 of the 704 windows (46.4%) with no
+  violation; the rest of the die was not checked, the sparse windows at its edges and over the macros
+  least. For 1.1 three draws checked 263 windows. LVS on ASAP7
+  traces metal to every pin without extracting devices.
 - Timing through the SRAMs, power and IR drop rest on the SRAM's typical-only views, so they are
-  estimates.
+  estimates. The compare-to-enable figure of 2.0 is the router's timer on sign-off's parasitics, not a
+  sign-off item of its own.
 - The layout flow does not read the UPF, since the router's UPF reader stops at its supply commands. The
   project's UPF check holds the file to the final netlist and DEF; no UPF-aware tool has read it.
-- One mutant survives in both releases: a stuck clamp enable on bit 0 of the clamp bus, a scan output
+- One mutant survives in every release: a stuck clamp enable on bit 0 of the clamp bus, a scan output
   bit that the RTL ties low, which no test at the ports can see.
-- The ECO's test leaves some cases out: the model places a beat's slot without queue space or command
-  holds, only way 4 is used, the pseudo-LRU touch of a cancelled install is not observed, and no pulse
-  meets a duplicate held in ways 4-7 (`runs/eco1.rst`).
-- Global routing of 1.0 leaves 95 edges one or two tracks over the derated capacity at the macro pin
-  edges; widening the data channels did not reduce them, and detailed routing is clean.
-- CI judges opens and shorts only through the sign-off command's routing check, which runs in
-  `make signoff`, outside CI, as do the mutants and coverage of the patched copy. The hand-off manifests
-  need git and are written by `make handoff` and `make eco1-handoff`, not in CI.
+- The ECO 1 corner bench (`make eco1-corners`, in CI) fails 16 of its 370 cases on the RTL of 1.1 and
+  2.0, listed in `tests/cases/eco1_corners_misses.txt` and `signoff/pending` (review row EC-2). In the
+  SoC error case of an isolation pulse with the upper group on, with `iso_q` high in a beat's slot k or
+  k+1, the quota test in k+1 reads the occupancy from before the clear, since `u_alloc.at_quota_q` is
+  registered a cycle ahead. A domain that was at quota only through its lines in ways 4-7 then has the
+  beat dropped where the reference model installs it. The interface text does not say which occupancy
+  that test reads. The outcome is a dropped fill, and the mend is a text or RTL change for a later
+  release.
+- The bench covers what the locked isolation test left out (pulses at k-4 to k+4 into each of ways 4-7,
+  occupancy carried into later quota decisions, a pulse meeting a duplicate held in ways 4-7, the
+  pseudo-LRU touch of a cancelled install, through the hierarchy, since no later victim choice can show
+  it). Still not run: a beat whose slot is pushed by queue space or by command holds (the model places
+  slots without them), isolation with `test_mode` high, and any of these cases on a gate-level netlist.
+- Global routing leaves edges one or two tracks over the derated capacity at the macro pin edges, 95 in
+  1.0 and 222 in 2.0, none over the real capacity; detailed routing is clean.
+- The hold margin of 2.0 is thinner than that of 1.1 (+10.7 ps against +13.9 ps), at the same `fl_uops`
+  inputs captured straight into the fill entries.
+- `make signoff` with all three releases was not run as one command; the release run of 2.0 signed off
+  the grade and rebuilt the views of 1.0 and 1.1, whose whole sign-off rests on the release run of 1.1.
+- CI takes about 40 minutes (41 in a dry run of `.ci/run` on a fresh clone of `71368d7` with an empty
+  HOME and environment, 26 steps passed, with two sign-off DRC runs on the same machine), above the aim
+  of 30 minutes, since it builds three layouts; the steps of 2.0 run in a lane of their own. It judges opens
+  and shorts only through the sign-off command's routing check, which runs outside CI, as do the
+  mutants and coverage of the patched copies.
 
 ## Building and testing
 
@@ -117,9 +159,16 @@ sign-off command, the layout flow at full size through routing, the routed ECO, 
 views, the early sign-off check on the placed design, equivalence of the layout's netlist with the RTL,
 and the project's own checks (floorplan, routed gates, scan shift, four-state reset, power-down, clamps,
 power intent, targets, hand-off views), each with its run on a bad input. For release 1.1 it then runs
-the ECO's test on the RTL of 1.0, where it must fail, the patched copy's testbench, the ECO on the routed
+the ECO's test on the RTL of 1.0, where it must fail, the patched copy's testbench, the ECO 1 corner bench
+on the patched copy and on the RTL of 1.0, the ECO on the routed
 database that CI has just built, the equivalence of the ECO's layout with the patched RTL, and the
-project's own checks on that layout. Other targets:
+project's own checks on that layout. For release 2.0 it runs the grade's testbench at 833 ps, its
+synthesis and layout flow at full size through routing, fill and GDS, the early sign-off check on its
+placed design, the equivalence of its layout with its RTL, the project's own checks and hand-off views on
+its layout, and a comparison of the views of 1.0 and 1.1 that it has just built with their recorded
+manifests, which must fail on a changed hash. The steps that build only the grade run in a second lane
+beside those of 1.0 and 1.1, and the grade's own checks and the manifest comparison follow both. Other
+targets:
 
 | target | what it does |
 |---|---|
@@ -133,8 +182,15 @@ project's own checks on that layout. Other targets:
 | `make handoff` | GDS, LEF, DEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, UPF and `MANIFEST` in `build/handoff/` |
 | `make eco1` | release 1.1: the patched sources, their synthesis and the ECO on the released layout, with its DEF, GDS and netlist in `build/eco1/final/` |
 | `make eco1-bench`, `make eco1-bench-on-1.0` | the patched copy's testbench, and the ECO's test on the RTL of 1.0, which passes only when the test fails there |
+| `make eco1-corners`, `make eco1-corners-on-1.0` | the ECO 1 corner bench on the patched copy, which passes when exactly the listed cases fail, and on the RTL of 1.0, which passes only when further cases fail there |
 | `make eco1-equiv`, `make eco1-checks`, `make eco1-handoff` | equivalence, the own checks and the hand-off views of the ECO's layout |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of 1.0 and then of 1.1, each with the own checks and the hand-off views |
+| `make grade-1g2`, `make grade-1g2-synth`, `make grade-1g2-place` | release 2.0: the grade's sources, synthesis at 833 ps and layout, with its DEF, GDS and netlist in `build/grade_1g2/final/` |
+| `make grade-1g2-bench`, `grade-1g2-equiv`, `grade-1g2-early`, `grade-1g2-checks`, `grade-1g2-handoff` | the grade's testbench, equivalence, early check, own checks and hand-off views |
+| `make grade-1g2-leakage` | cells and leakage by Vt of 1.1's and the grade's netlists, and what SLVT adds |
+| `make classes-report` | failing setup endpoints by class and the compare-to-enable paths, in `FLOW_MODE` |
+| `make check-manifests` | a rebuild of the views of 1.0 and 1.1 against their recorded manifests |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of 1.0, 1.1 and 2.0 in turn, each with the own checks and the hand-off views (`RELEASES` names fewer) |
+| `make release-2.0` | the release run of 2.0: the rebuild of 1.0 and 1.1 against their manifests, then the grade's views, checks and sign-off |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 
 Synthesis, the flow's stages and the hand-off views restart on the content of their inputs, so a
@@ -153,10 +209,10 @@ step. `build/` is meant to be a link to a cache folder; CI makes it a plain fold
 | `model/` | the reference model and the protocol models |
 | `tb/` | the self-checking top-level testbench |
 | `tests/cases/` | unit testbenches and the project's own checks |
-| `eco/` | the patches of release 1.1: the settled specification with the model and test, and the RTL fix |
-| `constraints/` | SDC by clock, interface and mode |
-| `flow/` | floorplan, power grid, scan, clock tree, ECO and hand-off scripts and settings |
+| `eco/` | the patches of release 1.1, which 2.0 applies too: the settled specification with the model and test, and the RTL fix |
+| `constraints/` | SDC by clock, interface and mode, the grades' periods and budgets, and the 1.2 GHz grade's modes |
+| `flow/` | floorplan, power grid, scan, clock tree, ECO and hand-off scripts and settings, and the 1.2 GHz grade's settings and pins |
 | `upf/` | the power intent |
-| `signoff/` | sign-off configurations of 1.0 and 1.1, their shared settings, the locked limits |
+| `signoff/` | sign-off configurations of 1.0, 1.1 and 2.0, the settings that 1.0 and 1.1 share, the locked limits of both grades |
 | `runs/` | the table of runs, run records, pictures and sign-off excerpts |
 | `tools/` | everything that names a particular tool |
