@@ -103,6 +103,33 @@ def read_library(path):
     return cells
 
 
+def read_corner(lib_dir, corner):
+    """Leakage of every cell in the RVT, LVT and SLVT Liberty files of one corner, the file of each cell,
+    and the problems met on the way"""
+    try:
+        paths = sorted(os.path.join(lib_dir, name) for name in os.listdir(lib_dir)
+                       if (match := LIBRARY_FILE.fullmatch(name)) and match.group(2) == corner)
+    except OSError as error:
+        return {}, {}, [f"cannot list {lib_dir}: {error.strerror}"]
+    if not paths:
+        return {}, {}, [f"no RVT, LVT or SLVT Liberty file for corner {corner} in {lib_dir}"]
+    library = {}
+    source = {}
+    problems = []
+    for path in paths:
+        try:
+            cells = read_library(path)
+        except (OSError, EOFError, zlib.error, ValueError) as error:
+            problems.append(f"cannot read {path}: {error}")
+            continue
+        for name, leakage in cells.items():
+            if name in library and library[name] != leakage:
+                problems.append(f"{name} has different leakage in {source[name]} and {path}")
+            library[name] = leakage
+            source[name] = path
+    return library, source, problems
+
+
 def read_netlist(path):
     """Instance count of every master in every module"""
     modules = {}
@@ -154,28 +181,7 @@ def main():
     arguments = parser.parse_args()
     others = arguments.other or ["fakeram7_*"]
 
-    # Liberty cells of the corner
-    try:
-        paths = sorted(os.path.join(arguments.lib_dir, name) for name in os.listdir(arguments.lib_dir)
-                       if (match := LIBRARY_FILE.fullmatch(name)) and match.group(2) == arguments.corner)
-    except OSError as error:
-        fail([f"cannot list {arguments.lib_dir}: {error.strerror}"])
-    if not paths:
-        fail([f"no RVT, LVT or SLVT Liberty file for corner {arguments.corner} in {arguments.lib_dir}"])
-    library = {}
-    source = {}
-    problems = []
-    for path in paths:
-        try:
-            cells = read_library(path)
-        except (OSError, EOFError, zlib.error, ValueError) as error:
-            problems.append(f"cannot read {path}: {error}")
-            continue
-        for name, leakage in cells.items():
-            if name in library and library[name] != leakage:
-                problems.append(f"{name} has different leakage in {source[name]} and {path}")
-            library[name] = leakage
-            source[name] = path
+    library, source, problems = read_corner(arguments.lib_dir, arguments.corner)
     if problems:
         fail(problems)
 

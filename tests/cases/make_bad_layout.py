@@ -3,6 +3,7 @@ import re
 import sys
 
 import netlist as reader
+from scan_chains import SPARE
 
 BUFFERING = re.compile(r"^(BUF|HB|INV|CKINV)")
 
@@ -84,10 +85,29 @@ def bypass_clamp_def(text, design, wires, directions):
 
 def scan_enable(text, design, wires, directions):
     flops = sorted(name for name, (master, _) in design.instances.items()
-                   if name.startswith("u_wg_hi/") and master.startswith("SDFH"))
+                   if name.startswith("u_wg_hi/") and master.startswith("SDFH") and not SPARE.search(name))
     victim = flops[len(flops) // 2]
     print(f"bad layout: scan enable of {victim} tied low")
     return tie_pin(text, victim, "SE")
+
+
+def spare_clock(text, design, wires, directions):
+    """A spare flop on the clock of a chain flop, so that it is in use while on no chain. A layout without
+    spares gets one."""
+    flops = sorted(name for name, (master, _) in design.instances.items() if master.startswith("SDFH"))
+    clocks = [wires.pin_net(name, "CLK") for name in flops if not SPARE.search(name)]
+    clock = next((net for net in clocks if net and re.fullmatch(r"\w+", net)), None)
+    if clock is None:
+        reader.error("bad layout: no chain flop on a plainly named clock net")
+    spares = [name for name in flops if SPARE.search(name)]
+    if spares:
+        print(f"bad layout: spare flop {spares[0]} clocked by {clock}")
+        return tie_pin(text, spares[0], "CLK", clock)
+    print(f"bad layout: spare flop spare_c99_flop added on {clock}")
+    end = text.rindex("endmodule")
+    added = (f" SDFHx1_ASAP7_75t_L spare_c99_flop (.CLK({clock}),\n    .D(1'b0),\n    .QN(),\n"
+             "    .SE(1'b0),\n    .SI(1'b0));\n")
+    return text[:end] + added + text[end:]
 
 
 def forward(wires, net, depth=0):
@@ -172,11 +192,12 @@ def element_out(text, design, wires, directions):
 
 # Faults by name
 # bypass-clamp moves the loads of one clamp output to its input, in the netlist or the DEF. scan-enable ties
-# low the scan enable of one switched flop. clamp-test takes test_mode out of the clamp enable, which then
-# follows iso_q alone. float-output leaves the data input of the dc_done register open. clamp-in-region moves
-# one clamp into the switched region of the DEF. In the UPF, isolation-signal names iso_q as the isolation
-# signal, and element-out leaves the tag macro's wrapper out of PD_SW.
-FAULTS = {"bypass-clamp": bypass_clamp_netlist, "scan-enable": scan_enable,
+# low the scan enable of one switched flop. spare-clock puts a spare flop that is on no chain on a real clock.
+# clamp-test takes test_mode out of the clamp enable, which then follows iso_q alone. float-output leaves the
+# data input of the dc_done register open. clamp-in-region moves one clamp into the switched region of the
+# DEF. In the UPF, isolation-signal names iso_q as the isolation signal, and element-out leaves the tag
+# macro's wrapper out of PD_SW.
+FAULTS = {"bypass-clamp": bypass_clamp_netlist, "scan-enable": scan_enable, "spare-clock": spare_clock,
           "clamp-test": clamp_test, "float-output": float_output}
 DEF_FAULTS = {"bypass-clamp": bypass_clamp_def, "clamp-in-region": clamp_in_region}
 UPF_FAULTS = {"isolation-signal": isolation_signal, "element-out": element_out}

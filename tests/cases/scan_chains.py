@@ -8,6 +8,9 @@ CHAINS = 18
 SWITCHED = (16, 17)
 BUFFERS = re.compile(r"^(BUF|HB)")
 INVERTERS = re.compile(r"^(INV|CKINV)")
+SPARE = re.compile(r"(^|/)spare_")
+TIES = re.compile(r"^TIE(LO|HI)")
+LITERAL = re.compile(r"^\d*'[bBhHdD][0-9a-fA-F]+$")
 
 
 def successors(wires, net, parity, seen):
@@ -59,6 +62,33 @@ def trace(wires, chain):
         net = wires.pin_net(name, "QN")
 
 
+def constant(wires, net, depth=0):
+    """A literal, or a net driven by tie cells alone, directly or through assigns"""
+    if net is None:
+        return False
+    if LITERAL.match(net):
+        return True
+    drivers = wires.drivers.get(net, [])
+    if not drivers or depth > 8:
+        return False
+    for driver, pin in drivers:
+        if driver == "assign":
+            if not constant(wires, pin, depth + 1):
+                return False
+        elif driver == "port" or not TIES.match(wires.masters[driver]):
+            return False
+    return True
+
+
+def unused_spare(wires, flop):
+    """A spare flop with its clock tied and its output open. write_verilog shows an open output as .QN()
+    or leaves the pin out, and either reads as no net."""
+    if not SPARE.search(flop):
+        return False
+    output = wires.pin_net(flop, "QN")
+    return constant(wires, wires.pin_net(flop, "CLK")) and not (output and wires.loads.get(output))
+
+
 def isolation_flop(wires):
     """The register of pm_iso_en, and whether its data path inverts"""
     net = "pm_iso_en"
@@ -100,6 +130,12 @@ def main():
 
     flops = [name for name, master in wires.masters.items() if master.startswith("SDFH")]
     missing = [name for name in flops if name not in members]
+    unused = [name for name in missing if unused_spare(wires, name)]
+    used = [name for name in missing if SPARE.search(name) and name not in unused]
+    missing = [name for name in missing if not SPARE.search(name)]
+    print(f"unused spare flops, allowed off the chains: {len(unused)}")
+    if used:
+        reader.fail(f"scan chains: {len(used)} used spare flops on no chain (clocked or loaded), {used[:3]}")
     if missing:
         reader.fail(f"scan chains: {len(missing)} scan flops on no chain, {missing[:3]}")
 
