@@ -20,7 +20,10 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/eco1.mk
 -include flow/grade_1g2.mk
+-include flow/eco2.mk
+-include flow/eco2_metal.mk
 include tests/cases/checks.mk
+-include tests/cases/spares.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 QUEUE_DEPTH ?= $(shell sed -n 's/^ *parameter int QUEUE_DEPTH *= *\([0-9][0-9]*\).*/\1/p' rtl/$(TOP).sv | head -n 1)
@@ -180,9 +183,10 @@ $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds:
 # SIGNOFF_ARGS takes --record after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-# Release 1.0, its ECO (release 1.1) and the 1.2 GHz grade (release 2.0) are signed off one after the
-# other, each with the project's own checks and hand-off views on the same layout. RELEASES may name fewer.
-RELEASES ?= 1.0 1.1 2.0
+# Release 1.0, its ECO (release 1.1), the 1.2 GHz grade (release 2.0) and its respin (release 2.1) are
+# signed off one after the other, each with the project's own checks and hand-off views on the same
+# layout. RELEASES may name fewer.
+RELEASES ?= 1.0 1.1 2.0 2.1
 
 signoff: $(addprefix signoff-,$(RELEASES))
 
