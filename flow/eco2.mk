@@ -197,8 +197,11 @@ eco2-handoff: eco2-final
 eco2-handoff-views: eco2-final
 	$(MAKE) --no-print-directory handoff-views check-views $(ECO2_HANDOFF_VARS)
 
+# The spare sites on the routed layout: gates and ties in yellow, flops and clock gates in magenta, spare
+# clamps in cyan and the cells of ECO 2 in red
 eco2-picture: $(ECO2_RESULTS)/6_final.def
-	$(PYTHON_EXE) flow/picture.py $< runs/routed_2.1.png $(FLOW_LEFS)
+	$(PYTHON_EXE) flow/picture.py --mark '(^|/)spare_c[0-9]+_=255,230,0' --mark '(^|/)spare_c[0-9]+_(flop|icg)$$=255,0,255' \
+	  --mark '^spare_clamp_=0,255,255' --mark '^eco2_=255,40,40' $< runs/eco2_spares.png $(FLOW_LEFS)
 
 # Release 2.1 from a clean checkout: a rebuild of 1.0, 1.1 and 2.0 whose views must repeat every hash of
 # their recorded manifests, then 2.1's views, checks and sign-off.

@@ -1,4 +1,5 @@
-"""Picture of a placed or routed DEF: cell density, signal wires, macros, the switched region and the pins"""
+"""Picture of a placed or routed DEF: cell density, signal wires, macros, the switched region and the pins,
+with cells whose names match a pattern marked in a colour (--mark PATTERN=R,G,B, before the DEF)"""
 import re
 import struct
 import sys
@@ -28,7 +29,7 @@ def read_sizes(lef_files):
 def read_def(path, sizes):
     units = 1000.0
     die = None
-    cells, macros, regions, pins, wires = [], [], [], [], []
+    cells, macros, regions, pins, wires, names = [], [], [], [], [], []
     section = None
     pin_name = None
     with open(path) as design:
@@ -55,6 +56,7 @@ def read_def(path, sizes):
                 if match.group(4) in ("E", "W", "FE", "FW"):
                     width, height = height, width
                 (macros if width > 10 else cells).append((x, y, width, height, match.group(4)))
+                names.append(words[1].replace("\\", ""))
             elif section == "REGIONS" and words[0] == "-":
                 numbers = [float(v) / units for pair in re.findall(r"\( (-?\d+) (-?\d+) \)", line) for v in pair]
                 regions.append(tuple(numbers[:4]))
@@ -71,7 +73,7 @@ def read_def(path, sizes):
                     x1 = x0 if points[1][0] == "*" else points[1][0]
                     y1 = y0 if points[1][1] == "*" else points[1][1]
                     wires.append((float(x0) / units, float(y0) / units, float(x1) / units, float(y1) / units))
-    return die, cells, macros, regions, pins, wires
+    return die, cells, macros, regions, pins, wires, names
 
 
 def write_png(path, image):
@@ -89,9 +91,15 @@ def write_png(path, image):
 
 
 def main():
-    def_path, png_path, lef_files = sys.argv[1], sys.argv[2], sys.argv[3:]
+    arguments = sys.argv[1:]
+    marks = []
+    while arguments and arguments[0] == "--mark":
+        pattern, colour = arguments[1].rsplit("=", 1)
+        marks.append((re.compile(pattern), tuple(int(value) for value in colour.split(","))))
+        arguments = arguments[2:]
+    def_path, png_path, lef_files = arguments[0], arguments[1], arguments[2:]
     sizes = read_sizes(lef_files)
-    die, cells, macros, regions, pins, wires = read_def(def_path, sizes)
+    die, cells, macros, regions, pins, wires, names = read_def(def_path, sizes)
     scale = 4
     columns = int(die[2] / BIN_UM) + 1
     rows = int(die[3] / BIN_UM) + 1
@@ -142,6 +150,13 @@ def main():
     box(*die, (255, 255, 255))
     for _, x, y in pins:
         box(x - 1.0, y - 1.0, x + 1.0, y + 1.0, (80, 160, 255), fill=True)
+
+    # Marked cells, each as a square of 2 um around it so that a lone cell shows
+    for pattern, colour in marks:
+        for (x, y, width, height, _), name in zip(cells, names):
+            if pattern.search(name):
+                box(x + width / 2 - 1.0, y + height / 2 - 1.0, x + width / 2 + 1.0, y + height / 2 + 1.0, colour,
+                    fill=True)
 
     write_png(png_path, image[::-1].copy())
 
