@@ -121,18 +121,20 @@ endif
 check: synth-check $(FLOW_CHECKS) checks checks-faults check-views check-views-fault
 
 # Continuous integration
-# Each step runs even after another has failed, and the last line counts them. The steps of 1.0 and 1.1
-# and those of the 2.0 grade build in folders of their own, so their two lanes run side by side. The
-# second lane first synthesizes the patched copy of 1.1, whose netlist the grade's leakage report reads,
-# long before the first lane reaches the ECO, and it takes the mutants of 1.0 to even the lanes out. The
-# first lane prints as it goes, the second after it.
+# Each step runs even after another has failed, and the last line counts them. The steps of 1.0 and 1.1,
+# those of the 2.0 grade with the respin of 2.1 on its layout, and the RTL steps of 2.1 with the mutants of
+# 1.0 build in folders of their own, so the three lanes run side by side. The second lane first
+# synthesizes the patched copy of 1.1, whose netlist the grade's leakage report reads, and the third
+# synthesizes 2.1 long before the second lane's respin needs it. The first lane prints as it goes, the
+# others after it.
 CI_LANE_1 ?= synth bench place finish final handoff-views early equiv check \
 	eco1-bench-on-1.0 eco1-bench eco1-corners eco1-corners-on-1.0 eco1 eco1-equiv eco1-checks \
 	check-manifests check-manifests-fault
 CI_LANE_2 ?= eco1-synth grade-1g2-bench grade-1g2 grade-1g2-early grade-1g2-equiv grade-1g2-handoff-views \
-	mutants grade-1g2-checks
+	grade-1g2-checks eco2 eco2-equiv eco2-checks
+CI_LANE_3 ?= eco2-synth eco2-bench eco2-corners mutants
 CI_LAST   ?=
-CI_STEPS   = $(CI_LANE_1) $(CI_LANE_2) $(CI_LAST)
+CI_STEPS   = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LAST)
 CI_DIR    := $(BUILD)/ci
 
 ci_lane = for step in $(1); do \
@@ -144,9 +146,11 @@ ci_lane = for step in $(1); do \
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/status
 	@( $(call ci_lane,$(CI_LANE_2)) ) > $(CI_DIR)/lane_2.log 2>&1 & lane_2=$$!; \
+	( $(call ci_lane,$(CI_LANE_3)) ) > $(CI_DIR)/lane_3.log 2>&1 & lane_3=$$!; \
 	$(call ci_lane,$(CI_LANE_1)); \
-	wait $$lane_2; \
-	echo "=== lane 2 ($(CI_LANE_2))"; cat $(CI_DIR)/lane_2.log
+	wait $$lane_2 $$lane_3; \
+	echo "=== lane 2 ($(CI_LANE_2))"; cat $(CI_DIR)/lane_2.log; \
+	echo "=== lane 3 ($(CI_LANE_3))"; cat $(CI_DIR)/lane_3.log
 	@$(call ci_lane,$(CI_LAST))
 	@passed=$$(grep -c ' passed$$' $(CI_DIR)/status); failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
