@@ -325,7 +325,8 @@ foreach flop [list $iso_d_reg $lo_reg] {
 # Repair of the fix
 # The cones come from a netlist that was sized without wires. Every cell and net of 2.0 is kept from the
 # repair, and its cells are locked, so that only the fix's own cells are sized and only its own nets
-# buffered, on wires estimated from the placement.
+# buffered, on wires estimated from the placement. Repair takes the cells that the grade's flow may take,
+# LVT and SLVT without the weakest sizes.
 set old_cells {}
 set old_names {}
 set kept_cells {}
@@ -356,6 +357,7 @@ foreach inst $old_cells {
   lappend statuses [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
