@@ -19,7 +19,7 @@ ECO2_FINAL_V   := $(ECO2_FINAL_DIR)/$(TOP).v
 
 .PHONY: eco2 eco2-src eco2-synth eco2-bench eco2-corners eco2-mutants eco2-start eco2-layout eco2-final \
 	eco2-equiv eco2-signoff eco2-checks eco2-handoff eco2-handoff-views eco2-route-report eco2-picture \
-	eco2-leakage release-2.1 signoff-2.1
+	eco2-leakage eco2-paths release-2.1 signoff-2.1
 
 eco2: eco2-final
 
@@ -157,6 +157,23 @@ eco2-equiv: $(ECO2_NETLIST)
 # Timing of 2.1's layout at both corners
 eco2-route-report:
 	$(G12_FLOW) route-report ROUTED_DB=$(ECO2_RESULTS)/6_final.odb FLOW_MODE=$(FLOW_MODE)_1g2
+
+# Slack of the paths through the fix's cells, on the parasitics of 2.1's sign-off run, one corner at a time
+eco2_corner_libs = $(foreach vt,$(G12_VTS),$(addprefix $(FLOW_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib)) $(FLOW_LIB_DIR)/fakeram7_64x256.lib
+
+eco2-paths:
+	@for corner in SS FF; do \
+	  spef=$(BUILD)/signoff/$(TOP)_1g2_eco2/parasitics/$$corner.spef; \
+	  test -f $$spef || { echo "eco2-paths: no $$spef; run make eco2-signoff"; exit 1; }; \
+	  echo "== $$corner"; \
+	  libs="$(call eco2_corner_libs,SS)"; test $$corner = SS || libs="$(call eco2_corner_libs,FF)"; \
+	  CORNER_LIBS="$$libs" FLOW_DB=$(ECO2_RESULTS)/6_final.odb FLOW_MODE_SDC=constraints/func_1g2.sdc FLOW_SPEF=$$spef \
+	    $(PNR_EXE) -threads $(TOOL_THREADS) -exit -no_init flow/report_eco2.tcl > $(ECO2_REPORTS)/paths_$$corner.txt 2>&1 \
+	    || { tail -n 20 $(ECO2_REPORTS)/paths_$$corner.txt; exit 1; }; \
+	  sed -n '/^== setup/,$$p' $(ECO2_REPORTS)/paths_$$corner.txt; \
+	done
 
 # Sign-off and the project's own checks on 2.1's layout
 eco2-signoff: $(ECO2_NETLIST) eco2-final
