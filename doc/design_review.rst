@@ -393,9 +393,8 @@ by a functional ECO on the released layout (run record "ECO 1 (release 1.1)").
        does not say which occupancy the quota test reads. The outcome is a dropped fill, never an install
        that the model refuses, and the same RTL is in 2.0.
      - low
-     - Open, in ``signoff/pending``. Either the text settles the quota test on the occupancy before the
-       clear, or the allocator takes the clear into ``at_quota_q``, which is an RTL change for a later
-       release.
+     - Open for 1.1 and 2.0, in ``signoff/pending``. Mended in 2.1 (row E2-1), whose text settles the
+       quota test on the occupancy after the clear.
      - ``make eco1-corners``: 354 of 370 cases pass on 1.1, and the 16 that fail are exactly the listed
        ones (``tests/cases/eco1_corners_misses.txt``); on 1.0, 28 further cases fail (every pulse at k+1,
        and the occupancy after the cancelled installs)
@@ -470,3 +469,100 @@ the grade's own runs (run record "The 1.2 GHz grade (release 2.0)").
        then builds the grade's views, runs the project's checks on its layout and signs it off.
      - the release run of 2.0 on a fresh clone of ``2e1e272``: SIGNOFF PASS, 30 checks passed, every
        hash of 1.0 and 1.1 repeated
+
+Release 2.1, ECO 2 and spare cells
+==================================
+
+The plan's section on release 2.1 was read against the requirements, the project as released in 2.0
+and the sign-off command's documentation, for faults between the fix, the spares, the switched domain,
+scan and the frozen checks (rows RS-1 to RS-5). The rows after them come from the respin's own runs (run
+record "ECO 2 and spare cells (release 2.1)").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - RS-1
+     - Spares named ``spare_*`` inside the VDD_SW region belong to no element of PD_SW. On VDD_SW rails
+       the UPF check fails each of them as a cell in the fence outside PD_SW, and on VDD pins LVS and the
+       grid see VDD pins on VDD_SW rails. The frozen check's ``base_layers`` compares only which cell
+       stands where, so a dry run would not show it.
+     - high
+     - The region's 15 clusters are named ``u_wg_hi/spare_*``, join PD_SW's group and have their supply
+       pins on VDD_SW, which ``flow/spares.tcl`` checks again after the fill step. The dry run makes one
+       edit inside the region through a region spare.
+     - check-upf (PD_SW members, supplies) and check-clamps on 2.1 and on the dry run; sign-off grid and
+       lvs on 2.1, lvs on the dry run; check-power-down on both
+   * - RS-2
+     - The frozen check keeps 2.0's clock tree and counts every cell with a clock pin, so each spare flop
+       and clock gate fails it as an added tree cell, tied clock or not.
+     - high
+     - ``signoff/larkana_uoc_1g2_eco2.toml`` lists the two flops of ECO 2 by name and the spare flops
+       and clock gates by their name patterns under ``[frozen] except``, with the reason.
+     - 2.1's sign-off frozen: 6 of 6 items, 56 exceptions used
+   * - RS-3
+     - 2.0's final cells, taps and macros already stand above the floorplan check's 65% of the core, so
+       a target of 65% for 2.1 can't be met even without spares; that bound is for placed builds.
+     - medium
+     - 2.1's final utilization is bounded by 2.0's final figure plus the area of ECO 2's cells and the
+       spares, computed as sign-off computes it. The targets check still holds 2.0's placed design to
+       65%.
+     - check-spares on the release run: 65.9105% against 65.6725 + 100 x (27.6 + 124.6) / 63,937.8 =
+       65.9105%, and sign-off's placement figure 65.9105%
+   * - RS-4
+     - An LVT spare AND used as a clamp is no legal isolation cell, since the UPF maps isolation to
+       ``AND2x2_ASAP7_75t_R`` only.
+     - medium
+     - Six spare clamps of exactly ``AND2x2_ASAP7_75t_R`` stand on VDD outside the fence beside the
+       clamps of the region's edge, each with its own tie. A fix enables one from the clamps' own enable
+       (``clamp_enable``), never from the ``pm_iso_en`` pin.
+     - check-spares (clamp masters), check-upf item c on 2.1
+   * - RS-5
+     - A plain D spare flop, once used, puts a flop on no chain into a full-scan design, and the scan
+       check counts only scan flops. A flop that ECO 2 adds has the same fault.
+     - medium
+     - Spare flops are SDFHx1 with every input tied. The scan check allows a spare flop off the chains
+       only while its clock is tied and its output open, and fails a clocked one. ECO 2's two flops are
+       scan flops, each stitched into a different always-on chain. The dry run clocks a spare flop from
+       a tree leaf and stitches it into its chain.
+     - check-scan on 2.1 (chains 0 and 1 one flop longer) and on the dry run (chain 11 one flop longer);
+       check-scan-spare-fault
+   * - E2-1
+     - EC-2: with ``iso_q`` in slot k or k+1 of a beat, the quota test reads the occupancy from before the
+       clear, so a domain at quota only through lines in ways 4-7 has its beat dropped.
+     - low
+     - 2.1's specification settles it as the model has it, and ``eco/eco2_fix.patch`` adds
+       ``u_alloc.iso_d`` and ``u_alloc.lo_at_quota_q`` and tests
+       ``at_quota_q[s2_dom] & (lo_at_quota_q | ~(iso | iso_d))``. In the layout: 211 cells, no cell of
+       2.0 moved, resized or removed.
+     - ``make eco2-corners`` (370 of 370 on 2.1), ``make eco1-corners`` (the 16 still fail on 2.0's
+       RTL), the locked bench at 833 ps, 2.1's sign-off equiv, rtl and frozen
+   * - E2-2
+     - A fix after 2.0 needs new base layers, since 2.0 has no spare cells.
+     - medium
+     - 78 clusters of spare gates, 27 of them with a scan flop and a clock gate, by a greedy cover of the
+       logic cells, 15 of them in PD_SW, and six spare clamps. Sizes follow the gate mix of 2.0's netlist.
+     - check-spares and its fault run: every logic cell within 27.0 um of each gate kind of its domain
+       and 56.5 um of a flop and a clock gate, 0.897% of the standard-cell area
+   * - E2-3
+     - Spares that no fix has used prove nothing about a metal-only fix.
+     - medium
+     - A scripted metal-only stage (``flow/metal_eco.tcl``) makes four function-neutral edits on a scratch
+       copy of 2.1 with no cell or fill changed.
+     - ``make eco2-metal``: 14 nets routed again, 0 cells changed; sign-off frozen (``base_layers``),
+       equivalence with 2.1's netlist, LVS and timing; the project's scan, UPF, clamp and power-down
+       checks
+   * - E2-4
+     - Release of 2.1. Every check must pass in every mode on one run from a clean checkout, and the same
+       run must show that 1.0, 1.1 and 2.0 still build unchanged.
+     - release
+     - ``make release-2.1`` rebuilds 1.0, 1.1 and 2.0 and compares their views with the recorded
+       manifests, then runs the corner bench on 2.1's RTL, builds 2.1's views, runs the project's checks
+       on its layout and signs it off.
+     - the release run of 2.1 on a fresh clone of ``c7548b4``: SIGNOFF PASS, 30 checks passed, every
+       hash of 1.0, 1.1 and 2.0 repeated

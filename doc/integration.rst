@@ -694,6 +694,75 @@ its flat SDCs the grade's periods and budgets. The pins and the UPF are those of
 from 1.1's only in two implant layers (SLVTN, SLVTP) that the grade's SLVT cells occupy and that the
 abstract blocks over the whole die, so a chip that holds 1.1 takes 2.0 without a floorplan change.
 
+Release 2.1: ECO 2 and spare cells
+==================================
+
+Release 2.1 is 2.0 with one respin of its base layers. It drops into the place of 1.1 and 2.0 with no
+change: the outline, pins and pin order, macro places, VDD_SW region, bump sites and feed points, the
+UPF, the clocks, budgets and modes are those of 2.0, and no cell of 2.0 moved. Its function differs from
+2.0 only in the SoC error case of an isolation pulse with the upper group on, where a beat that meets the
+clear in slot k or k+1 is now judged on the occupancy after the clear ("Larkana-UOC interface" of 2.1,
+section Power handshake). Two scan flops were added by the fix, one in each of chains 0 and 1, which are
+now 1,057 and 1,058 flops long; the test program of 2.0 must take one more shift cycle on those chains,
+and the inversion of each changes. Its views are written by ``make eco2-handoff`` to
+``build/eco2/handoff/`` (``runs/handoff_manifest_2.1.tsv``).
+
+Spare cells
+-----------
+
+The spares are for a later fix in metal and vias alone. They stand in 78 clusters spread over the logic,
+63 on VDD and 15 inside the VDD_SW region, so that every logic cell has a spare of each gate kind of its
+own domain within 30 um (27.0 um at most, Manhattan from centre to centre) and a spare scan flop and clock
+gate within 60 um (56.5 um at most). ``runs/eco2_spares.png`` shows them. Each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - cells
+     - masters (LVT)
+     - in
+   * - two ties, one each way
+     - TIELOx1, TIEHIx1
+     - every cluster
+   * - inverter, two buffers (one x4)
+     - INVx1, BUFx2, BUFx4
+     - every cluster
+   * - NAND2, NOR2, AND2, OR2, XOR2
+     - NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2
+     - every cluster
+   * - AOI21, OAI21, AO21, OA21, AO22
+     - AOI21x1, OAI21x1, AO21x1, OA21x2, AO22x1
+     - every cluster
+   * - scan flop and clock gate
+     - SDFHx1, ICGx1
+     - 27 of the 78 (20 on VDD, 7 on VDD_SW)
+
+The cells are named ``spare_cNN_KIND`` (KIND as ``nand2``, ``buf4``, ``flop``), and
+``u_wg_hi/spare_cNN_KIND`` in the region, where they belong to PD_SW and are powered from VDD_SW like the
+rest of ``u_wg_hi``. Every input is on the cluster's tie net ``spare_cNN_lo`` (``u_wg_hi/spare_cNN_lo``),
+the TIEHI output and every other output are open, and a spare flop's clock is tied too. Gates and ties
+are dont_touch; flops and clock gates are not, because a dont_touch flop stops the tree builder. A region
+spare must never drive an always-on net directly: a signal that a fix sends out of the region goes
+through one of the six spare clamps ``spare_clamp_0`` to ``spare_clamp_5`` (AND2x2_ASAP7_75t_R, on VDD
+outside the fence near the clamps of the region's top and east edges), enabled from the clamps' own
+enable ``clamp_enable``, never from ``pm_iso_en``. A spare flop that a fix uses must be stitched into a
+chain of its own domain, since the scan check fails a clocked spare flop on no chain.
+
+The spares take 124.6 um2, 0.897% of the standard-cell area, and leak 1.5 uW at TT and 14.8 uW at SS.
+
+Metal-only fixes
+----------------
+
+A metal fix is a scripted stage on a copy of 2.1's final database, as ``flow/metal_eco.tcl`` is for the
+dry run (``make eco2-metal``, flow variant ``eco2_metal``): untie the spares' inputs from their tie net,
+connect them, tie the inputs of any instance taken out of use to a spare tie, route only the touched nets
+again, and change no cell and no fill. The dry run is checked by sign-off's frozen check with
+``base_layers`` against 2.1, equivalence with 2.1's netlist, LVS and timing
+(``make eco2-metal-signoff``, configuration ``signoff/larkana_uoc_1g2_metal.toml``), and by the
+project's scan, UPF, clamp and power-down checks (``make eco2-metal-checks``), since ``base_layers``
+compares only which cell stands where.
+
 Known limits
 ============
 
@@ -716,8 +785,8 @@ Known limits
      - On this kit the sign-off deck checks only part of the die, a fifth of its 704 windows in each run.
        On the 1.1 layout the release run and two further draws checked 263 windows (37.4%) and found
        nothing outside the 13 rules that stock blocks also break, whose markers are not judged. On the
-       2.0 layout the release run and four further draws checked 327 windows (46.4%) with the same
-       result.
+       2.0 layout the release run and four further draws checked 327 windows (46.4%), and on the 2.1
+       layout the release run and two further draws 271 (38.5%), with the same result.
    * - LVS
      - ASAP7 has no LVS deck, so LVS traces metal and vias to every cell pin without extracting devices.
    * - power and IR
@@ -727,9 +796,10 @@ Known limits
        where two macros of a data channel meet. None is over the real capacity, and detailed routing is
        clean.
    * - quota after an isolation pulse
-     - In the SoC error case of an isolation pulse with the upper group on, a beat whose slot k or k+1
-       meets ``iso_q`` is judged on the occupancy from before the clear (review row EC-2), so it can be
-       dropped where the reference model installs it. The interface text leaves this open.
+     - In 1.1 and 2.0, in the SoC error case of an isolation pulse with the upper group on, a beat whose
+       slot k or k+1 meets ``iso_q`` is judged on the occupancy from before the clear (review row EC-2),
+       so it can be dropped where the reference model installs it. Their interface text leaves this open.
+       2.1 mends it.
    * - project checks
      - CI judges router violations, slack and electrical misses from the flow's reports, and opens and
        shorts only by sign-off's routing check, which runs outside CI. One mutant survives, a stuck clamp

@@ -905,6 +905,33 @@ the 4.57 mW asked, and all 18 together 83.9 mW. The shared setting of 1.0 and 1.
 is. The grid and the bumps are unchanged, and the drop is measured again at the grade's workload power:
 1.37% on VDD, 0.91% on VDD_SW and 1.58% on VSS at 126.6 mW, against 2.4%.
 
+Release 2.1: ECO 2 and spare cells
+==================================
+
+Release 2.1 is 2.0 with one respin of its base layers, made as an ECO on 2.0's routed database. No cell
+of 2.0 is moved or removed, and the outline, pins, pin order, macros, VDD_SW region, bump sites and feed
+points stay as they are, so 2.1 drops into the place of 1.1 and 2.0. The grade, clocks, budgets, limits
+and locked bench are those of 2.0. The respin carries a functional fix and spare cells, since the base
+layers change anyway.
+
+ECO 2 mends review row EC-2. After a one-cycle isolation pulse with the upper group on, the quota test in
+a beat's slot k+1 read the domain's occupancy from before the clear, because ``at_quota_q`` is
+registered a cycle ahead. The specification of 2.1 settles the test on the occupancy after the clear,
+as the reference model has it. The fix adds two registers to the allocator, ``iso`` of the cycle before
+and the beat's domain at quota by ways 0-3 alone, and ANDs the quota test with
+``lo_at_quota_q | ~(iso | iso_d)``. Its cells (``eco2_*``) go into fill beside the allocator's quota
+flops, and its two flops are scan flops stitched into two always-on chains.
+
+The spares let the next small fix be made in metal and vias alone. They are chosen from the gate mix of
+2.0's netlist: an inverter and buffers (one of them x4), NAND2, NOR2, AND2, OR2, XOR2, AOI21, OAI21, AO21,
+OA21 and AO22, with a scan flop and a clock gate, all LVT, and two ties in each cluster that every spare
+input is tied to. They are spread so that every logic cell has a spare of each gate kind of its own
+domain within 30 um and a spare flop and clock gate within 60 um, at most 1% of the standard-cell area.
+The region's spares belong to ``u_wg_hi`` and PD_SW and are powered from VDD_SW, and spare clamps of the
+clamps' own cell (``AND2x2_ASAP7_75t_R``) stand on VDD outside the fence. A spare flop stays off the
+chains, with its clock tied, until a fix stitches it in. A scripted metal-only stage on a scratch copy of
+2.1 proves them before release (run record "ECO 2 and spare cells (release 2.1)").
+
 Checks of our own
 =================
 
@@ -920,4 +947,6 @@ Besides sign-off, the project's own scripts check the following:
 * a check that holds the UPF to the final netlist and DEF: the members of PD_SW and the fence, the
   isolation signal at every clamp enable, the clamp cells and their polarity, and the supplies,
 * utilization, keep-outs, pin sides, macro orientation, chains and routing layers against this plan,
-* the SLVT share (at most 35% of cells), port-register skew and insertion delay, and the outline.
+* the SLVT share (at most 35% of cells), port-register skew and insertion delay, and the outline,
+* in 2.1, the reach and cost of the spare cells on the final DEF and the final utilization against 2.0's
+  figure plus the area of ECO 2's cells and the spares.

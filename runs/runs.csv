@@ -35,3 +35,6 @@ grade_b,build/grade_1g2/synth 69146 cells (LVT),6_final,29.7,0,12.2,199,0,41760,
 grade_c,build/grade_1g2/synth 69146 cells (LVT),6_final,30.0,0,12.9,,0,,pins of 1.1 left PLACED: the flow moved 1301 of 1358; not kept
 grade_e,build/grade_1g2/synth 69146 cells (LVT),6_final,34.3,0,10.5,222,0,,west strip of 1.1 (311 sites): macros region and feed points as in 1.1; SLVT 0.4% of 95260 cells; router's timer +34.3 setup +8.2 hold; compare to enable +49.0 ps
 release_2.0,build/grade_1g2/synth 69146 cells (LVT; sign-off counts 69128),6_final,40.9,0,10.7,222,0,41749,release run of 2.0: make release-2.0 --record on a fresh clone of 2e1e272; SIGNOFF PASS 30 passed; layout identical to grade_e; IR 1.37% VDD 0.91% VDD_SW 1.58% VSS; 126.6 mW; SLVT 0.4%; DRC clean on 141 of 704 windows; 1.0 and 1.1 rebuilt to every hash of their manifests
+eco2_first,build/eco2/synth 69579 cells (LVT),6_final,-152.7,-152.7,10.8,,0,,first run of the ECO 2 stage (flow's final report): the four s1_dom nets fed the copied cones directly and s1_dom[3] drove 15 loads; not kept
+eco2_unbarred,build/eco2/synth 69579 cells (LVT),6_final,40.9,0,11.2,,0,41901,leaf buffers and repair of the fix alone but without the flow's barred cells (77 RVT and 10 xp cells in the fix); working-tree sign-off passed every check but record; not kept
+release_2.1,build/eco2/synth 69579 cells (LVT; sign-off counts 69561),6_final,40.7,0,11.7,,0,41902,release run of 2.1: make release-2.1 --record on a fresh clone of c7548b4; SIGNOFF PASS 30 passed; ECO 2 211 cells and 1236 spares in 78 clusters; 0 cells of 2.0 moved or removed; 1.0 1.1 and 2.0 rebuilt to every hash of their manifests; DRC clean on 141 of 704 windows

@@ -29,6 +29,21 @@ larkana_uoc_1g2,setup_slack_ns,0.040869
 larkana_uoc_1g2,synth_cells,69128
 larkana_uoc_1g2,timed_endpoints,139426
 larkana_uoc_1g2,wire_length_um,1.15675e+06
+larkana_uoc_1g2_eco2,bench_hit_uops_per_cycle,8
+larkana_uoc_1g2_eco2,bench_peak_end_ns,1457.83
+larkana_uoc_1g2_eco2,bench_peak_start_ns,678.042
+larkana_uoc_1g2_eco2,cell_area_um2,13891.9
+larkana_uoc_1g2_eco2,core_area_um2,63937.8
+larkana_uoc_1g2_eco2,die_area_um2,66187.8
+larkana_uoc_1g2_eco2,excepted_endpoints,0
+larkana_uoc_1g2_eco2,exceptions,9
+larkana_uoc_1g2_eco2,hold_slack_ns,0.011683
+larkana_uoc_1g2_eco2,period_ns,0.833
+larkana_uoc_1g2_eco2,power_mw,126.615
+larkana_uoc_1g2_eco2,setup_slack_ns,0.040738
+larkana_uoc_1g2_eco2,synth_cells,69561
+larkana_uoc_1g2_eco2,timed_endpoints,139439
+larkana_uoc_1g2_eco2,wire_length_um,1.16144e+06
 larkana_uoc_eco1,bench_hit_uops_per_cycle,8
 larkana_uoc_eco1,bench_peak_end_ns,1664.1
 larkana_uoc_eco1,bench_peak_start_ns,773.976
