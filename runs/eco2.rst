@@ -305,7 +305,9 @@ hold by the router's timer. Sign-off, one group at a time with its own ``--out``
    * - LVS
      - PASS, 7 of 7 items: 0 of 101,332 nets open, 0 shorts
    * - timing
-     - electrical 19 of 19, parasitics 3 of 3, corners 14 of 14 and slack 54 of 54 passed; the group's remaining items (clocks, sdc, constrained, exceptions) were still running when this record was committed, so they are not claimed
+     - PASS, 8 of 8 checks (slack 54 of 54, electrical, parasitics, corners, clocks, sdc, constrained,
+       exceptions): setup +40.74 ps at SS and hold +11.67 ps at FF, against +40.738 and +11.683 ps for
+       2.1 (94 minutes, beside other runs)
 
 ``base_layers`` compares only which cell stands where, so the project's checks ran on the dry run too
 (``make eco2-metal-checks``): the scan shift through all 18 chains passes, with chain 11 one flop longer
@@ -500,6 +502,4 @@ Not run or weak
   them equal, and no simulation of the layout netlist runs the corner cases.
 - Mutants and coverage of 2.1 run only in the whole sign-off run, not in CI, and CI does not run the
   metal-only dry run.
-- The timing group of the dry run's sign-off had not finished its clocks, sdc, constrained and
-  exceptions items when this record was committed; slack, corners, electrical and parasitics passed.
 
