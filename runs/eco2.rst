@@ -494,7 +494,12 @@ Not run or weak
   macro does not follow. Cells that the flow put in PD_SW's group outside ``u_wg_hi`` (repair buffers)
   count as the region's.
 - Only one cluster's spares and one region spare were used in the dry run, and the flop and clock gate
-  of a cluster were not both used. The spare clock gates were placed but not tried.
+  of a cluster were not both used. The spare clock gates and spare clamps were placed but not tried.
+- The dry run's targets were chosen on the flow's own constraints at the slow corner, not on sign-off's
+  three modes, and nets that touch a port, a macro or a scan-flop pin were never chosen. Its scan edit
+  routes the whole clock leaf and the scan-enable net again, and hold at the next flop's scan input fell
+  to 13.4 ps by the router's timer; only the timing group covers that leaf's skew, since ``clock_tree``
+  is not kept in the dry run's frozen table.
 - The corner bench still does not push a beat's slot by queue space or command holds, does not isolate
   with ``test_mode`` high, and does not run on a gate-level netlist.
 - The fix's cone was copied from the synthesized netlist and repaired in place, so its structure in the
