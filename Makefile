@@ -24,6 +24,7 @@ include tools/tools.mk
 -include flow/eco2_metal.mk
 include tests/cases/checks.mk
 -include tests/cases/spares.mk
+include tests/cases/power_units.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 QUEUE_DEPTH ?= $(shell sed -n 's/^ *parameter int QUEUE_DEPTH *= *\([0-9][0-9]*\).*/\1/p' rtl/$(TOP).sv | head -n 1)
