@@ -932,6 +932,46 @@ clamps' own cell (``AND2x2_ASAP7_75t_R``) stand on VDD outside the fence. A spar
 chains, with its clock tied, until a fix stitches it in. A scripted metal-only stage on a scratch copy of
 2.1 proves them before release (run record "ECO 2 and spare cells (release 2.1)").
 
+Release 2.2: power recovery
+===========================
+
+Release 2.2 is 2.1 with its logic power cut by clock gates designed into the RTL, rebuilt from RTL
+through the whole flow at the same grade. The function is 2.1's cycle for cycle at every port, ECO 2
+included, and the outline, pins, pin order, macro places, VDD_SW region, bump sites and feed points are
+2.1's. Its sources are 2.1's with one more patch (``eco/lp_gates.patch``), applied to a copy in the
+build folder like the patches of ECO 1 and ECO 2.
+
+In 2.1 every flop takes the clock in every cycle, and the register power is close to 1.5 uW a flop
+whatever its data do. The op queue's 10,240 entry flops and their leaf buffers take about 21 mW of the
+42.7 mW of logic power, though the workload writes at most 8 of the 160 entries a cycle
+(run record "Release 2.2: power recovery"). The gates go where the plan of the release puts them:
+
+* one per queue entry (bank and row), enabled by the write mask and row select in exactly the cycle that
+  writes the entry, so the entries' enable muxes go;
+* one per 64-bit word of each way group's write staging (4 tag words and 8 data words a group), enabled
+  by ``fill_write``, since the staging is only read in the cycle after it;
+* one per register that only AXI4-Lite writes (the way disables and each domain's allow mask and quota),
+  enabled by its write or by the core reset.
+
+Every gate's test enable is ``scan_en``, so scan shift clocks every flop. The fill buffer, the hit path,
+the counters and the macros' clocks stay ungated, and the queue gets no data gating: ``rn_uop`` still
+loads in every cycle. The gate wrapper takes the kit's LVT gate, and the clock-tree stage sizes each gate
+for the registers it drives and places it at their middle; the staging gates of ``u_wg_hi`` stay inside
+the fence behind the upper group's gate. A macro takes its clock beside the nearest leaf of its tree,
+where the net into a clock gate counts as a leaf, since most of the region's registers are behind the
+staging gates.
+
+Utilization falls with the logic, because the outline stays: the synthesized netlist of 2.2 fills 59.7%
+of the core at the floorplan (2.0: 62.4%). No cell is added to raise it. The floorplan check holds 2.2 to
+a band from its own figure less one point for the snapping of rows, up to the same 65%, because the
+check's lower bound of 61% was set for the netlist of 1.0 in this outline. The spares keep 2.1's kinds
+and reach, and their budget is 2.1's spare area (124.615 um2), not a share of 2.2's smaller logic. A
+spare flop or clock gate must lie within 60 um of a free-running leaf of its own domain's clock, and the
+spare stage hangs a spare clock buffer on the free-running tree where none is within reach.
+
+Power sizing after the routed repair gives the setup slack that paths have beyond 40 ps to smaller
+cells, which keeps the worst setup of the block where 2.1 has it.
+
 Checks of our own
 =================
 
