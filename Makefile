@@ -22,8 +22,10 @@ include tools/tools.mk
 -include flow/grade_1g2.mk
 -include flow/eco2.mk
 -include flow/eco2_metal.mk
+-include flow/lp.mk
 include tests/cases/checks.mk
 -include tests/cases/spares.mk
+-include tests/cases/units.mk
 include tests/cases/power_units.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

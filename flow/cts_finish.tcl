@@ -6,6 +6,9 @@ set block [ord::get_db_block]
 # Leaves of a register tree
 # A leaf is a net of the tree that reaches a register's clock pin. The walk goes through the tree's
 # buffers and inverters only, so the clk tree never hands out a leaf behind the VDD_SW clock gate.
+# Where the flow settings ask for it (CTS_GATE_LEAVES), a net that reaches a clock gate's clock pin is a
+# leaf too, since a gated branch takes off there, and a macro's pin never makes one.
+set ::gate_leaves [expr {[info exists ::env(CTS_GATE_LEAVES)] && $::env(CTS_GATE_LEAVES)}]
 proc tree_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -23,6 +26,11 @@ proc tree_leaves {root} {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
           }
+        }
+      } elseif {$::gate_leaves && $net ne $root && ![$master isBlock] && [$master isSequential]} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+          lappend leaves [list $net {*}[[$driver getInst] getLocation]]
         }
       } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && $net ne $root} {
         set driver [$net getFirstOutput]

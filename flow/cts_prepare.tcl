@@ -26,7 +26,11 @@ puts "cts_prepare: [llength $::sram_clock_roots] SRAM clock pins taken off the t
 # Clock gates at their registers
 # Each clock gate moves to the middle of its registers, so that its branch, which the rest of the tree is
 # balanced to, is no deeper than it must be. The VDD_SW gate is an always-on cell and stays out of the
-# fence, on the fence edge nearest that middle.
+# fence, on the fence edge nearest that middle; a gate of the domain's own (in its group) stays inside.
+# Where the flow settings list sizes (CTS_GATE_SIZES: pairs of a register count and a gate cell), each gate
+# first takes the smallest size listed for as many registers as it drives.
+set db [ord::get_db]
+set gate_sizes [expr {[info exists ::env(CTS_GATE_SIZES)] ? $::env(CTS_GATE_SIZES) : {}}]
 set dbu [$block getDbUnitsPerMicron]
 set region_box [lindex [[$block findRegion PD_SW] getBoundaries] 0]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -48,9 +52,18 @@ foreach inst [$block getInsts] {
   if {$count == 0} {
     continue
   }
+  foreach {most gate_master} $gate_sizes {
+    if {$count <= $most} {
+      if {[[$inst getMaster] getName] ne $gate_master} {
+        $inst swapMaster [$db findMaster $gate_master]
+      }
+      break
+    }
+  }
   set x [expr {round($sum_x / $count)}]
   set y [expr {round($sum_y / $count)}]
-  if {$x > [$region_box xMin] && $x < [$region_box xMax] && $y > [$region_box yMin] && $y < [$region_box yMax]} {
+  set fenced [expr {[$inst getGroup] ne "NULL"}]
+  if {!$fenced && $x > [$region_box xMin] && $x < [$region_box xMax] && $y > [$region_box yMin] && $y < [$region_box yMax]} {
     set to_east [expr {[$region_box xMax] - $x}]
     set to_north [expr {[$region_box yMax] - $y}]
     if {$to_north <= $to_east} {
@@ -61,7 +74,8 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] old_x old_y
   $inst setLocation $x $y
-  puts [format "cts_prepare: %s moved from %.1f %.1f to %.1f %.1f, the middle of %d registers" [$inst getName] \
+  puts [format "cts_prepare: %s (%s) moved from %.1f %.1f to %.1f %.1f, the middle of %d registers" [$inst getName] \
+    [[$inst getMaster] getName] \
     [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $count]
 }
 detailed_placement

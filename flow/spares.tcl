@@ -7,10 +7,13 @@
 # the grade's netlist uses most. Inputs are tied to the cluster's own TIELO and outputs stay open. The
 # region's clusters are cells of u_wg_hi on VDD_SW, and spare clamps stand beside the clamps of the
 # region's edge. Every cell of the layout keeps its place.
+# Where SPARE_CLOCK_REACH is set (um), a cluster with a flop and a clock gate that lies farther than that
+# from a free-running leaf of its domain's clock also gets a spare clock buffer hung on the nearest one.
 
 set here [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco2.odb 6_0_eco2.sdc
+set start [expr {[info exists ::env(SPARE_START)] ? $::env(SPARE_START) : "6_0_eco2"}]
+load_design $start.odb $start.sdc
 set_thread_count $::env(NUM_CORES)
 source [file join $here via_rc.tcl]
 source [file join $here eco_cells.tcl]
@@ -21,7 +24,7 @@ set domain_group [$block findGroup PD_SW]
 set switched_supply [$block findNet VDD_SW]
 set bin 4000
 set gate_radius 22000
-set flop_radius 52000
+set flop_radius [expr {[info exists ::env(SPARE_FLOP_RADIUS)] ? round($::env(SPARE_FLOP_RADIUS) * 1000) : 52000}]
 
 # Gate mix
 # Sizes barred from repair (xp and x1p) are left out, so that a fix never uses a cell the flow would not.
@@ -167,6 +170,90 @@ proc tie_inputs {inst net} {
   }
 }
 
+# Free-running leaves
+# A leaf is a clock net that reaches a register's clock pin through buffers and inverters alone from clk
+# (always-on) or from the upper group's gate (the region). Its pins are the places where a fix can tap it.
+# A spare clock buffer may hang on any net of that tree that reaches no macro, the nets into the clock gates
+# included, whichever is nearest: a macro's clock stays as the tree built it.
+set clock_reach [expr {[info exists ::env(SPARE_CLOCK_REACH)] ? round($::env(SPARE_CLOCK_REACH) * 1000) : 0}]
+set clock_spread 8000
+set clock_buffers 0
+set leaf_pins [dict create always_on {} switched {}]
+proc free_running_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set leaf 0
+    set macro 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        set macro 1
+      }
+      if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        set leaf 1
+      }
+    }
+    lappend found [list $net $leaf $macro]
+  }
+  return $found
+}
+proc nearest_pin {pins x y} {
+  set best ""
+  set best_distance 0
+  foreach entry $pins {
+    lassign $entry net pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+set tap_pins [dict create always_on {} switched {}]
+if {$clock_reach > 0} {
+  set hi_gate ""
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^u_hi_gate} [$inst getName]]} {
+      set hi_gate $inst
+    }
+  }
+  if {$hi_gate eq ""} {
+    utl::error FLW 984 "spares: no clock gate of the upper group (u_hi_gate)"
+  }
+  foreach {domain root} [list always_on [$block findNet clk] switched [[$hi_gate findITerm GCLK] getNet]] {
+    set pins {}
+    set taps {}
+    foreach entry [free_running_nets $root] {
+      lassign $entry net leaf macro
+      foreach iterm [$net getITerms] {
+        lassign [eco_center [$iterm getInst]] pin_x pin_y
+        if {!$macro} {
+          lappend taps [list $net $pin_x $pin_y]
+        }
+        if {$leaf} {
+          lappend pins [list $net $pin_x $pin_y]
+        }
+      }
+    }
+    dict set leaf_pins $domain $pins
+    dict set tap_pins $domain $taps
+    puts "spares: [llength $pins] pins on free-running leaves of the $domain clock, [llength $taps] on its tree"
+  }
+}
+
 global_route -start_incremental
 remove_fillers
 set tie_nets {}
@@ -197,7 +284,26 @@ foreach site $sites {
   }
   lappend kept $tie
   puts "spares: cluster $stem at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) $domain, [llength $kinds] cells"
+  if {$clock_reach > 0 && [lsearch -exact $flop_sites $site] >= 0} {
+    lassign [nearest_pin [dict get $leaf_pins $domain] $x $y] leaf distance
+    if {$distance > $clock_reach - $clock_spread} {
+      lassign [nearest_pin [dict get $tap_pins $domain] $x $y] tap tap_distance
+      set clock_buffer [spare_cell $block $db ${stem}_clkbuf [dict get $kind_master buf4] $x $y $switched]
+      [$clock_buffer findITerm A] connect $tap
+      set clock_net [odb::dbNet_create $block ${stem}_clk]
+      $clock_net setSigType CLOCK
+      [$clock_buffer findITerm Y] connect $clock_net
+      lappend kept $clock_buffer
+      puts [format "spares: %s hung on %s at %.1f um, the nearest free-running leaf (%s) being %.1f um away" \
+        ${stem}_clkbuf [$tap getName] [expr {$tap_distance / 1000.0}] [$leaf getName] [expr {$distance / 1000.0}]]
+      incr clock_buffers
+    }
+  }
   incr number
+}
+
+if {$clock_reach > 0} {
+  puts "spares: $clock_buffers spare clock buffers on the free-running tree"
 }
 
 # Spare clamps

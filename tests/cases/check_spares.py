@@ -1,4 +1,5 @@
-"""Reach, area, utilization and leakage of the spare cells in a final DEF"""
+"""Reach, area, utilization and leakage of the spare cells in a final DEF, and the clock reach of spare flops
+and clock gates"""
 import argparse
 import fnmatch
 import functools
@@ -13,6 +14,7 @@ import report_leakage  # noqa: E402
 
 SPARE = re.compile(r"^(?:(u_wg_hi)/)?spare_c(\d+)_\w+$")
 SPARE_CLAMP = re.compile(r"^spare_clamp_\d+(_\w+)?$")
+SPARE_CLOCK_BUFFER = re.compile(r"^(?:u_wg_hi/)?spare_c\d+_clkbuf$")
 SPARE_LIKE = re.compile(r"(^|/)spare_")
 CLAMP_MASTER = "AND2x2_ASAP7_75t_R"
 ECO = re.compile(r"^eco2_")
@@ -30,6 +32,15 @@ SEQUENTIAL_REACH = 60.0
 STRONG_DRIVE = 4.0
 MAX_SPARE_SHARE = 1.0
 UTILIZATION_TOLERANCE = 1e-6
+AREA_TOLERANCE = 1e-6
+
+# Clock tree
+CLOCK_PORT = "clk"
+SWITCHED_GATE = re.compile(r"^u_hi_gate(?:[./]|$)")
+CLOCK_PIN = "CLK"
+CLOCK_PASS = re.compile(r"^(?:BUF|HB\d|INV|CKINVDC)")
+CLOCK_GATE = re.compile(r"^ICG")
+REGISTER = re.compile(r"^(?:DFF|SDF|DHL|DLL)")
 
 FUNCTION = re.compile(r"^([A-Z0-9]+?)x(\d*)(?:p(\d+))?")
 BUCKET = 5.0
@@ -196,6 +207,8 @@ def classify(layout, sizes, classes):
             role = "spare"
             prefix, number = SPARE.match(name).groups()
             cluster = f"{prefix + '/' if prefix else ''}c{number}"
+            if SPARE_CLOCK_BUFFER.match(name):
+                kind = "clkbuf"
         elif SPARE_LIKE.search(name):
             reader.error(f"{name}: a spare name that is neither spare_cNN_KIND nor spare_clamp_N[_SUFFIX]")
         elif master.startswith(TIES):
@@ -291,6 +304,178 @@ def check_clusters(records):
     return [f"{len(weak)} clusters without a strong buffer or inverter: {' '.join(weak[:8])}"] if weak else []
 
 
+def connections(design, directions):
+    """Pin to net, and the drivers and loads of every net of the DEF, ports included as ('PIN', name)"""
+    pin_nets = {}
+    drivers = {}
+    loads = {}
+    masters = {name: component["master"] for name, component in design["components"].items()}
+    for net, members in design["nets"].items():
+        for instance, pin in members:
+            pin_nets[(instance, pin)] = net
+            if instance == "PIN":
+                output = design["pins"].get(pin) == "INPUT"
+            else:
+                if instance not in masters:
+                    reader.error(f"net {net}: no component {instance}")
+                direction = directions.get(masters[instance], {}).get(re.sub(r"\[\d+\]$", "", pin))
+                if direction is None:
+                    reader.error(f"net {net}: {masters[instance]} ({instance}) has no pin {pin} in the LEFs")
+                output = direction == "OUTPUT"
+            (drivers if output else loads).setdefault(net, []).append((instance, pin))
+    return pin_nets, drivers, loads, masters
+
+
+def trace_clock(pin_nets, loads, masters, directions):
+    """The tree of every net reached from the clock port through buffers, inverters and clock gates: a domain
+    (free-running) or the first clock gate on the way from the port, other than the switched domain's own.
+    Also the register clock pins on each net and the count of other pins that the clock reaches."""
+    start = pin_nets.get(("PIN", CLOCK_PORT))
+    if start is None:
+        reader.error(f"no net on the clock port {CLOCK_PORT}")
+    trees = {start: ALWAYS_ON}
+    registers = {}
+    others = 0
+    queue = [start]
+    for net in queue:
+        tree = trees[net]
+        for instance, pin in loads.get(net, []):
+            master = masters.get(instance, "")
+            if instance != "PIN" and CLOCK_PASS.match(master):
+                following = tree
+            elif instance != "PIN" and CLOCK_GATE.match(master) and pin == CLOCK_PIN:
+                if tree == ALWAYS_ON and SWITCHED_GATE.match(instance):
+                    following = SWITCHED
+                elif tree in (ALWAYS_ON, SWITCHED):
+                    following = instance
+                else:
+                    following = tree
+            else:
+                if instance != "PIN" and REGISTER.match(master) and pin == CLOCK_PIN:
+                    registers.setdefault(net, []).append(instance)
+                else:
+                    others += 1
+                continue
+            for output, direction in directions[master].items():
+                following_net = pin_nets.get((instance, output)) if direction == "OUTPUT" else None
+                if following_net is not None and following_net not in trees:
+                    trees[following_net] = following
+                    queue.append(following_net)
+    return trees, registers, others
+
+
+def clock_row(domain, kind, spares, name, distance, limit, leaf, verdict):
+    print(f"{domain:<9} {kind:<6} {spares:>6}  {name:<28} {distance:>7} {limit:>6}  {leaf:<32} {verdict}")
+
+
+def check_clock(records, path, limit, directions):
+    """Spare flops and clock gates against the free-running leaves of their own domain's clock"""
+    design = reader.read_def(path)
+    for section in ("NETS", "PINS"):
+        found = len(design[section.lower()])
+        if found != design["declared"].get(section):
+            reader.error(f"{path}: {found} {section.lower()} read, {design['declared'].get(section)} declared")
+    pin_nets, drivers, loads, masters = connections(design, directions)
+    trees, registers, others = trace_clock(pin_nets, loads, masters, directions)
+    failures = []
+
+    # Clock tree
+    free = (SWITCHED, ALWAYS_ON)
+    if SWITCHED not in trees.values():
+        reader.error(f"no clock net behind the switched domain's gate ({SWITCHED_GATE.pattern})")
+    leaves = {net: tree for net, tree in trees.items() if tree in free and net in registers}
+    for tree in free:
+        nets = sum(1 for value in trees.values() if value == tree)
+        print(f"clock tree of {tree}: {nets} free-running nets, {sum(1 for value in leaves.values() if value == tree)} "
+              f"of them leaves, {sum(len(registers[net]) for net in leaves if leaves[net] == tree)} register clock pins")
+    gated = [net for net, tree in trees.items() if tree not in free]
+    gates = len(set(trees.values()) - set(free))
+    print(f"gated clock: {len(gated)} nets and {sum(len(registers.get(net, [])) for net in gated)} register clock "
+          f"pins, behind {gates} clock gate{'' if gates == 1 else 's'} other than the switched domain's")
+    print(f"other pins on the clock (macros, ports, logic): {others}")
+    untraced = sorted(net for net, use in design["uses"].items() if use == "CLOCK" and net not in trees)
+    print(f"clock nets not reached from {CLOCK_PORT}: {len(untraced)} of "
+          f"{sum(1 for use in design['uses'].values() if use == 'CLOCK')} marked USE CLOCK"
+          f"{': ' + ' '.join(untraced[:4]) if untraced else ''}")
+
+    # Leaf pins, and spare clock buffers at their own place
+    # Macros on a leaf are left out, because a macro's clock pin can lie far from its centre.
+    points = {tree: [] for tree in free}
+    centres = {record["name"]: record["centre"] for record in records if record["role"] != "macro"}
+    for net, tree in leaves.items():
+        for instance, _ in design["nets"][net]:
+            if instance in centres:
+                points[tree].append((*centres[instance], net))
+    buffers = [record for record in records if record["kind"] == "clkbuf"]
+    for record in buffers:
+        name, domain = record["name"], record["domain"]
+        pins = directions.get(record["master"], {})
+        inputs = [pin_nets.get((name, pin)) for pin, direction in pins.items() if direction == "INPUT"]
+        outputs = [pin_nets.get((name, pin)) for pin, direction in pins.items() if direction == "OUTPUT"]
+        if len(inputs) != 1 or trees.get(inputs[0]) != domain:
+            failures.append(f"spare clock buffer {name} has its input on {inputs[0] if inputs else 'no net'}, "
+                            f"not on the free-running tree of {domain}")
+            continue
+        loaded = [f"{instance}/{pin}" for net in outputs if net for instance, pin in loads.get(net, [])]
+        if loaded:
+            failures.append(f"spare clock buffer {name} drives {len(loaded)} pins ({' '.join(loaded[:3])}), "
+                            f"where it must have no load")
+            continue
+        points[domain].append((*record["centre"], f"{name} output"))
+    print(f"spare clock buffers: {len(buffers)}")
+
+    # Clock pins of the spares
+    sequential = [record for record in records if record["role"] == "spare" and record["kind"] in SEQUENTIAL]
+    tied = clocked = 0
+    for record in sequential:
+        name, domain = record["name"], record["domain"]
+        net = pin_nets.get((name, CLOCK_PIN))
+        tree = trees.get(net)
+        sources = drivers.get(net, [])
+        if net is None:
+            failures.append(f"{name} has no net on its clock pin {CLOCK_PIN}")
+        elif tree == domain:
+            clocked += 1
+        elif tree in free:
+            failures.append(f"{name} in {domain} has its clock pin on {net}, a clock net of {tree}")
+        elif tree is not None:
+            failures.append(f"{name} in {domain} has its clock pin on {net}, a gated leaf behind {tree}")
+        elif len(sources) == 1 and masters.get(sources[0][0], "").startswith(TIES):
+            tied += 1
+        else:
+            source = " ".join(f"{instance}/{pin}" for instance, pin in sources) or "no driver"
+            failures.append(f"{name} in {domain} has its clock pin on {net} ({source}), neither a tie nor "
+                            f"a free-running clock of its domain")
+    print(f"spare flops and clock gates: {len(sequential)}, {tied} with the clock pin tied, {clocked} on a "
+          f"free-running clock of their own domain, {len(sequential) - tied - clocked} elsewhere")
+
+    # Reach
+    clock_row("domain", "kind", "spares", "farthest spare", "um", "limit", "nearest free-running leaf", "")
+    for domain in free:
+        for kind in SEQUENTIAL:
+            found = [record for record in sequential if record["domain"] == domain and record["kind"] == kind]
+            if not found:
+                clock_row(domain, kind, 0, "(none)", "-", f"{limit:g}", "-", "-")
+                continue
+            if not points[domain]:
+                clock_row(domain, kind, len(found), "(every spare)", "-", f"{limit:g}", "(no leaf)", "FAIL")
+                failures.append(f"{domain} {kind}: no free-running clock leaf")
+                continue
+            worst = None
+            for record in found:
+                spare_x, spare_y = record["centre"]
+                distance, leaf = min((abs(spare_x - x) + abs(spare_y - y), net) for x, y, net in points[domain])
+                if worst is None or distance > worst[0]:
+                    worst = (distance, record["name"], leaf)
+            distance, name, leaf = worst
+            verdict = "PASS" if distance <= limit else "FAIL"
+            clock_row(domain, kind, len(found), name, f"{distance:.2f}", f"{limit:g}", leaf, verdict)
+            if verdict == "FAIL":
+                failures.append(f"{domain} {kind}: {name} is {distance:.2f} um from the nearest free-running "
+                                f"leaf ({leaf})")
+    return failures
+
+
 def placement_area(records):
     cells = sum(record["area"] for record in records if record["role"] not in ("macro", "fill", "tap"))
     taps = sum(record["area"] for record in records if record["role"] == "tap")
@@ -329,9 +514,14 @@ def main():
     default_libs = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="final DEF with the spares")
-    parser.add_argument("--start-def", help="final DEF of the layout before the spares (release 2.0)")
+    parser.add_argument("--start-def", help="routed DEF of the layout before the spares (release 2.0's final DEF "
+                                            "for release 2.1)")
     parser.add_argument("--lib-dir", default=default_libs)
     parser.add_argument("--lef", action="append", help="cell and macro LEFs (default: the shared reader's)")
+    parser.add_argument("--clock-reach", type=float, metavar="UM",
+                        help="farthest a spare flop or clock gate may be from a free-running clock leaf")
+    parser.add_argument("--area-budget", type=float, metavar="UM2",
+                        help="most area that the spares may take, in place of the share limit")
     arguments = parser.parse_args()
 
     lefs = arguments.lef or [os.path.join(reader.PLATFORM_LEF, name) for name in reader.CELL_LEFS]
@@ -350,6 +540,12 @@ def main():
     for item in check_clusters(records):
         failures.append(("clusters", item))
 
+    # Clock reach
+    if arguments.clock_reach is not None:
+        directions = reader.pin_directions(lefs)
+        for item in check_clock(records, arguments.layout, arguments.clock_reach, directions):
+            failures.append(("clock", item))
+
     # Area
     spare_area = sum(record["area"] for record in spares)
     cell_area = placement_area(records)[0]
@@ -363,9 +559,15 @@ def main():
           f"{spare_area:.3f} um^2")
     print(f"standard cells (every placed cell but macros, fill, decap and taps, spares included): "
           f"{cell_area:.3f} um^2")
-    print(f"spare share: {share:.3f} % (limit {MAX_SPARE_SHARE:g} %)")
-    if share > MAX_SPARE_SHARE:
-        failures.append(("cost", f"spares take {share:.3f} % of the standard-cell area"))
+    if arguments.area_budget is None:
+        print(f"spare share: {share:.3f} % (limit {MAX_SPARE_SHARE:g} %)")
+        if share > MAX_SPARE_SHARE:
+            failures.append(("cost", f"spares take {share:.3f} % of the standard-cell area"))
+    else:
+        print(f"spare share: {share:.3f} % (no limit), area budget {arguments.area_budget:g} um^2")
+        if spare_area > arguments.area_budget + AREA_TOLERANCE:
+            failures.append(("cost", f"spares take {spare_area:.3f} um^2, over the budget of "
+                                     f"{arguments.area_budget:g} um^2 by {spare_area - arguments.area_budget:.3f}"))
     wrong = [record["name"] for record in clamps if record["master"] != CLAMP_MASTER]
     if wrong:
         failures.append(("clamps", f"{len(wrong)} spare clamps are not {CLAMP_MASTER}: {' '.join(wrong[:4])}"))

@@ -166,8 +166,10 @@ class Connectivity:
 
 
 def read_def(path):
-    """Components with master and location, the named regions and their groups, and net members"""
-    design = {"components": {}, "regions": {}, "groups": {}, "nets": {}, "pins": {}, "dbu": 1000}
+    """Components with master and location, the named regions and their groups, net members and their USE,
+    and the count that each section declares"""
+    design = {"components": {}, "regions": {}, "groups": {}, "nets": {}, "pins": {}, "dbu": 1000,
+              "uses": {}, "declared": {}}
     section = None
     statement = ""
     with open(path) as source:
@@ -177,9 +179,10 @@ def read_def(path):
                 match = re.match(r"UNITS DISTANCE MICRONS (\d+)", stripped)
                 if match:
                     design["dbu"] = int(match.group(1))
-                match = re.match(r"(COMPONENTS|REGIONS|GROUPS|NETS|PINS)\s+\d+\s*;", stripped)
+                match = re.match(r"(COMPONENTS|REGIONS|GROUPS|NETS|PINS)\s+(\d+)\s*;", stripped)
                 if match:
                     section = match.group(1)
+                    design["declared"][section] = int(match.group(2))
                 continue
             if stripped.startswith(f"END {section}"):
                 section = None
@@ -223,6 +226,8 @@ def _def_statement(design, section, statement):
     elif section == "NETS":
         members = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
         design["nets"][name] = [(instance.replace("\\", ""), pin) for instance, pin in members]
+        use = re.search(r"\+ USE (\w+)", statement)
+        design["uses"][name] = use.group(1) if use else None
     elif section == "PINS":
         direction = re.search(r"\+ DIRECTION (\w+)", statement)
         design["pins"][name] = direction.group(1) if direction else None
