@@ -2,7 +2,14 @@
 
 module way_group_tb;
 
-  logic         clk;
+`ifndef CLOCK_PERIOD_NS
+  `define CLOCK_PERIOD_NS 1.0
+`endif
+  localparam int PERIOD_PS = int'(`CLOCK_PERIOD_NS * 1000.0);
+  localparam int HIGH_PS = PERIOD_PS / 2;
+  localparam int LOW_PS = PERIOD_PS - HIGH_PS;
+
+  wire          clk;
   logic         rst_n;
   logic         tag_read;
   logic [5:0]   tag_set;
@@ -20,6 +27,7 @@ module way_group_tb;
   logic [511:0] fill_data;
   logic [3:0]   victim_owner;
   logic [1:0]   scan_out;
+  logic         scan_en = 1'b0;
 
   uoc_way_group dut (
     .clk          (clk),
@@ -40,6 +48,9 @@ module way_group_tb;
     .fill_data    (fill_data),
     .victim_owner (victim_owner),
     .scan_out     (scan_out)
+`ifdef UOC_CLOCK_GATES
+    , .scan_en    (scan_en)
+`endif
   );
 
   // Macro enables, way w in bits 2w+1:2w
@@ -50,8 +61,56 @@ module way_group_tb;
   wire       tag_ce  = dut.u_tag.ce;
   wire       tag_we  = dut.u_tag.we;
 
-  initial clk = 1'b0;
-  always #0.5 clk = ~clk;
+  // 1 ns clock unless CLOCK_PERIOD_NS is given
+  logic base_clk = 1'b0;
+  logic clock_on = 1'b1;
+  bit   clock_stopped;
+
+  always begin
+    #(LOW_PS / 1000.0) base_clk = 1'b1;
+    #(HIGH_PS / 1000.0) base_clk = 1'b0;
+  end
+
+  // A stop holds clk low and takes effect in the low phase, as at the upper group's clock gate
+  always @(base_clk or clock_stopped) begin
+    if (!base_clk) begin
+      clock_on = !clock_stopped;
+    end
+  end
+
+  assign clk = base_clk & clock_on;
+
+  // Staging gates: tag words 0-3, then data words 0-7
+  localparam int GATES = 12;
+
+  wire [GATES-1:0] gate_enable;
+  wire [GATES-1:0] gate_clk;
+  int              gate_pulses [GATES];
+
+`ifdef UOC_CLOCK_GATES
+  for (genvar w = 0; w < 4; w++) begin : g_probe_tag
+    assign gate_enable[w] = dut.g_tag_stage[w].u_gate.enable;
+    assign gate_clk[w] = dut.g_tag_stage[w].u_gate.gated_clk;
+  end
+
+  for (genvar word = 0; word < 8; word++) begin : g_probe_data
+    assign gate_enable[4 + word] = dut.g_data_stage[word].u_gate.enable;
+    assign gate_clk[4 + word] = dut.g_data_stage[word].u_gate.gated_clk;
+  end
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_pulses
+    always @(posedge gate_clk[gate]) begin
+      gate_pulses[gate]++;
+    end
+  end
+`endif
+
+  function automatic string gate_name(input int gate);
+    if (gate < 4) begin
+      return $sformatf("g_tag_stage[%0d]", gate);
+    end
+    return $sformatf("g_data_stage[%0d]", gate - 4);
+  endfunction
 
   // Reference contents
   logic [63:0]  ref_tag [64][4];
@@ -61,13 +120,129 @@ module way_group_tb;
   int checks;
   int errors;
   int hit_lookups;
+  int edges;
+  int fill_edges;
+
+  // Cases and gate checks
+  string case_name;
+  bit    case_open;
+  int    case_start;
+  int    case_failures;
+  string case_first;
+  int    cases_passed;
+  int    cases_failed;
+  int    stray_failures;
+  int    messages;
+  bit    gate_checks_on;
+  int    gate_checks;
+  int    gate_errors;
+  int    gate_enable_failures [GATES];
+  int    gate_clock_failures [GATES];
+
+  function automatic void report(input string what);
+    if (case_open) begin
+      case_failures++;
+      if (case_failures == 1) begin
+        case_first = $sformatf("edge %0d: %s", edges, what);
+      end
+    end else begin
+      stray_failures++;
+    end
+    if (messages < 30) begin
+      $display("CHECK FAIL edge %0d: %s%s", edges, case_open ? {"[", case_name, "] "} : "", what);
+    end
+    messages++;
+  endfunction
 
   task automatic check(input bit ok, input string what);
     checks++;
     if (!ok) begin
       errors++;
-      $error("%s", what);
+      report(what);
     end
+  endtask
+
+  function automatic void gate_check(input bit ok, input int gate, input bit enable_check, input string what);
+    gate_checks++;
+    if (!ok) begin
+      gate_errors++;
+      if (enable_check) begin
+        gate_enable_failures[gate]++;
+      end else begin
+        gate_clock_failures[gate]++;
+      end
+      report($sformatf("gate %s %s", gate_name(gate), what));
+    end
+  endfunction
+
+  function automatic void case_begin(input string name);
+    case_name = name;
+    case_open = 1'b1;
+    case_start = edges;
+    case_failures = 0;
+    case_first = "";
+  endfunction
+
+  function automatic void case_end(input string note = "");
+    if (case_failures == 0) begin
+      cases_passed++;
+      $display("PASS %s: %0d cycles%s", case_name, edges - case_start, note);
+    end else begin
+      cases_failed++;
+      $display("FAIL %s: %0d checks failed in %0d cycles, first at %s", case_name, case_failures,
+               edges - case_start, case_first);
+    end
+    case_open = 1'b0;
+  endfunction
+
+  // Every rising edge: each gate's enable against fill_write, then the gated clocks in mid-phase, where a
+  // pulse is due with fill_write or scan enable
+  always @(posedge clk) begin
+    logic pulse_due;
+    edges++;
+    if (fill_write === 1'b1) begin
+      fill_edges++;
+    end
+`ifdef UOC_CLOCK_GATES
+    if (gate_checks_on) begin
+      pulse_due = fill_write | scan_en;
+      for (int gate = 0; gate < GATES; gate++) begin
+        gate_check(gate_enable[gate] === fill_write, gate, 1'b1,
+                   $sformatf("enable %b with fill_write %b", gate_enable[gate], fill_write));
+      end
+      #(HIGH_PS / 2000.0);
+      for (int gate = 0; gate < GATES; gate++) begin
+        gate_check(gate_clk[gate] === pulse_due, gate, 1'b0,
+                   $sformatf("gated clock %b in the high phase, expected %b", gate_clk[gate], pulse_due));
+      end
+      @(negedge clk);
+      #(LOW_PS / 2000.0);
+      for (int gate = 0; gate < GATES; gate++) begin
+        gate_check(gate_clk[gate] === 1'b0, gate, 1'b0, $sformatf("gated clock %b in the low phase", gate_clk[gate]));
+      end
+    end
+`endif
+  end
+
+  // Pulses of every staging gate since the last call must equal the count given
+  task automatic check_pulses(input int expected, input string where);
+`ifdef UOC_CLOCK_GATES
+    for (int gate = 0; gate < GATES; gate++) begin
+      gate_check(gate_pulses[gate] == expected, gate, 1'b0,
+                 $sformatf("%0d gated clock pulses %s, expected %0d", gate_pulses[gate], where, expected));
+      gate_pulses[gate] = 0;
+    end
+`endif
+  endtask
+
+  // With the clock stopped, clk and every gated clock stay low
+  task automatic check_stopped();
+    check(clk === 1'b0, "clk not held low in the stop");
+`ifdef UOC_CLOCK_GATES
+    for (int gate = 0; gate < GATES; gate++) begin
+      gate_check(gate_clk[gate] === 1'b0, gate, 1'b0, $sformatf("gated clock %b in the stop", gate_clk[gate]));
+    end
+`endif
   endtask
 
   function automatic logic [3:0] way_bits(input logic [1:0] data_way);
@@ -276,6 +451,26 @@ module way_group_tb;
     end
   endtask
 
+  // The tag words in the macro hold exactly the reference entries of a set
+  task automatic check_tag_words(input int set);
+    for (int w = 0; w < 4; w++) begin
+      if (ref_valid[set][w]) begin
+        check(dut.u_tag.u_macro.memory[set][64*w +: 64] === ref_tag[set][w],
+              $sformatf("set %0d way %0d: tag word in the macro", set, w));
+      end
+    end
+  endtask
+
+  // Fills into ways 0 to 3 of a set, then every way read back
+  task automatic fill_every_way(input int set, input logic [3:0] dom);
+    for (int w = 0; w < 4; w++) begin
+      fill(set, w, make_entry(set, w, dom + 4'(w), 4'(1 + w)), make_line());
+    end
+    look_up_set(set);
+    check_owners(set);
+    check_tag_words(set);
+  endtask
+
   int sets [4] = '{5, 17, 0, 63};
   logic [3:0] doms [4] = '{4'd3, 4'd3, 4'd9, 4'd14};
 
@@ -284,6 +479,8 @@ module way_group_tb;
     logic [59:0] key;
     int set;
     int hits;
+    int failed_total;
+    int fills_before;
 
     for (int s = 0; s < 64; s++) begin
       ref_valid[s] = 4'b0000;
@@ -291,27 +488,35 @@ module way_group_tb;
     checks = 0;
     errors = 0;
     hit_lookups = 0;
+    $display("way_group_tb: %0d ps clock", PERIOD_PS);
     rst_n = 1'b0;
     idle_inputs();
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
+    gate_checks_on = 1'b1;
+    check_pulses(0, "in the reset");
 
     // Fill four ways of four sets
+    case_begin("fills of four ways in four sets");
     for (int s = 0; s < 4; s++) begin
       for (int w = 0; w < 4; w++) begin
         fill(sets[s], w, make_entry(sets[s], w, doms[(s + w) % 4], 4'(1 + (s * 4 + w) % 8)), make_line());
       end
     end
+    case_end();
 
     // Hits on every way, pipelined across sets
+    case_begin("pipelined hits on every way");
     for (int s = 0; s < 4; s++) begin
       for (int w = 0; w < 4; w++) begin
         add_lookup(sets[s], ref_tag[sets[s]][w][59:0], 4'b1111);
       end
     end
     run_lookups();
+    case_end();
 
     // Misses on context, entry offset, privilege, domain, a masked valid bit and another set
+    case_begin("misses");
     set = sets[0];
     key = ref_tag[set][1][59:0];
     hits = hit_lookups;
@@ -324,8 +529,10 @@ module way_group_tb;
     add_lookup(set, key, 4'b0010);
     run_lookups();
     check(hit_lookups == hits + 1, "miss cases");
+    case_end();
 
     // Replace way 2 of one set, then check that the other three entries survived the merge
+    case_begin("replacement of way 2");
     set = sets[0];
     key = ref_tag[set][2][59:0];
     fill(set, 2, make_entry(set, 6, 4'd7, 4'd8), make_line());
@@ -333,44 +540,158 @@ module way_group_tb;
     run_lookups();
     look_up_set(set);
     check_owners(set);
+    case_end();
 
+    case_begin("duplicate compare");
     duplicate_compare(sets[1], 3);
+    case_end();
 
     // A lookup right after a fill sees the new line
+    case_begin("lookup right after a fill");
     set = sets[3];
     entry = make_entry(set, 5, 4'd1, 4'd2);
     fill(set, 0, entry, make_line());
     look_up_set(set);
     check_owners(set);
+    case_end();
 
-    // The tag words in the macro hold exactly the reference entries
+    case_begin("tag words in the macro");
     for (int s = 0; s < 4; s++) begin
-      for (int w = 0; w < 4; w++) begin
-        check(dut.u_tag.u_macro.memory[sets[s]][64*w +: 64] === ref_tag[sets[s]][w], "tag word in the macro");
+      check_tag_words(sets[s]);
+    end
+    check(scan_out == 2'b00, "scan_out");
+    case_end();
+
+    // Every staging gate pulses once per fill and at no other edge
+    case_begin("fill into every way");
+    check_pulses(fill_edges, "since the reset");
+    fills_before = fill_edges;
+    fill_every_way(40, 4'd2);
+    fill_every_way(41, 4'd11);
+    check(fill_edges - fills_before == 8, "fills counted");
+    check_pulses(8, "over eight fills");
+    case_end();
+
+    // 300 cycles of lookups and idle inputs with noise on the fill inputs, then a fill of way 1
+    case_begin("fill after a long stretch without fills");
+    fills_before = fill_edges;
+    for (int round = 0; round < 10; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        look_up_set(sets[s]);
+      end
+      repeat (10) begin
+        @(negedge clk);
+        idle_inputs();
       end
     end
+    check(fill_edges == fills_before, "fill_write in the stretch");
+    check_pulses(0, "in the stretch");
+    fill(sets[1], 1, make_entry(sets[1], 1, 4'd5, 4'd3), make_line());
+    look_up_set(sets[1]);
+    check_tag_words(sets[1]);
+    check_pulses(1, "over the fill");
+    case_end();
 
-    check(scan_out == 2'b00, "scan_out");
+    // The upper group after a restore: its clock is held low for 50 cycles, in which fill_write toggles
+    // at the gates' open latches and must not reach the staging. The domain reset then stays on for four
+    // cycles of the running clock, the valid bits are gone, and every way is filled again.
+    case_begin("fill after a clock stop and restore");
+    @(negedge clk);
+    idle_inputs();
+    rst_n = 1'b0;
+    clock_stopped = 1'b1;
+    repeat (50) begin
+      @(negedge base_clk);
+      idle_inputs();
+      fill_write = 1'($urandom_range(0, 1));
+      #(LOW_PS / 2000.0);
+      check_stopped();
+      @(posedge base_clk);
+      fill_write = 1'($urandom_range(0, 1));
+      #(HIGH_PS / 2000.0);
+      check_stopped();
+    end
+
+    // fill_write high when the stop is lifted, but low again before the first rising edge
+    @(negedge base_clk);
+    idle_inputs();
+    fill_write = 1'b1;
+    clock_stopped = 1'b0;
+    #(LOW_PS / 2000.0);
+    fill_write = 1'b0;
+    for (int s = 0; s < 64; s++) begin
+      ref_valid[s] = 4'b0000;
+    end
+    repeat (4) begin
+      @(negedge clk);
+      idle_inputs();
+    end
+    rst_n = 1'b1;
+    check_pulses(0, "in the stop and the domain reset");
+    fill_every_way(sets[2], 4'd6);
+    fill_every_way(sets[3], 4'd13);
+    check_pulses(8, "over eight fills after the restore");
+    case_end(", after 50 cycles with the clock stopped");
+
+`ifdef UOC_CLOCK_GATES
+    // Scan enable for eight cycles opens every staging gate without a fill, and no macro is written
+    case_begin("scan enable opens every staging gate");
+    @(negedge clk);
+    idle_inputs();
+    scan_en = 1'b1;
+    repeat (8) begin
+      @(negedge clk);
+      idle_inputs();
+      #0.1;
+      check(!tag_we && data_we == 8'h00, "macro written with scan enable");
+    end
+    scan_en = 1'b0;
+    check_pulses(8, "with scan enable");
+    fill(sets[0], 3, make_entry(sets[0], 3, 4'd4, 4'd6), make_line());
+    look_up_set(sets[0]);
+    check_tag_words(sets[0]);
+    check_pulses(1, "over the fill after scan");
+    case_end();
+`endif
 
     @(negedge clk);
     idle_inputs();
     repeat (2) @(negedge clk);
-    if (errors == 0) begin
-      $display("way_group_tb: %0d checks passed", checks);
+
+    $display("way_group_tb: %0d functional checks, %0d failed", checks, errors);
+`ifdef UOC_CLOCK_GATES
+    $display("clock gates: %0d staging gate checks, %0d failed, %0d edges with fill_write", gate_checks,
+             gate_errors, fill_edges);
+    if (gate_checks == 0) begin
+      report("no clock gate check ran");
+    end
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gate_enable_failures[gate] + gate_clock_failures[gate] > 0) begin
+        $display("GATE FAIL %s: %0d enable and %0d gated clock checks failed", gate_name(gate),
+                 gate_enable_failures[gate], gate_clock_failures[gate]);
+      end
+    end
+`endif
+    failed_total = cases_failed + (stray_failures > 0 ? 1 : 0);
+    if (stray_failures > 0) begin
+      $display("%0d failed checks outside any case", stray_failures);
+    end
+    $display("way_group_tb: %0d passed, %0d failed", cases_passed, failed_total);
+    if (failed_total == 0) begin
       $display("BENCH PASS");
-    end
-    else begin
-      $display("way_group_tb: %0d of %0d checks failed", errors, checks);
+      $finish;
+    end else begin
       $display("BENCH FAIL");
+      $fatal(1);
     end
-    $finish;
   end
 
   // Watchdog
   initial begin
     #100000;
-    $error("watchdog");
-    $finish;
+    $display("CHECK FAIL watchdog expired at edge %0d", edges);
+    $display("BENCH FAIL");
+    $fatal(1);
   end
 
 endmodule
