@@ -23,6 +23,7 @@ include tools/tools.mk
 -include flow/eco2.mk
 -include flow/eco2_metal.mk
 -include flow/lp.mk
+-include flow/lp_metal.mk
 include tests/cases/checks.mk
 -include tests/cases/spares.mk
 -include tests/cases/units.mk
