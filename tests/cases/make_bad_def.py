@@ -11,7 +11,7 @@ SPARE_FLOP = re.compile(r"^(?:u_wg_hi/)?spare_c\d+_flop$")
 def move_pin(text):
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     east = int(die.group(3))
-    pin = re.search(r"- fe_req_valid \+ NET fe_req_valid.*?\+ PLACED \( (-?\d+)", text, re.S)
+    pin = re.search(r"- fe_req_valid \+ NET fe_req_valid.*?\+ (?:PLACED|FIXED) \( (-?\d+)", text, re.S)
     return text[:pin.start(1)] + str(east) + text[pin.end(1):]
 
 
