@@ -16,6 +16,7 @@ GDS_FIXED_TIMES := python3 flow/gds_fixed_times.py
 GDS_FIXED_STAMP := $(BUILD)/stamps/gds_fixed_times.sha256
 
 include tools/tools.mk
+include tools/seq_equiv.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 -include flow/eco1.mk
