@@ -27,6 +27,7 @@ include tools/seq_equiv.mk
 -include flow/lp_metal.mk
 include tests/cases/checks.mk
 -include tests/cases/spares.mk
+-include tests/cases/seq_equiv.mk
 -include tests/cases/units.mk
 include tests/cases/power_units.mk
 
