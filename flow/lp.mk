@@ -293,3 +293,24 @@ lp-check-manifest-fault:
 	@test -f $(LP_DIR)/handoff/MANIFEST || { echo "lp-check-manifest-fault: no $(LP_DIR)/handoff/MANIFEST"; exit 1; }
 	@sed 's/^\(GDS\t[^\t]*\t[^\t]*\t[^\t]*\t\)[0-9a-f]*/\10000/' $(LP_DIR)/handoff/MANIFEST > $(LP_DIR)/handoff/MANIFEST.bad
 	@$(call check_fault,tests/cases/compare_manifest.sh runs/handoff_manifest_2.2.tsv $(LP_DIR)/handoff/MANIFEST.bad,$(LP_DIR)/handoff/manifest_fault.log,lp-check-manifest with a changed GDS hash)
+
+# What power sizing bought: the timer's power at TT of the databases before and after it, each extracted
+# by the router, with the activity of 2.2's sign-off workload run
+LP_SIZING_POWER_DIR := $(LP_REPORTS)/sizing_power
+lp_tt_libs = $(foreach vt,$(G12_VTS),$(addprefix $(FLOW_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_TT_nldm_211120.lib.gz \
+	OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+	SEQ_$(vt)_TT_nldm_220123.lib)) $(FLOW_LIB_DIR)/fakeram7_64x256.lib
+
+lp-sizing-power:
+	@activity=$(BUILD)/signoff/$(TOP)_1g2_lp/activity/activity.tcl; \
+	test -f $$activity || { echo "lp-sizing-power: no $$activity; run make lp-signoff"; exit 1; }; \
+	mkdir -p $(LP_SIZING_POWER_DIR); \
+	for stage in 6_0_start 6_0_size; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CORNER_LIBS="$(lp_tt_libs)" FLOW_DB=$(LPF_RESULTS)/$$stage.odb \
+	    FLOW_MODE_SDC=constraints/func_1g2.sdc FLOW_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    POWER_SPEF=$(LP_SIZING_POWER_DIR)/$$stage.spef POWER_ACTIVITY=$$activity \
+	    $(PNR_EXE) -threads $(TOOL_THREADS) -exit -no_init flow/report_stage_power.tcl \
+	    > $(LP_SIZING_POWER_DIR)/$$stage.txt 2>&1 || { tail -n 20 $(LP_SIZING_POWER_DIR)/$$stage.txt; exit 1; }; \
+	  grep -q "^Total" $(LP_SIZING_POWER_DIR)/$$stage.txt || { echo "lp-sizing-power: no total for $$stage"; exit 1; }; \
+	  echo "== $$stage"; grep -E "^report_stage_power|^(Sequential|Combinational|Clock|Macro|Total) " $(LP_SIZING_POWER_DIR)/$$stage.txt; \
+	done
