@@ -78,10 +78,14 @@ module axi_regs_tb;
   logic [3:0]   fill_dom = 4'd0;
   logic         drop_inc = 1'b0;
   logic [3:0]   status = 4'd0;
+  logic         scan_en = 1'b0;
 
   uoc_axi_regs dut (
     .clk(clk),
     .aclk(aclk),
+`ifdef UOC_CLOCK_GATES
+    .scan_en(scan_en),
+`endif
     .rst_n(rst_q_n),
     .rst_pin_n(rst_pin_n),
     .s_axi_aresetn(s_axi_aresetn),
@@ -764,12 +768,28 @@ module axi_regs_tb;
     expect_read(ADDR_WAY_DISABLE, 32'h30, OKAY);
     expect_read(ADDR_QUOTA + 12'h03C, 32'h7, OKAY);
 
+    // each byte strobe alone, and none, into every domain's allow mask and quota
+    for (int d = 0; d < 16; d++) begin
+      expect_write(ADDR_QUOTA + 12'(4 * d), 32'h0000_0100, 4'hF, d % 3, OKAY);
+      expect_write(ADDR_QUOTA + 12'(4 * d), 32'(8'h5A ^ d), 4'h1, (d + 1) % 3, OKAY);
+      expect_read(ADDR_QUOTA + 12'(4 * d), 32'h100 | 32'(8'h5A ^ d), OKAY);
+      expect_write(ADDR_QUOTA + 12'(4 * d), 32'h0000_0200, 4'h2, (d + 2) % 3, OKAY);
+      expect_read(ADDR_QUOTA + 12'(4 * d), 32'h200 | 32'(8'h5A ^ d), OKAY);
+      expect_write(ADDR_QUOTA + 12'(4 * d), 32'h0000_03FF, 4'h0, d % 3, OKAY);
+      expect_read(ADDR_QUOTA + 12'(4 * d), 32'h200 | 32'(8'h5A ^ d), OKAY);
+      expect_write(ADDR_ALLOW + 12'(4 * d), 32'(8'hC3 ^ d), 4'h1, d % 3, OKAY);
+      expect_write(ADDR_ALLOW + 12'(4 * d), 32'h0000_FFFF, 4'h2, (d + 1) % 3, OKAY);
+      expect_read(ADDR_ALLOW + 12'(4 * d), 32'(8'hC3 ^ d), OKAY);
+    end
+
     idle_master();
     aclk_cycles(4);
-    if (errors == 0)
+    if (errors == 0) begin
+      $display("PASS register unit");
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL (%0d errors)", errors);
+    end
     $finish;
   end
 

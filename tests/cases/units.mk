@@ -11,6 +11,8 @@ UNITS_PERIOD_PS = $(shell python3 -c "print(round($(or $(G12_PERIOD_NS),0) * 100
 
 op_queue_unit = $(UNITS_SIM) $(UNITS_GATES) --top op_queue_tb -DOP_QUEUE_DEPTH=$(QUEUE_DEPTH) \
 	$(CHECKS_CASES)/clock_gate_models.v $(UNITS_SRC)/rtl/uoc_clock_gate.sv $(1) $(CHECKS_CASES)/op_queue_tb.sv
+axi_regs_unit = $(UNITS_SIM) $(UNITS_GATES) --top axi_regs_tb $(CHECKS_CASES)/clock_gate_models.v \
+	$(UNITS_SRC)/rtl/uoc_clock_gate.sv $(1) $(CHECKS_CASES)/axi_regs_tb.sv
 way_group_unit = $(UNITS_SIM) $(UNITS_GATES) --top way_group_tb $(CHECKS_CASES)/clock_gate_models.v \
 	$(UNITS_SRC)/rtl/uoc_clock_gate.sv $(UNITS_SRC)/rtl/uoc_sram_64x256.sv $(1) $(UNITS_SRC)/sim/fakeram7_64x256.sv \
 	$(CHECKS_CASES)/way_group_tb.sv
@@ -45,6 +47,7 @@ lp-units: $(LP_DESIGN)
 	( $(call unit_pass,$(call way_group_unit,$(UNITS_SRC)/rtl/uoc_way_group.sv),$(UNITS_DIR)/way_group.log,lp-units: way group); \
 	  $(call unit_gates,$(UNITS_DIR)/way_group.log,lp-units: way group); \
 	  $(call unit_line,$(UNITS_DIR)/way_group.log,way_group_tb: $(UNITS_PERIOD_PS) ps clock,lp-units: way group) ) || status=1; \
+	( $(call unit_pass,$(call axi_regs_unit,$(UNITS_SRC)/rtl/uoc_axi_regs.sv),$(UNITS_DIR)/axi_regs.log,lp-units: register unit) ) || status=1; \
 	exit $$status
 
 # Faulty copies of 2.2's RTL
@@ -60,6 +63,9 @@ lp-units-fault: $(LP_DESIGN)
 	  > $(UNITS_BAD)/uoc_way_group_data_stuck_0.sv
 	@sed '/: g_tag_stage/,/^  end$$/ s/(fill_write)/(fill_write | (w == 2))/' $(UNITS_SRC)/rtl/uoc_way_group.sv \
 	  > $(UNITS_BAD)/uoc_way_group_tag_stuck_1.sv
+	@sed 's/(write_quota \&\& write_index == d\[3:0\] \&\& |write_strobe\[1:0\])/(write_quota \&\& write_index == d[3:0] \&\& ((d == 8) ? (~write_strobe[0] | write_strobe[1]) : |write_strobe[1:0]))/' \
+	  $(UNITS_SRC)/rtl/uoc_axi_regs.sv > $(UNITS_BAD)/uoc_axi_regs.sv
+	@$(call one_line_changed,$(UNITS_SRC)/rtl/uoc_axi_regs.sv,$(UNITS_BAD)/uoc_axi_regs.sv)
 	@$(call one_line_changed,$(UNITS_SRC)/rtl/uoc_op_queue.sv,$(UNITS_BAD)/uoc_op_queue.sv)
 	@$(call one_line_changed,$(UNITS_SRC)/rtl/uoc_way_group.sv,$(UNITS_BAD)/uoc_way_group_data_stuck_0.sv)
 	@$(call one_line_changed,$(UNITS_SRC)/rtl/uoc_way_group.sv,$(UNITS_BAD)/uoc_way_group_tag_stuck_1.sv)
@@ -67,6 +73,8 @@ lp-units-fault: $(LP_DESIGN)
 	( $(call unit_fault,$(call op_queue_unit,$(UNITS_BAD)/uoc_op_queue.sv),$(UNITS_BAD)/op_queue.log,lp-units with bank 3 row 5 on the enable of row 6,g_bank\[3\]\.g_row\[5\]:) ) || status=1; \
 	( $(call unit_fault,$(call way_group_unit,$(UNITS_BAD)/uoc_way_group_data_stuck_0.sv),$(UNITS_BAD)/way_group_data_stuck_0.log,lp-units with staging data word 5 stuck at 0,g_data_stage\[5\]:) ) || status=1; \
 	( $(call unit_fault,$(call way_group_unit,$(UNITS_BAD)/uoc_way_group_tag_stuck_1.sv),$(UNITS_BAD)/way_group_tag_stuck_1.log,lp-units with staging tag word 2 stuck at 1,g_tag_stage\[2\]:) ) || status=1; \
+	( $(call check_fault,$(call axi_regs_unit,$(UNITS_BAD)/uoc_axi_regs.sv),$(UNITS_BAD)/axi_regs.log,lp-units with domain 8's quota gate on strobe 0 inverted); \
+	  grep -q "^BENCH FAIL" $(UNITS_BAD)/axi_regs.log || { echo "lp-units-fault: no fail line of the register bench"; exit 1; } ) || status=1; \
 	exit $$status
 
 # The same benches on the RTL of 1.0, without gates, at their own clocks
@@ -76,4 +84,5 @@ lp-units-on-1.0:
 	( $(call unit_pass,$(UNITS_SIM) --top op_queue_tb -DOP_QUEUE_DEPTH=$(QUEUE_DEPTH) -f $(CHECKS_CASES)/op_queue.f,$(UNITS_DIR)/1.0/op_queue.log,lp-units-on-1.0: op queue); \
 	  $(call unit_line,$(UNITS_DIR)/1.0/op_queue.log,op_queue_tb: QUEUE_DEPTH $(QUEUE_DEPTH),lp-units-on-1.0: op queue) ) || status=1; \
 	( $(call unit_pass,$(UNITS_SIM) --top way_group_tb -f $(CHECKS_CASES)/way_group.f,$(UNITS_DIR)/1.0/way_group.log,lp-units-on-1.0: way group) ) || status=1; \
+	( $(call unit_pass,$(UNITS_SIM) --top axi_regs_tb -f $(CHECKS_CASES)/axi_regs.f,$(UNITS_DIR)/1.0/axi_regs.log,lp-units-on-1.0: register unit) ) || status=1; \
 	exit $$status
