@@ -127,18 +127,17 @@ endif
 check: synth-check $(FLOW_CHECKS) checks checks-faults check-views check-views-fault
 
 # Continuous integration
-# Each step runs even after another has failed, and the last line counts them. The steps of 1.0 and 1.1,
-# those of the 2.0 grade with the respin of 2.1 on its layout, and the RTL steps of 2.1 with the mutants of
-# 1.0 build in folders of their own, so the three lanes run side by side. The second lane first
-# synthesizes the patched copy of 1.1, whose netlist the grade's leakage report reads, and the third
-# synthesizes 2.1 long before the second lane's respin needs it. The first lane prints as it goes, the
-# others after it.
-CI_LANE_1 ?= synth bench place finish final handoff-views early equiv check \
-	eco1-bench-on-1.0 eco1-bench eco1-corners eco1-corners-on-1.0 eco1 eco1-equiv eco1-checks \
-	check-manifests check-manifests-fault
-CI_LANE_2 ?= eco1-synth grade-1g2-bench grade-1g2 grade-1g2-early grade-1g2-equiv grade-1g2-handoff-views \
-	grade-1g2-checks eco2 eco2-equiv eco2-checks
-CI_LANE_3 ?= eco2-synth eco2-bench eco2-corners mutants
+# Each step runs even after another has failed, and the last line counts them. CI builds one full-size
+# layout, that of 2.2, with its checks, views and manifest (first lane), and the RTL steps of every release:
+# synthesis with its bounds, the benches and corner benches of 1.0 to 2.1 and the co-simulation and proof
+# of 2.2 against 2.1 (second lane), and the mutants of 1.0 with the benches of 2.2 (third lane). A copy of
+# sources is built by one lane only, or before another lane needs it: the third lane makes 2.1's copy
+# first, and reaches 2.2's steps after the first lane has made 2.2's. The layouts of 1.0 to 2.1 are
+# rebuilt by the release run alone. The first lane prints as it goes, the others after it.
+CI_LANE_1 ?= lp-synth lp lp-early lp-equiv lp-checks lp-handoff-views lp-check-manifest lp-check-manifest-fault
+CI_LANE_2 ?= synth-check bench eco1-bench-on-1.0 eco1-synth eco1-bench eco1-corners eco1-corners-on-1.0 \
+	grade-1g2-synth grade-1g2-bench eco2-synth eco2-bench eco2-corners lp-cosim lp-cosim-fault lp-seq-equiv
+CI_LANE_3 ?= eco2-src mutants lp-bench lp-corners lp-units lp-units-fault lp-seq-equiv-fault
 CI_LAST   ?=
 CI_STEPS   = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LAST)
 CI_DIR    := $(BUILD)/ci
@@ -193,10 +192,10 @@ $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds:
 # SIGNOFF_ARGS takes --record after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-# Release 1.0, its ECO (release 1.1), the 1.2 GHz grade (release 2.0) and its respin (release 2.1) are
-# signed off one after the other, each with the project's own checks and hand-off views on the same
-# layout. RELEASES may name fewer.
-RELEASES ?= 1.0 1.1 2.0 2.1
+# Release 1.0, its ECO (release 1.1), the 1.2 GHz grade (release 2.0), its respin (release 2.1) and its
+# power recovery (release 2.2) are signed off one after the other, each with the project's own checks and
+# hand-off views on the same layout. RELEASES may name fewer.
+RELEASES ?= 1.0 1.1 2.0 2.1 2.2
 
 signoff: $(addprefix signoff-,$(RELEASES))
 
