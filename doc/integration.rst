@@ -763,6 +763,66 @@ again, and change no cell and no fill. The dry run is checked by sign-off's froz
 project's scan, UPF, clamp and power-down checks (``make eco2-metal-checks``), since ``base_layers``
 compares only which cell stands where.
 
+Release 2.2: power recovery
+===========================
+
+Release 2.2 is 2.1 with clock gates designed into the RTL and rebuilt from RTL through the whole flow.
+Its function is 2.1's cycle for cycle at every port, and it drops into the same place: the outline, pins
+and pin order, macro places, VDD_SW region, bump sites and feed points, the UPF, the clocks, budgets and
+modes are those of 2.1. Its views are written by ``make lp-handoff`` to ``build/lp/handoff/``
+(``runs/handoff_manifest_2.2.tsv``).
+
+.. list-table:: Power on the workload at 833 ps (run record "Release 2.2: power recovery")
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - 2.1
+     - 2.2
+   * - power
+     - 126.6 mW
+     - 103.1 mW
+   * - logic (all but the macros)
+     - 42.7 mW
+     - 19.2 mW
+   * - macros
+     - 83.9 mW
+     - 83.9 mW
+   * - static drop VDD / VDD_SW / VSS
+     - 1.37% / 0.91% / 1.58%
+     - 0.98% / 1.13% / 1.46%
+
+The core's power budget for the block can drop by 23.5 mW at the peak workload. The macros' share is
+unchanged, since their clocks are not gated and their energy is per access. The saving rests on the
+workload's write rate into the op queue (at most 8 of 160 entries a cycle); a workload that writes more
+entries, or fills more often, takes more.
+
+What the gates mean for the core:
+
+* Timing. The gates change no path at the block's pins: every port register is as in 2.1, the port
+  budgets are met, and the Liberty models of 2.2 carry its own clock-to-output and setup figures. The
+  clock insertion delay is longer than 2.1's (359 ps against 312 ps mean at SS), because the tree now
+  reaches 219 gates before the gated registers; a core that balances its own tree against the block's
+  must take the new figure from the views. The block's internal clock skew is larger than 2.1's (70.9 ps
+  against 27.2 ps), within sign-off's limits.
+* Test. Every gate's test enable is ``scan_en``, so scan shift clocks every flop. There are 18 chains as before:
+  16 always-on chains of 1,056 and 1,057 flops (the flops of ECO 2 are now synthesized with the rest, so
+  no chain is one longer as in 2.1) and two of 393 on VDD_SW. In capture (``scan_en`` low, ``test_mode`` high) a gated register loads only when its
+  functional enable is high, as its own logic decides, so a test program that expects every flop to
+  capture in every capture cycle must take the gates' enables into account: the queue's entries load only
+  in the cycle that writes them, the way groups' write staging only with ``fill_write``, and the
+  registers that AXI4-Lite writes only on their write or the core reset.
+* Power-down. The staging gates of ``u_wg_hi`` stand in PD_SW behind the upper group's gate and lose
+  their state with the rest of the region; the power-down simulation on the final netlist, with the gates
+  in, passes as before.
+
+Spares in 2.2 keep 2.1's kinds, names and rules, in 68 clusters (16 in the region). A spare flop or clock
+gate that a fix uses must take its clock from a free-running leaf of its own domain's clock, never from
+a gated leaf, which pulses only when its register loads: every spare flop and clock gate lies within
+44.3 um of one (34.8 um in the region), and five spare clock buffers (``spare_cNN_clkbuf``) hang on the
+free-running tree, their outputs open, where no leaf was in reach. ``make lp-metal`` is the dry run of
+such a fix on a scratch copy of 2.2.
+
 Known limits
 ============
 
@@ -785,8 +845,9 @@ Known limits
      - On this kit the sign-off deck checks only part of the die, a fifth of its 704 windows in each run.
        On the 1.1 layout the release run and two further draws checked 263 windows (37.4%) and found
        nothing outside the 13 rules that stock blocks also break, whose markers are not judged. On the
-       2.0 layout the release run and four further draws checked 327 windows (46.4%), and on the 2.1
-       layout the release run and two further draws 271 (38.5%), with the same result.
+       2.0 layout the release run and four further draws checked 327 windows (46.4%), on the 2.1 layout
+       the release run and two further draws 271 (38.5%), and on the 2.2 layout the release run and four
+       further draws 304 (43.2%), with the same result.
    * - LVS
      - ASAP7 has no LVS deck, so LVS traces metal and vias to every cell pin without extracting devices.
    * - power and IR

@@ -249,7 +249,7 @@ lp-handoff-views: lp-final
 
 # Routed layout with the clock gates marked in red and the spares in yellow
 lp-picture: $(LPF_RESULTS)/6_final.def
-	$(PYTHON_EXE) flow/picture.py --mark '(^|/)u_gate|_gate/u_icg|u_(allow|quota|way_disable)_gate=255,40,40' \
+	$(PYTHON_EXE) flow/picture.py --mark '(^|[./])u_gate|_gate[./]u_icg|u_(allow|quota|way_disable)_gate=255,40,40' \
 	  --mark '(^|/)spare_=255,230,0' $< runs/power_2.2.png $(FLOW_LEFS)
 
 signoff-2.2:

@@ -133,3 +133,371 @@ unwritten rows (the plan's 1 to 3 mW). The staging flops of the two way groups, 
 design: the gates stay as planned, and the target of 32.0 mW is expected with several mW to spare
 rather than 2. Hold repair is the cost to watch, since 2.1 already carries 18,608 repair buffers
 (2.03 mW), most of them hold buffers.
+
+Skew budget by crossing class
+-----------------------------
+
+Paths cross a gate boundary in every cycle, so before routing each class got a budget from 2.1's own
+margins on sign-off's parasitics (``make lp-crossings`` on 2.1's final layout, the router's timer at one
+corner at a time). A class's budget is what it may lose to skew and still stand beside 2.1's worst figure
+of its kind (+11.7 ps hold at FF, +40.7 ps setup at SS).
+
+.. list-table:: Margins of 2.1 and the budget of 2.2 (ps)
+   :header-rows: 1
+
+   * - class
+     - check
+     - 2.1 margin
+     - budget: skew that 2.2 may add
+   * - ``edge_uops`` (ungated) into the entries
+     - hold at FF
+     - +17.4
+     - 5.7 (gated entries at most that much later than ``edge_uops``)
+   * - entries into ``rn_uop`` through the read rotation
+     - setup at SS
+     - +254.5
+     - 200 (entries may launch that much later)
+   * - write staging into the macros
+     - hold at FF
+     - +15.5
+     - 3.8 (macro clock at most that much later than the staging)
+   * - compare to enable (tag macro to data-macro enable)
+     - setup at SS
+     - +53.6
+     - 12.9 (data macros at most that much earlier than the tag macro)
+
+The first clock-tree run (gates sized by their register count, the macros hung beside the nearest
+register leaf) built 1,723 tree buffers against 2.0's 612 and left the data macros late (up to 469 ps
+at SS, where the write staging averaged 392 ps), because the free-running tree behind the upper group's
+gate now reaches only 18 registers. On the tree's estimated wires ``edge_uops`` into the entries held at
+-0.4 ps at FF and compare to enable kept +22.1 ps at SS (``make lp-crossings`` on the tree stage, whose
+entry and staging groups then also counted the gates' own clock pins). The second run counts a net into a clock gate as
+a leaf when a macro's clock is hung, which puts the macros beside the staging gates; it is the one
+released. On sign-off's parasitics of the final layout:
+
+.. list-table:: Crossing classes, 2.1 and 2.2 (router's timer on sign-off's parasitics, ps)
+   :header-rows: 1
+
+   * - class
+     - check
+     - 2.1
+     - 2.2
+   * - ``edge_uops`` into the entries
+     - hold FF
+     - +17.4
+     - +14.9
+   * - entries into ``rn_uop``
+     - setup SS
+     - +254.5
+     - +208.2
+   * - write staging into the macros
+     - hold FF
+     - +15.5
+     - +9.1
+   * - compare to enable
+     - setup SS
+     - +53.6
+     - +54.6
+
+.. list-table:: Clock arrival at SS, earliest, mean and latest (ps)
+   :header-rows: 1
+
+   * - registers
+     - 2.1
+     - 2.2
+   * - ``edge_uops``
+     - 305.8, 312.3, 328.2
+     - 366.7, 374.9, 388.1
+   * - queue entries
+     - 304.9, 311.4, 317.1
+     - 367.8, 385.2, 399.7
+   * - ``rn_uop``
+     - 308.4, 309.9, 312.3
+     - 373.5, 376.8, 379.6
+   * - write staging
+     - 310.8, 321.8, 334.4
+     - 374.7, 401.8, 440.6
+   * - data macros
+     - 311.7, 328.1, 337.8
+     - 320.2, 368.7, 418.8
+
+Every class keeps a positive margin, and hold repair covers what the budget did not: ``edge_uops`` into
+the entries took 2.5 ps of its 5.7, the staging into the macros 6.4 ps where 3.8 were budgeted. The
+gated branches reach their flops later than an ungated leaf, not at the same depth: the entries by
+10 ps on the mean and the staging by 27 ps, and the latest staging flop of the region comes 52 ps after
+the latest ``edge_uops`` flop, behind two gates and a tree that spans the four macros of a word. That is what sign-off's clock skew and port skew measure below.
+
+Function
+--------
+
+The locked bench passes on 2.2's sources at 833 ps (15 of 15 runs, 8.000 micro-ops a cycle, latency 7
+cycles checked exactly), and so does the ECO 1 corner bench, 370 of 370 cases with no listed miss
+(``make lp-corners``). The unit benches (``make lp-units``) write every one of the 160 entries, hold the
+queue full with credits withheld for 400 cycles, flush with writes in flight, reset with every gate
+closed, wrap head and tail six times, fill every way, fill after a stop and restore of the group's clock,
+and write each byte strobe alone into every domain's allow mask and quota, while they check in every
+cycle that each gate's enable is high exactly when its register loads. Their fault runs (an entry on
+another row's enable, staging stuck closed and stuck open, a quota gate on an inverted strobe) each fail.
+
+2.2's RTL was compared with 2.1's in three ways (``make lp-seq-equiv``, ``make lp-cosim``; the keys of
+each and what they let off are in ``tests/cases/seq_equiv/README.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - result
+   * - the checker: 2.1's RTL against 2.2's synthesized netlist, each library clock gate taken as the
+       enable of its registers, the macros compared at their pins with their write data masked by
+       their write enables, ``scan_en`` held at 0, from four cycles of reset
+     - equivalent, 5,348 of 5,348 compare points, 76 s
+   * - Yosys and ABC on the two RTLs: gated flops made enable flops, each macro's controls compared in
+       every cycle and its write data when it writes, its read data shared; ``scorr`` then ``pdr``
+     - property proved (35,313 latches merged to 4,646, PDR in 68.5 s)
+   * - co-simulation of both RTLs on random legal traffic, every output in every cycle, ``rn_uop``
+       included while its valid bits are low
+     - 8 seeds of 2,000,000 cycles, no difference
+   * - fault runs: a queue entry on the wrong row's enable, a staging gate stuck closed
+     - each found by all three
+
+Sign-off's equivalence of the final netlist with 2.2's RTL and its gate-level run of the workload on
+the synthesized and final netlists pass (24 of 24 runs).
+
+Results
+-------
+
+.. image:: power_2.2.png
+   :alt: The routed layout of 2.2 with its clock gates in red and its spares in yellow
+
+The queue's 160 gates stand together in the middle of the queue (right), since each entry's 64 flops
+span the width of its bank; the staging gates stand in the macros' channels and the AXI register gates
+beside the register unit (left).
+
+The figures of 2.2 come from the release run of the design commit ``d84bcc9`` (section "Release run"
+below) and, for the tables by unit, from ``make power-units`` on the sign-off power run of the working
+build of the same commit, whose GDS and sign-off figures are the same as the release run's.
+
+.. list-table:: Power on the workload at 833 ps (sign-off, mW)
+   :header-rows: 1
+
+   * - group
+     - 2.1
+     - 2.2
+   * - clock network
+     - 12.04
+     - 6.21
+   * - registers
+     - 26.85
+     - 10.18
+   * - combinational
+     - 3.83
+     - 2.79
+   * - macros
+     - 83.90
+     - 83.90
+   * - total
+     - 126.61
+     - 103.08
+   * - logic (``logic_power_mw``, at most 32.0)
+     - 42.72
+     - 19.17
+
+.. list-table:: Power by unit, less the macros (mW)
+   :header-rows: 1
+
+   * - unit
+     - 2.1
+     - 2.2
+     - flops behind a gate in 2.2
+   * - ``u_queue``
+     - 24.69
+     - 5.44
+     - 10,240 of 11,360
+   * - ``u_lookup``
+     - 4.06
+     - 4.05
+     - 0 of 1,727
+   * - ``u_regs``
+     - 3.05
+     - 2.44
+     - 370 of 1,470 (74 behind the AXI phase gate)
+   * - ``u_fill``
+     - 2.44
+     - 2.49
+     - 0 of 1,187
+   * - ``u_wg_lo``
+     - 2.11
+     - 0.40
+     - 768 of 786
+   * - ``u_wg_hi``
+     - 2.18
+     - 0.54
+     - 768 of 786 behind a staging gate, all behind the upper group's gate
+   * - ``u_alloc``, ``u_inval``, ``u_power``
+     - 0.81
+     - 0.82
+     - 0
+   * - clock tree above the leaves
+     - 1.20
+     - 1.65
+     -
+   * - top (port and repair buffers)
+     - 2.17
+     - 1.33
+     -
+
+The logic takes 19.17 mW, 55% less than 2.1 and 12.8 mW under the goal. The queue alone gave 19.3 mW;
+the entries now take the clock only when written, and the 160 gates, the tree up to them and the D pins of
+the unwritten rows cost what is left of ``u_queue``'s 5.44 mW. 12,164 of the 17,721 flops (68.6%) are
+behind a gate, 12,072 of them behind the new ones. The clock tree above the leaves costs 0.45 mW more,
+since it now reaches 219 gates spread over the die.
+
+.. list-table:: Cells, area and clock tree
+   :header-rows: 1
+
+   * - figure
+     - 2.1
+     - 2.2
+   * - synthesized cells
+     - 69,579
+     - 49,206
+   * - placed cells (sign-off)
+     - 96,689
+     - 79,349
+   * - standard-cell area
+     - 13,891.9 um2
+     - 12,591.5 um2
+   * - utilization: floorplan, placed, final
+     - 62.4%, 63.2%, 65.91%
+     - 59.7%, 60.3%, 63.88%
+   * - clock gates (RTL)
+     - 2
+     - 219: 10 ICGx1, 133 ICGx2, 29 ICGx4, 47 ICGx5, all LVT
+   * - clock tree buffers
+     - 612
+     - 1,723
+   * - hold buffers at the tree and the routed repair
+     - 16,997 and 1,508 (2.0)
+     - 13,094 and 8,334
+   * - clock latency at SS (mean)
+     - 311.9 ps
+     - 359.3 ps
+   * - clock skew, port skew (sign-off)
+     - 27.2 ps, 19.6 ps
+     - 70.9 ps, 53.2 ps (39.2 ps in ``func``)
+   * - setup at SS, hold at FF
+     - +40.7 ps, +11.7 ps
+     - +43.6 ps, +7.2 ps
+   * - scan_shift setup
+     - +4.71 ns
+     - +3.87 ns
+   * - static drop VDD, VDD_SW, VSS
+     - 1.37%, 0.91%, 1.58%
+     - 0.98%, 1.13%, 1.46%
+
+Power sizing after the routed repair resized 2,971 cells (2,689 down, 103 up, 179 to another Vt) on
+paths with more than 40 ps of setup slack and bought about 0.04 mW (``make lp-sizing-power``: the timer's
+power at TT with sign-off's activity, 80.073 mW before and 80.032 mW after, macros by Liberty alone). The
+40 ps margin cost nothing in the worst setup, which comes from other paths, and the sizing bought little
+because 2.2's combinational power is 2.8 mW.
+
+Spares
+------
+
+The spare stage built 68 clusters (16 in PD_SW), 29 of them with a scan flop and a clock gate (20 on VDD,
+9 on VDD_SW), six spare clamps and 5 spare clock buffers, which hang on the free-running tree where no
+free-running leaf was within reach (four of them in the region, whose free-running tree reaches only 18
+registers). They take 1,095 cells and 112.674 um2, 0.895% of the standard-cell area and under 2.1's
+124.615 um2, and leak 1.37 uW at TT and 13.35 uW at SS. Every cell has each gate kind of its domain
+within 28.3 um, a spare flop and a clock gate within 51.0 um, and every spare flop and clock gate lies
+within 44.3 um (34.8 um in the region) of a free-running leaf of its own domain. The check's new fault
+run hangs a spare flop on a gated leaf, and the check names it.
+
+The metal-only dry run (``make lp-metal``) clocked ``spare_c01_flop`` in the queue's area from
+``clknet_leaf_114_clk`` (3.6 um away) and ``u_wg_hi/spare_c55_flop`` from a leaf behind the upper
+group's gate (4.4 um), took their D from register outputs that toggle on the workload, put their QN on
+the cluster's spare inverter and stitched them into chains 14 and 16: 14 nets routed again, 0 cells
+changed. Sign-off's frozen check (``base_layers``), equivalence with 2.2's netlist and LVS passed, and so
+did the project's scan, UPF and clamp checks. The locked workload at gate level on the edited netlist
+shows each flop's QN following its D in all 2,005 cycles checked, with 444 and 32 D toggles, and the
+same check on a gated queue entry fails.
+
+Release run
+-----------
+
+``make release-2.2 SIGNOFF_ARGS=--record`` on a fresh clone of ``d84bcc9`` with an empty build folder
+took 132 minutes and exited 0. It rebuilt 1.0, 1.1, 2.0 and 2.1, whose views repeated every hash of
+their manifests (17 of 17 each), ran the ECO 1 corner bench on 2.2's RTL (370 of 370, no miss), the
+queue and way-group unit benches, the project's checks on 2.2's layout with their fault runs, its views
+(``runs/handoff_manifest_2.2.tsv``), its leakage (151.7 uW at TT and 1,428.5 uW at SS; 844 SLVT cells,
+1.1%, add 10.3 and 58.1 uW) and its sign-off::
+
+    PASS  frozen       3 of 3 items passed      (pins, pin_order, outline: 0 changes against 2.1)
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  power        3 of 3 items passed      (103.1 mW on test=workload, corner TT)
+    PASS  ir           3 of 3 items passed      (VDD 0.98%, VDD_SW 1.13%, VSS 1.46%)
+    PASS  clocks       21 of 21 items passed
+    PASS  lvs          7 of 7 items passed      (0 of 84125 nets open, 0 shorts)
+    PASS  drc          3 of 3 items passed      (141 of 704 windows)
+    PASS  goals        8 of 8 items passed      (logic_power_mw 19.175, at most 32; macro_power_mw 83.904)
+    figures: power_mw=103.08 period_ns=0.833 setup_slack_ns=0.043622 hold_slack_ns=0.007228 logic_power_mw=19.175
+    SIGNOFF PASS larkana_uoc_1g2_lp: 30 passed; not applicable: antenna, levels, faults, record
+
+Its GDS (sha256 ``1beeb8e7...``) is the one the working build made, on which four further DRC draws
+(``--only drc --seed 1`` to ``--seed 4``, two at a time at ``-j 3``, 67 to 79 minutes each) passed;
+with the release run's own draw they checked 304 of the 704 windows (``runs/drc_windows_2.2.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows checked
+     - new to the union
+     - union
+   * - release run
+     - 141
+     - 141
+     - 141 (20.0%)
+   * - seed 1
+     - 141
+     - 70
+     - 211 (30.0%)
+   * - seed 2
+     - 141
+     - 41
+     - 252 (35.8%)
+   * - seed 3
+     - 141
+     - 26
+     - 278 (39.5%)
+   * - seed 4
+     - 141
+     - 26
+     - 304 (43.2%)
+
+A dry run of ``.ci/run`` on a fresh clone of ``41ef0b6`` (CI with 2.2's layout and every release's RTL
+steps) passed 30 steps with 0 failed in 36 minutes, beside the release run's sign-off and two DRC draws.
+
+What failed or went unchecked
+-----------------------------
+
+- Clock skew (70.9 ps) and port skew (53.2 ps, the worst in ``scan_shift``; 39.2 ps in ``func``) are far
+  from 2.1's 27.2 ps and 19.6 ps. Sign-off's own limits pass, but the tree does not reach the gated flops
+  at the depth of an ungated leaf: the region's staging is up to 52 ps late, behind two gates and a tree
+  that spans the four macros of a word. Hold at FF (+7.2 ps) is 4.5 ps under 2.1's; its worst path is a
+  scan hop between two staging words of the region. No further tree run was made for these before
+  release.
+- Hold repair added 8,334 buffers after routing (2.0: 1,508), mostly on scan hops into gated flops and on
+  the staging into the macros. They toggle only with the flops they follow and are counted in the power.
+- The sign-off mutants on 2.2 catch 28 of 30: the clamp-bit-0 survivor of every release, and a new one in
+  the gate enable of a domain's quota (a quota write with the low byte's strobe alone), which the locked
+  bench never makes. The register unit's own bench now makes it and kills the mutant (``make lp-units``
+  and its fault run).
+- The dry run was not timed by sign-off's timing group; its hops into chains 14 and 16 were timed only by
+  the router's timer (hold +16.6 and +19.6 ps).
+- DRC has checked 304 of the die's 704 windows of 2.2's GDS, and LVS traces metal without extracting
+  devices; the rest of the die and the devices are not checked.
+- The tables by unit give a unit the cells that synthesis left at the top by their connections, which
+  the report's own test put back in the right unit for 83% of the cells that keep a unit's name.

@@ -38,3 +38,7 @@ release_2.0,build/grade_1g2/synth 69146 cells (LVT; sign-off counts 69128),6_fin
 eco2_first,build/eco2/synth 69579 cells (LVT),6_final,-152.7,-152.7,10.8,,0,,first run of the ECO 2 stage (flow's final report): the four s1_dom nets fed the copied cones directly and s1_dom[3] drove 15 loads; not kept
 eco2_unbarred,build/eco2/synth 69579 cells (LVT),6_final,40.9,0,11.2,,0,41901,leaf buffers and repair of the fix alone but without the flow's barred cells (77 RVT and 10 xp cells in the fix); working-tree sign-off passed every check but record; not kept
 release_2.1,build/eco2/synth 69579 cells (LVT; sign-off counts 69561),6_final,40.7,0,11.7,,0,41902,release run of 2.1: make release-2.1 --record on a fresh clone of c7548b4; SIGNOFF PASS 30 passed; ECO 2 211 cells and 1236 spares in 78 clusters; 0 cells of 2.0 moved or removed; 1.0 1.1 and 2.0 rebuilt to every hash of their manifests; DRC clean on 141 of 704 windows
+lp_first,build/lp/synth 49206 cells (LVT; 219 clock gates),6_final,,,,,,,first layout of 2.2: gates sized by register count and macros hung beside register leaves; sign-off power 103.05 mW with logic 19.14 mW; slack 54 of 54; 1723 tree buffers; 12520 hold buffers at the routed repair; not kept
+lp_gate_leaves,build/lp/synth 49206 cells (LVT; 219 clock gates),6_final,43.6,0,7.2,,0,40601,macros hung beside the nearest leaf where a net into a clock gate counts; spare flops every 46 um and spare clock buffers; 8334 hold buffers at the routed repair; working-tree sign-off passed every check but record; logic 19.17 mW; clock skew 70.9 ps; port skew 53.2 ps
+lp_cts_max_skew_15,build/lp/synth 49206 cells (LVT; 219 clock gates),4_cts,,,,,,,trial: tree with -max_skew 15 instead of 30; 2883 tree buffers against 1723; the timer's spread of register clocks 71.9 ps against 76.3 ps; not kept
+release_2.2,build/lp/synth 49206 cells (LVT; 219 clock gates; sign-off counts 49188),6_final,43.6,0,7.2,,0,40601,release run of 2.2: make release-2.2 --record on a fresh clone of d84bcc9; SIGNOFF PASS 30 passed; logic power 19.17 mW (goal 32.0) and 103.08 mW in all; clock skew 70.9 ps; port skew 53.2 ps; 68 spare clusters and 5 spare clock buffers; 1.0 1.1 2.0 and 2.1 rebuilt to every hash of their manifests; GDS the same as the working build's; DRC clean on 304 of 704 windows over five draws

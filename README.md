@@ -8,10 +8,14 @@ sit on a switched supply (VDD_SW) with their own grid and clamps. The block is o
 `larkana_uoc`, with 18 fakeram7_64x256 macros, in ASAP7 at 1.05 GHz (952 ps at SS, 0.63 V, 100 C), and
 in a 1.2 GHz grade (833 ps) with the same function, outline and pins. Release 2.1 is that grade with one
 respin of its base layers: a functional fix (ECO 2) and spare cells for later fixes in metal alone.
+Release 2.2 is 2.1 rebuilt from RTL with clock gates by structure, which cut the logic's power on the
+peak workload from 42.7 mW to 19.2 mW with the same function cycle for cycle.
 
 ![Routed layout of release 2.0](runs/routed_1g2.png)
 
 ![Spare cells and the cells of ECO 2 on the routed layout of release 2.1](runs/eco2_spares.png)
+
+![Routed layout of release 2.2, clock gates in red and spares in yellow](runs/power_2.2.png)
 
 The specification is in `doc/plan.rst` (design, floorplan, clocking, budgets, the 1.2 GHz grade) and
 `doc/interface.rst` (ports, registers and the order of events). `doc/integration.rst` holds the notes for
@@ -19,7 +23,9 @@ chip integration, and `doc/design_review.rst` the review table. Release 1.1 is r
 functional ECO on its routed layout (`eco/`, `runs/eco1.rst`); its specification is that of 1.0 with the
 patch in `eco/eco1_test.patch`. Release 2.0 is 1.1 closed at 1.2 GHz (`runs/grade_1g2.rst`). Release 2.1
 is 2.0 with ECO 2 and spare cells (`runs/eco2.rst`); its specification is that of 2.0 with the patch in
-`eco/eco2_test.patch`.
+`eco/eco2_test.patch`. Release 2.2 is 2.1 with the clock gates of `eco/lp_gates.patch`
+(`runs/power_2.2.rst`); its specification is that of 2.1, since the patch changes no port, register or
+cycle.
 
 ## Targets and results
 
@@ -30,44 +36,52 @@ commit `2e1e272` with an empty build folder (record in `runs/grade_1g2.rst`). Bo
 `runs/signoff.csv`; `runs/runs.csv` is the table of layout runs. Where a target of 2.0 differs, the
 second column gives it in brackets. The 2.1 column is from the release run of 2.1,
 `make release-2.1 SIGNOFF_ARGS=--record` on a fresh clone of commit `c7548b4` with an empty build folder
-(record in `runs/eco2.rst`); 2.1 is held to the targets of 2.0 and to those of the rows marked 2.1.
+(record in `runs/eco2.rst`); 2.1 is held to the targets of 2.0 and to those of the rows marked 2.1. The
+2.2 column is from the release run of 2.2, `make release-2.2 SIGNOFF_ARGS=--record` on a fresh clone of
+commit `d84bcc9` with an empty build folder (record in `runs/power_2.2.rst`); 2.2 is held to the targets
+of 2.1 and to those of the rows marked 2.2, and where a row marked 2.1 names 2.1's figure as 2.2's
+bound, the 2.2 column says so.
 
-| target | required (2.0) | 1.1 | 2.0 | 2.1 | from |
-|---|---|---|---|---|---|
-| sign-off, modes `func`, `func_sw_off`, `scan_shift` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable (1.0 the same) | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | release runs |
-| drop-in of 2.0 in 1.1's place | (pins, pin order and outline of 1.1) | | pins, pin order and outline: 0 changes against 1.1's final DEF; the same macro places and bump feed points | pins, pin order, outline, placement and clock tree: 0 changes against 2.0's final DEF, with 56 listed cells with a clock pin added | sign-off frozen, goals, rebuilt |
-| ECO on the released layout | no cell moved or removed, cells as the patch needs, pins, outline and clock tree kept | 2 cells added, 0 moved, 0 removed, 0 resized, 7 nets rerouted; pins, pin order, outline, placement and clock tree unchanged | | ECO 2: 211 cells; spares: 1,236 cells; of 2.0's cells 0 moved, 0 removed, 0 resized; 799 nets rerouted | sign-off frozen and goals |
-| OCC after a one-cycle isolation pulse out of sequence | the valid lines of each domain, exactly | as the model at every offset k-4 to k+4 (1.0 fails at k+1) | the same, at 833 ps | the same, at 833 ps | bench, test=iso |
-| core clock, setup at SS (func, func_sw_off) | 952 ps (833 ps), 30 ps uncertainty, 5% OCV | +42.8 ps | +40.9 ps | +40.7 ps | sign-off slack |
-| hold at FF, all three modes | 8 ps uncertainty | +13.9 ps | +10.7 ps | +11.7 ps | sign-off slack |
-| aclk and scan shift (100 MHz) | 525 MHz (600 MHz), met | met; scan_shift setup +3.96 ns | met; aclk +141.7 ps, scan_shift setup +4.71 ns | met; scan_shift setup +4.71 ns | sign-off slack |
-| compare to enable, registered tag read data to data-macro enable | one cycle | +128.0 ps at SS (estimate, typical-only SRAM view; run closure_g) | +53.6 ps at SS at 833 ps (estimate, typical-only SRAM view; the router's timer on sign-off's SS parasitics) | not measured again | see `runs/grade_1g2.rst` |
-| port budgets | 430/480/760 ps (377/420/665 ps) | met | met | met | sign-off sdc, slack |
-| slew, capacitance, port buffers | within Liberty and SDC limits | all items pass | all items pass | all items pass | sign-off electrical |
-| hit throughput | 8 micro-ops per cycle | 8.000 | 8.000 | 8.000 | bench, test=workload |
-| latency, hit into an empty queue | at most 8 cycles | 7 cycles (checked exactly) | 7 cycles (checked exactly) | 7 cycles (checked exactly) | bench |
-| power at the workload | | 108.3 mW | 126.6 mW | 126.6 mW | sign-off power |
-| macro power | each macro at least 4 mW (4.57 mW) | 4.06 mW each | 4.66 mW each, 83.90 mW in all | 4.66 mW each, 83.90 mW in all | sign-off power, goals |
-| static IR drop, VDD / VDD_SW / VSS | at most 2.4% at the workload's power | 1.00% / 1.02% / 1.35% at 108.3 mW | 1.37% / 0.91% / 1.58% at 126.6 mW | 1.37% / 0.91% / 1.58% at 126.6 mW | sign-off ir |
-| VDD_SW bumps over the region | at least 4, the sites of 1.1 | 6 | 6, the same sites and feed points | 6, the same sites and feed points | check-targets, sign-off rebuilt |
-| die | at most 66,190 um2 (and 315.09 x 210.06 um) | 66,188 um2 (315.09 x 210.06 um, 1.500 : 1) | 66,188 um2 (315.09 x 210.06 um, 1.500 : 1) | 66,188 um2 (315.09 x 210.06 um, 1.500 : 1) | sign-off goals |
-| utilization | 62% | 62.3% at the floorplan, 63.3% placed | 62.4% at the floorplan, 63.2% placed | no placed stage; final 65.91%, at 2.0's final 65.67% plus ECO 2 and the spares (2.1) | floorplan report, check-floorplan |
-| signal layers | M1 to M7 | M1 to M7, no router violation | M1 to M7, no router violation | M1 to M7, no router violation | sign-off routing |
-| SLVT share | at most 35% of cells | 0% | 0% at synthesis, 0.4% of the final netlist (350 of 95,260 cells) | 0.4% of the final netlist (385 of 96,707 cells) | check-targets |
-| synthesized cells | at most 110,000 | 68,256 for the patched RTL (1.0: 67,850), QUEUE_DEPTH 160 | 69,146, mapped to LVT | 69,579, mapped to LVT | synthesis |
-| leakage that SLVT adds over LVT | reported | none | +4.6 uW at TT and +26 uW at SS, on 350 cells; the final netlist leaks 150 uW at TT | final netlist 152.7 uW at TT, 1,461 uW at SS; the spares add 1.5 and 14.8 uW | `make grade-1g2-leakage` |
-| clamps on every net leaving VDD_SW | all | 530 of 530, all AND2x2_ASAP7_75t_R | 530 of 530, all AND2x2_ASAP7_75t_R | 530 of 530, all AND2x2_ASAP7_75t_R, and 6 spare clamps | check-clamps, check-upf |
-| power intent held to the layout | passes | 4 of 4 items | 4 of 4 items | 4 of 4 items, the region's spares in PD_SW on VDD_SW | check-upf |
-| power-down simulation on the final netlist | passes | passes; fails without the clear of ways 4-7 | the same | the same | check-power-down |
-| scan shift through all 18 chains | passes | passes (1,056 to 1,057 flops, 393 on VDD_SW) | passes (2,314 shift cycles) | passes (chains 0 and 1 one flop longer, 27 spare flops off the chains) | check-scan |
-| coverage | 90% of lines and branches | 100% of lines (616) and branches (239) | 100% of lines (616) and branches (239) | 100% of lines (619) and branches (239) | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (survivor below) | 29 of 30 and 20 of 20 (the same survivor) | 29 of 30 and 20 of 20 (the same survivor) | sign-off mutants |
-| DRC | no class beyond a stock block's | 0 violations on 263 of the 704 windows, three draws (1.0: 141 windows) | 0 violations on 327 of the 704 windows, five draws | 0 violations on 271 of the 704 windows, three draws | sign-off drc, `--seed 1` to `--seed 4` |
-| LVS | clean | 7 of 7 items: 0 opens of 87,178 nets (1.0: 87,176), 0 shorts | 7 of 7 items: 0 opens of 101,033 nets, 0 shorts | 7 of 7 items: 0 opens of 101,328 nets, 0 shorts | sign-off lvs |
-| quota test after an isolation pulse (2.1) | the occupancy that the clear leaves | | | ECO 1 corner bench 370 of 370 (2.0: 354, the 16 listed misses) | `make eco2-corners`, `eco1-corners` |
-| spare reach (2.1) | each gate kind of the cell's domain within 30 um, flop and clock gate within 60 um | | | 27.0 um and 56.5 um at most, 78 clusters | check-spares |
-| spare cost (2.1) | at most 1% of the standard-cell area | | | 0.897% (124.6 um2) | check-spares |
-| metal-only dry run (2.1) | base layers unchanged, equivalent, LVS and timing clean | | | four edits; frozen base_layers, equiv, LVS, timing (setup +40.7 ps, hold +11.7 ps) and the project's checks pass | `make eco2-metal-signoff`, `eco2-metal-checks` |
+| target | required (2.0) | 1.1 | 2.0 | 2.1 | 2.2 | from |
+|---|---|---|---|---|---|---|
+| sign-off, modes `func`, `func_sw_off`, `scan_shift` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable (1.0 the same) | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | SIGNOFF PASS, 30 checks passed, 4 not applicable | release runs |
+| drop-in of 2.0 in 1.1's place | (pins, pin order and outline of 1.1) | | pins, pin order and outline: 0 changes against 1.1's final DEF; the same macro places and bump feed points | pins, pin order, outline, placement and clock tree: 0 changes against 2.0's final DEF, with 56 listed cells with a clock pin added | pins, pin order and outline: 0 changes against 2.1's final DEF; the same macro places, region, bump sites and feed points | sign-off frozen, goals, rebuilt |
+| ECO on the released layout | no cell moved or removed, cells as the patch needs, pins, outline and clock tree kept | 2 cells added, 0 moved, 0 removed, 0 resized, 7 nets rerouted; pins, pin order, outline, placement and clock tree unchanged | | ECO 2: 211 cells; spares: 1,236 cells; of 2.0's cells 0 moved, 0 removed, 0 resized; 799 nets rerouted | a new base from RTL | sign-off frozen and goals |
+| OCC after a one-cycle isolation pulse out of sequence | the valid lines of each domain, exactly | as the model at every offset k-4 to k+4 (1.0 fails at k+1) | the same, at 833 ps | the same, at 833 ps | the same, at 833 ps | bench, test=iso |
+| core clock, setup at SS (func, func_sw_off) | 952 ps (833 ps), 30 ps uncertainty, 5% OCV | +42.8 ps | +40.9 ps | +40.7 ps | +43.6 ps | sign-off slack |
+| hold at FF, all three modes | 8 ps uncertainty | +13.9 ps | +10.7 ps | +11.7 ps | +7.2 ps (row P2-2) | sign-off slack |
+| aclk and scan shift (100 MHz) | 525 MHz (600 MHz), met | met; scan_shift setup +3.96 ns | met; aclk +141.7 ps, scan_shift setup +4.71 ns | met; scan_shift setup +4.71 ns | met; scan_shift setup +3.87 ns | sign-off slack |
+| compare to enable, registered tag read data to data-macro enable | one cycle | +128.0 ps at SS (estimate, typical-only SRAM view; run closure_g) | +53.6 ps at SS at 833 ps (estimate, typical-only SRAM view; the router's timer on sign-off's SS parasitics) | not measured again | +54.6 ps at SS (estimate; the router's timer on sign-off's SS parasitics) | see `runs/grade_1g2.rst` |
+| port budgets | 430/480/760 ps (377/420/665 ps) | met | met | met | met | sign-off sdc, slack |
+| slew, capacitance, port buffers | within Liberty and SDC limits | all items pass | all items pass | all items pass | all items pass | sign-off electrical |
+| hit throughput | 8 micro-ops per cycle | 8.000 | 8.000 | 8.000 | 8.000 | bench, test=workload |
+| latency, hit into an empty queue | at most 8 cycles | 7 cycles (checked exactly) | 7 cycles (checked exactly) | 7 cycles (checked exactly) | 7 cycles (checked exactly) | bench |
+| power at the workload | | 108.3 mW | 126.6 mW | 126.6 mW | 103.1 mW, of which logic 19.17 mW (at most 32.0) | sign-off power |
+| macro power | each macro at least 4 mW (4.57 mW) | 4.06 mW each | 4.66 mW each, 83.90 mW in all | 4.66 mW each, 83.90 mW in all | 4.66 mW each, 83.90 mW in all | sign-off power, goals |
+| static IR drop, VDD / VDD_SW / VSS | at most 2.4% at the workload's power | 1.00% / 1.02% / 1.35% at 108.3 mW | 1.37% / 0.91% / 1.58% at 126.6 mW | 1.37% / 0.91% / 1.58% at 126.6 mW | 0.98% / 1.13% / 1.46% at 103.1 mW | sign-off ir |
+| VDD_SW bumps over the region | at least 4, the sites of 1.1 | 6 | 6, the same sites and feed points | 6, the same sites and feed points | 6, the same sites and feed points | check-targets, sign-off rebuilt |
+| die | at most 66,190 um2 (and 315.09 x 210.06 um) | 66,188 um2 (315.09 x 210.06 um, 1.500 : 1) | 66,188 um2 (315.09 x 210.06 um, 1.500 : 1) | 66,188 um2 (315.09 x 210.06 um, 1.500 : 1) | 66,188 um2 (315.09 x 210.06 um, 1.500 : 1) | sign-off goals |
+| utilization | 62% | 62.3% at the floorplan, 63.3% placed | 62.4% at the floorplan, 63.2% placed | no placed stage; final 65.91%, at 2.0's final 65.67% plus ECO 2 and the spares (2.1) | 59.7% at the floorplan, 60.3% placed (band 58.7% to 65% from 2.2's synthesized area); final 63.88% | floorplan report, check-floorplan |
+| signal layers | M1 to M7 | M1 to M7, no router violation | M1 to M7, no router violation | M1 to M7, no router violation | M1 to M7, no router violation | sign-off routing |
+| SLVT share | at most 35% of cells | 0% | 0% at synthesis, 0.4% of the final netlist (350 of 95,260 cells) | 0.4% of the final netlist (385 of 96,707 cells) | 0% at synthesis, 1.1% of the final netlist (844 of 79,367 cells) | check-targets |
+| synthesized cells | at most 110,000 | 68,256 for the patched RTL (1.0: 67,850), QUEUE_DEPTH 160 | 69,146, mapped to LVT | 69,579, mapped to LVT | 49,206, mapped to LVT | synthesis |
+| leakage that SLVT adds over LVT | reported | none | +4.6 uW at TT and +26 uW at SS, on 350 cells; the final netlist leaks 150 uW at TT | final netlist 152.7 uW at TT, 1,461 uW at SS; the spares add 1.5 and 14.8 uW | final netlist 151.7 uW at TT, 1,428.5 uW at SS; SLVT adds +10.3 and +58.1 uW; the spares add 1.4 and 13.4 uW | `make grade-1g2-leakage` |
+| clamps on every net leaving VDD_SW | all | 530 of 530, all AND2x2_ASAP7_75t_R | 530 of 530, all AND2x2_ASAP7_75t_R | 530 of 530, all AND2x2_ASAP7_75t_R, and 6 spare clamps | 530 of 530, all AND2x2_ASAP7_75t_R, and 6 spare clamps | check-clamps, check-upf |
+| power intent held to the layout | passes | 4 of 4 items | 4 of 4 items | 4 of 4 items, the region's spares in PD_SW on VDD_SW | 4 of 4 items, the staging gates of `u_wg_hi` in PD_SW | check-upf |
+| power-down simulation on the final netlist | passes | passes; fails without the clear of ways 4-7 | the same | the same | the same, with the gates in | check-power-down |
+| scan shift through all 18 chains | passes | passes (1,056 to 1,057 flops, 393 on VDD_SW) | passes (2,314 shift cycles) | passes (chains 0 and 1 one flop longer, 27 spare flops off the chains) | passes (every gated flop shifting; 2,314 shift cycles) | check-scan |
+| coverage | 90% of lines and branches | 100% of lines (616) and branches (239) | 100% of lines (616) and branches (239) | 100% of lines (619) and branches (239) | 100% of lines and branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (survivor below) | 29 of 30 and 20 of 20 (the same survivor) | 29 of 30 and 20 of 20 (the same survivor) | 28 of 30 and 20 of 20 (the same survivor, and one that the register unit bench kills, row P2-1) | sign-off mutants |
+| DRC | no class beyond a stock block's | 0 violations on 263 of the 704 windows, three draws (1.0: 141 windows) | 0 violations on 327 of the 704 windows, five draws | 0 violations on 271 of the 704 windows, three draws | 0 violations on 304 of the 704 windows, five draws | sign-off drc, `--seed 1` to `--seed 4` |
+| LVS | clean | 7 of 7 items: 0 opens of 87,178 nets (1.0: 87,176), 0 shorts | 7 of 7 items: 0 opens of 101,033 nets, 0 shorts | 7 of 7 items: 0 opens of 101,328 nets, 0 shorts | 7 of 7 items: 0 opens of 84,125 nets, 0 shorts | sign-off lvs |
+| quota test after an isolation pulse (2.1) | the occupancy that the clear leaves | | | ECO 1 corner bench 370 of 370 (2.0: 354, the 16 listed misses) | ECO 1 corner bench 370 of 370 | `make eco2-corners`, `eco1-corners` |
+| spare reach (2.1) | each gate kind of the cell's domain within 30 um, flop and clock gate within 60 um | | | 27.0 um and 56.5 um at most, 78 clusters | 28.3 um and 51.0 um at most, 68 clusters (2.2 as 2.1) | check-spares |
+| spare cost (2.1) | at most 1% of the standard-cell area | | | 0.897% (124.6 um2) | 112.7 um2, 0.895% (2.2: at most 2.1's 124.6 um2) | check-spares |
+| metal-only dry run (2.1) | base layers unchanged, equivalent, LVS and timing clean | | | four edits; frozen base_layers, equiv, LVS, timing (setup +40.7 ps, hold +11.7 ps) and the project's checks pass | two spare flops on free-running leaves; frozen base_layers, equiv, LVS and the project's checks pass, and each flop follows its D on the workload (2.2) | `make eco2-metal-signoff`, `eco2-metal-checks` |
+| logic power on the workload (2.2) | at most 32.0 mW (2.1: 42.7 mW) | | | 42.72 mW | 19.17 mW | sign-off power, goals |
+| 2.2's RTL against 2.1's, every output in every cycle (2.2) | a sequential proof | | | | proved by the checker with every gate taken as its enable (5,348 of 5,348 points) and by Yosys and ABC on the two RTLs; co-simulation of 16,000,000 cycles | `make lp-seq-equiv`, `lp-cosim` |
+| clock and port skew (2.2) | beside 2.1's | | | 27.2 ps, 19.6 ps | 70.9 ps, 53.2 ps (open, row P2-2) | sign-off clocks |
+| spare flop and clock gate to a free-running leaf (2.2) | within 60 um, in their own domain | | | | 44.3 um at most (34.8 um in PD_SW), 5 spare clock buffers | check-spares |
 
 The DRC deck of this kit runs on sample windows of the die, a fifth of them in each run, weighted toward
 the windows with more wires; for 1.1 the release run and two further draws together checked 263 of the
@@ -78,6 +92,28 @@ the layout and compares the connections with the netlist, with no device extract
 on the SRAM's typical-only timing and power views are estimates.
 
 ## Releases
+
+Each release's sources are kept as the sources of 1.0 (`rtl/`, `tb/`, `model/`, `sim/`, `design.json`
+and `doc/interface.rst`) and the patches in `eco/` that the release applies in order to a copy in its own
+build folder: 1.1 and 2.0 apply `eco1_test.patch` and `eco1_fix.patch`, 2.1 adds `eco2_test.patch` and
+`eco2_fix.patch`, and 2.2 adds `lp_gates.patch`. Each copy is synthesized and laid out from there, so
+every release builds from one checkout.
+
+Release 2.2 is release 2.1 with clock gates designed into the RTL, built anew from RTL through the whole
+flow (`runs/power_2.2.rst`). `eco/lp_gates.patch` puts a gate on each of the op queue's 160 entries,
+enabled in the cycle that writes it, on each 64-bit word of the way groups' write staging, enabled by
+`fill_write`, and on each register that only AXI4-Lite writes, enabled by its write or the core reset;
+`scan_en` opens every gate. The fill buffer, the hit path, the counters and the macros' clocks stay
+ungated. `make lp` applies the patch to a copy of 2.1's sources in `build/lp/src`, synthesizes it at
+833 ps, lays it out with 2.1's pins, macro places, region and west strip (`flow/lp.mk`,
+`flow/config_lp.mk`), sizes cells on paths with setup slack to spare (`flow/power_sizing.tcl`) and adds
+spares with a free-running clock in reach (`flow/spares.tcl`). Its DEF, GDS and netlist are in
+`build/lp/final/`, `make lp-handoff` writes its views (`runs/handoff_manifest_2.2.tsv`), and
+`doc/integration.rst` says what the gates mean for the core's timing and test. The design commit of 2.2
+is `d84bcc9`, signed off by the release run on a fresh clone of it, which also rebuilt 1.0, 1.1, 2.0 and
+2.1 and repeated every hash of their manifests. The commits after it add the sequential comparison with
+2.1, the register unit's bench, a report of what sizing bought, CI in its new lanes and the records;
+none of them changes what a release builds.
 
 Release 2.1 is release 2.0 with one respin of its base layers, made as an ECO on 2.0's routed database
 (`runs/eco2.rst`). ECO 2 mends review row EC-2: after a one-cycle isolation pulse with the upper group
@@ -126,6 +162,18 @@ Liberty views included, so both are unchanged. The manifest of 1.1 now names tha
 earlier one named `b711d87` with a dirty tree, because it was written after sign-off had rewritten
 `runs/signoff.csv`.
 
+Closed in 2.2: SIGNOFF PASS of `larkana_uoc_1g2_lp` in `func`, `func_sw_off` and `scan_shift` from a
+clean checkout with logic power 19.17 mW against the goal of 32.0 mW and macro power 83.90 mW, with
+2.1's pins, pin order and outline frozen; the locked bench at 833 ps, the ECO 1 corner bench with no miss
+on 2.2's RTL, the unit benches with the gates' cases, and 2.2's RTL against 2.1's by the checker and by
+an open-tool proof, with every gate taken as its enable and every output compared in every cycle, and by
+a co-simulation of 16,000,000 cycles; the project's checks on the same layout (scan shift with every
+gated flop shifting, four-state reset, power-down with the gates in, clamps, UPF, targets, routed gates,
+the spare check with its new reach to a free-running leaf, the floorplan check with 2.2's own band, the
+views), each with its run on a bad input; the metal-only dry run with two spare flops on free-running
+leaves that follow their D on the workload; a rebuild of 1.0, 1.1, 2.0 and 2.1 in the same run that
+repeated every hash of their manifests; CI with one full-size layout, 2.2's.
+
 Closed in 2.1: SIGNOFF PASS of `larkana_uoc_1g2_eco2` in `func`, `func_sw_off` and `scan_shift` from a
 clean checkout, with 2.0's pins, pin order, outline, placement and clock tree frozen (the 56 added cells
 with a clock pin listed by name) and setup and hold beside 2.0's (+40.7 ps against +40.9 ps, +11.7 ps
@@ -146,9 +194,19 @@ new timing exception was needed. `tb/pending` holds no row of the project's, and
 row of a project's own check, the ECO 1 corner bench (EC-2 below), which no sign-off check reads.
 
 Open or not checked, with the reason:
+- 2.2's clock skew (70.9 ps) and port skew (53.2 ps, 39.2 ps in `func`) stand far above 2.1's 27.2 ps
+  and 19.6 ps, and its hold at FF (+7.2 ps) 4.5 ps under 2.1's, though sign-off's limits pass. The gated
+  branches reach their flops later than an ungated leaf, the region's write staging up to 52 ps,
+  behind two gates and a tree that spans a word's four macros (review row P2-2). No further tree was
+  built for it before release.
+- Sign-off's mutants on 2.2 leave a second survivor, an inverted byte strobe in one domain's quota-gate
+  enable, which the locked bench cannot reach; the register unit's own bench kills it (row P2-1).
+- Power sizing on 2.2 bought about 0.04 mW, by the timer's report with sign-off's activity rather than by
+  a sign-off power run of the layout before sizing.
 - The DRC deck draws a fifth of the die's windows in each run, favouring those with more wires. The
-  release run of 2.0 and four further draws on its GDS checked 327 of the 704 windows (46.4%) with no
-  violation, and the release run of 2.1 and two further draws 271 (38.5%); the rest of the die was not
+  release run of 2.2 and four further draws on its GDS checked 304 of the 704 windows (43.2%) with no
+  violation (`runs/drc_windows_2.2.csv`), the release run of 2.0 and four further draws 327 (46.4%), and
+  the release run of 2.1 and two further draws 271 (38.5%); the rest of the die was not
   checked, the sparse windows at its edges and over the macros least. For 1.1 three draws checked 263
   windows. LVS on ASAP7
   traces metal to every pin without extracting devices.
@@ -175,18 +233,21 @@ Open or not checked, with the reason:
   1.0 and 222 in 2.0, none over the real capacity; detailed routing is clean.
 - The hold margin of 2.0 is thinner than that of 1.1 (+10.7 ps against +13.9 ps), at the same `fl_uops`
   inputs captured straight into the fill entries.
-- `make signoff` with all four releases was not run as one command; the release run of 2.1 signed off
-  2.1 and rebuilt the views of 1.0, 1.1 and 2.0, whose whole sign-off rests on their own release runs.
+- `make signoff` with all five releases was not run as one command; the release run of 2.2 signed off
+  2.2 and rebuilt the views of 1.0, 1.1, 2.0 and 2.1, whose whole sign-off rests on their own release
+  runs.
 - The spares were tried by one metal-only dry run of four edits from one cluster and one region spare;
   no spare clock gate and no spare clamp was used. What a metal fix cannot do with them (a new size or
   Vt, more than a cluster holds nearby, more than six signals out of the region) is listed in
-  `runs/eco2.rst`. Reach is measured in a straight line from centre to centre.
-- CI takes about 45 minutes (48 in a dry run of `.ci/run` on a fresh clone of `c7548b4` with an empty
-  HOME and environment, 32 steps passed, beside the release run's flow and two sign-off DRC runs on the
-  same machine), above the aim of 30 minutes, since it builds three layouts and the respin of 2.1; the
-  steps run in three lanes. It judges opens
-  and shorts only through the sign-off command's routing check, which runs outside CI, as do the
-  mutants and coverage of the patched copies.
+  `runs/eco2.rst`. Reach is measured in a straight line from centre to centre. 2.2's dry run used two
+  spare flops on free-running leaves and two spare inverters; it was not timed by sign-off's timing group,
+  and no spare clock buffer, clock gate or clamp of 2.2 was used.
+- CI takes about 36 minutes (a dry run of `.ci/run` on a fresh clone of `41ef0b6` with an empty HOME and
+  environment, 30 steps passed, beside the release run's sign-off and two sign-off DRC runs on the same
+  machine), under 2.1's 48 but above the aim of 30 minutes. It builds only 2.2's layout; the layouts of
+  1.0 to 2.1 are rebuilt and compared with their manifests by the release run alone. It judges opens and
+  shorts only through the sign-off command's routing check, which runs outside CI, as do the mutants and
+  coverage of the patched copies.
 
 ## Building and testing
 
@@ -194,23 +255,19 @@ The test command, which CI runs on a clean checkout, is
 
     bash .ci/run
 
-It runs `make ci`: synthesis with the cell-count and SLVT bound, the testbench and mutants through the
-sign-off command, the layout flow at full size through routing, the routed ECO, fill and GDS, the hand-off
-views, the early sign-off check on the placed design, equivalence of the layout's netlist with the RTL,
-and the project's own checks (floorplan, routed gates, scan shift, four-state reset, power-down, clamps,
-power intent, targets, hand-off views), each with its run on a bad input. For release 1.1 it then runs
-the ECO's test on the RTL of 1.0, where it must fail, the patched copy's testbench, the ECO 1 corner bench
-on the patched copy and on the RTL of 1.0, the ECO on the routed
-database that CI has just built, the equivalence of the ECO's layout with the patched RTL, and the
-project's own checks on that layout. For release 2.0 it runs the grade's testbench at 833 ps, its
-synthesis and layout flow at full size through routing, fill and GDS, the early sign-off check on its
-placed design, the equivalence of its layout with its RTL, the project's own checks and hand-off views on
-its layout, and a comparison of the views of 1.0 and 1.1 that it has just built with their recorded
-manifests, which must fail on a changed hash. For release 2.1 it runs the locked bench and the ECO 1
-corner bench on 2.1's RTL, with no miss allowed, its synthesis, the respin (ECO 2 and the spares) on the
-grade's layout that CI has just built, its equivalence with 2.1's RTL, and the project's checks on it,
-the spare check and its fault run among them. The steps that build only the grade and 2.1's respin run in
-a second lane, and the RTL steps of 2.1 with the mutants of 1.0 in a third, beside those of 1.0 and 1.1.
+It runs `make ci` in three lanes side by side. The first builds one full-size layout, that of 2.2: its
+synthesis with the cell-count and SLVT bound, the layout flow through routing, the routed repair, power
+sizing, the spares, fill and GDS, the early sign-off check on the placed design, the equivalence of the
+layout with 2.2's RTL, the project's own checks (floorplan, routed gates, scan shift, four-state reset,
+power-down, clamps, power intent, targets, spares), each with its run on a bad input, the hand-off views
+and their comparison with `runs/handoff_manifest_2.2.tsv`, which must fail on a changed hash. The second
+runs the RTL steps of 1.0 to 2.1: synthesis of each release with its bounds, the locked bench on each
+(at 833 ps from 2.0 on), the ECO 1 test on the RTL of 1.0, where it must fail, and the ECO 1 corner bench
+on 1.0, 1.1 and 2.1; then the co-simulation of 2.2's RTL against 2.1's and the sequential proof, each
+with its fault run. The third runs the mutants of 1.0 and 2.2's benches: the locked bench at 833 ps, the
+corner bench with no miss, and the unit benches of the queue, the way group and the register unit with
+their fault runs. The layouts of 1.0 to 2.1, the whole sign-off of any release and the DRC draws run
+only in a release run (`make release-2.2`).
 Other targets:
 
 | target | what it does |
@@ -232,12 +289,19 @@ Other targets:
 | `make grade-1g2-leakage` | cells and leakage by Vt of 1.1's and the grade's netlists, and what SLVT adds |
 | `make classes-report` | failing setup endpoints by class and the compare-to-enable paths, in `FLOW_MODE` |
 | `make check-manifests` | a rebuild of the views of 1.0 and 1.1 against their recorded manifests |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of 1.0, 1.1, 2.0 and 2.1 in turn, each with the own checks and the hand-off views (`RELEASES` names fewer) |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of 1.0, 1.1, 2.0, 2.1 and 2.2 in turn, each with the own checks and the hand-off views (`RELEASES` names fewer) |
 | `make release-2.0` | the release run of 2.0: the rebuild of 1.0 and 1.1 against their manifests, then the grade's views, checks and sign-off |
 | `make eco2`, `make eco2-synth` | release 2.1: the sources with ECO 2, their synthesis, and the respin of 2.0's layout, with its DEF, GDS and netlist in `build/eco2/final/` |
 | `make eco2-bench`, `eco2-corners`, `eco2-equiv`, `eco2-checks`, `eco2-handoff`, `eco2-leakage`, `eco2-paths` | 2.1's testbench, corner bench, equivalence, own checks (the spare check among them), hand-off views, leakage and the slack of the fix's paths |
 | `make eco2-metal`, `eco2-metal-signoff`, `eco2-metal-checks` | the metal-only dry run of the spares on a scratch copy of 2.1, its sign-off groups and the project's checks on it |
 | `make release-2.1` | the release run of 2.1: the rebuild of 1.0, 1.1 and 2.0 against their manifests, then 2.1's corner bench, views, checks, leakage and sign-off |
+| `make lp`, `make lp-synth`, `make lp-routed` | release 2.2: the gated sources, their synthesis at 833 ps and the layout, with its DEF, GDS and netlist in `build/lp/final/` |
+| `make lp-bench`, `lp-corners`, `lp-units`, `lp-units-fault` | 2.2's locked bench, corner bench and unit benches with their fault runs |
+| `make lp-seq-equiv`, `lp-cosim` (and their `-fault` runs) | 2.2's RTL against 2.1's: the sequential proofs and the co-simulation |
+| `make lp-equiv`, `lp-early`, `lp-checks`, `lp-handoff`, `lp-leakage`, `lp-signoff` | equivalence, early check, own checks, hand-off views, leakage and sign-off of 2.2's layout |
+| `make lp-crossings`, `lp-sizing-power`, `power-units` | skew and slack by gate crossing, the power that sizing bought, and power by group and unit from a sign-off run |
+| `make lp-metal`, `lp-metal-signoff`, `lp-metal-checks`, `lp-metal-workload` | the metal-only dry run on a scratch copy of 2.2, its sign-off groups, the project's checks and the workload check of its spare flops |
+| `make release-2.2` | the release run of 2.2: the rebuild of 1.0 to 2.1 against their manifests, then 2.2's benches, views, checks, leakage and sign-off |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 
 Synthesis, the flow's stages and the hand-off views restart on the content of their inputs, so a
@@ -256,7 +320,7 @@ step. `build/` is meant to be a link to a cache folder; CI makes it a plain fold
 | `model/` | the reference model and the protocol models |
 | `tb/` | the self-checking top-level testbench |
 | `tests/cases/` | unit testbenches and the project's own checks |
-| `eco/` | the patches of release 1.1, which 2.0 and 2.1 apply too, and those of ECO 2 in 2.1: the settled specification (with the model and test for 1.1) and the RTL fix |
+| `eco/` | the patches of release 1.1, which 2.0 to 2.2 apply too, those of ECO 2 in 2.1 and 2.2 (the settled specification, with the model and test for 1.1, and the RTL fix), and the clock gates of 2.2 |
 | `constraints/` | SDC by clock, interface and mode, the grades' periods and budgets, and the 1.2 GHz grade's modes |
 | `flow/` | floorplan, power grid, scan, clock tree, ECO and hand-off scripts and settings, the 1.2 GHz grade's settings and pins, and the respin of 2.1 (ECO 2, spares, metal-only dry run) |
 | `upf/` | the power intent |
