@@ -478,7 +478,9 @@ with the release run's own draw they checked 304 of the 704 windows (``runs/drc_
      - 304 (43.2%)
 
 A dry run of ``.ci/run`` on a fresh clone of ``41ef0b6`` (CI with 2.2's layout and every release's RTL
-steps) passed 30 steps with 0 failed in 36 minutes, beside the release run's sign-off and two DRC draws.
+steps) passed 30 steps with 0 failed in 36 minutes, beside the release run's sign-off and two DRC draws,
+and one on ``e500929``, whose commits after ``41ef0b6`` hold only records, passed the same 30 steps in
+22 minutes on an otherwise idle machine.
 
 What failed or went unchecked
 -----------------------------
