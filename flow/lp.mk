@@ -19,7 +19,8 @@ LP_FINAL_V   := $(LP_FINAL_DIR)/$(TOP).v
 
 .PHONY: lp lp-src lp-synth lp-bench lp-corners lp-mutants lp-coverage lp-units lp-place lp-cts lp-route \
 	lp-routed lp-layout lp-final lp-early lp-equiv lp-signoff lp-checks lp-handoff lp-handoff-views \
-	lp-route-report lp-picture lp-leakage lp-power-units lp-skew release-2.2 signoff-2.2
+	lp-route-report lp-picture lp-leakage lp-crossings lp-sizing-power lp-check-manifest \
+	lp-check-manifest-fault release-2.2 signoff-2.2
 
 lp: lp-final
 
