@@ -10,6 +10,10 @@ export CTS_GATE_SIZES = 16 ICGx1_ASAP7_75t_L 40 ICGx2_ASAP7_75t_L 80 ICGx3_ASAP7
 # A macro takes its clock beside the nearest leaf of the tree, where gated branches also count as leaves:
 # in the region most registers are behind the staging gates, whose clock pins stand at the macros.
 export CTS_GATE_LEAVES = 1
+# Late gated branches move one level up the tree, once the region's tree buffers stand in its fence, and
+# an SRAM behind a clock gate hangs on a gated leaf with its buffer at the leaf's driver (cts_finish.tcl).
+# Without this the region's staging was clocked 30 to 50 ps after the free-running registers.
+export CTS_GATE_REHANG = 1
 
 # Power sizing after the routed repair (flow/power_sizing.tcl)
 # Paths with more setup slack than this (ps) give the rest to smaller cells.

@@ -9,6 +9,11 @@ set block [ord::get_db_block]
 # Where the flow settings ask for it (CTS_GATE_LEAVES), a net that reaches a clock gate's clock pin is a
 # leaf too, since a gated branch takes off there, and a macro's pin never makes one.
 set ::gate_leaves [expr {[info exists ::env(CTS_GATE_LEAVES)] && $::env(CTS_GATE_LEAVES)}]
+# Where the flow settings ask for it (CTS_GATE_REHANG), late gated branches move up the tree before the
+# SRAMs are hung, and the SRAMs behind a clock gate hang on gated leaves with a short stub (see below).
+# Without it the step is that of the releases before 2.2, whose walk also takes an SRAM's own net, once
+# hung, as a register leaf.
+set ::gate_rehang [expr {[info exists ::env(CTS_GATE_REHANG)] && $::env(CTS_GATE_REHANG)}]
 proc tree_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -32,7 +37,8 @@ proc tree_leaves {root} {
         if {$driver ne "NULL"} {
           lappend leaves [list $net {*}[[$driver getInst] getLocation]]
         }
-      } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && $net ne $root} {
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && $net ne $root
+                && !($::gate_rehang && [$master isBlock])} {
         set driver [$net getFirstOutput]
         if {$driver ne "NULL"} {
           lappend leaves [list $net {*}[[$driver getInst] getLocation]]
@@ -41,6 +47,129 @@ proc tree_leaves {root} {
     }
   }
   return [lsort -unique -index 0 $leaves]
+}
+
+# Late gated branches one level up (CTS_GATE_REHANG)
+# The tree builder balances each clock gate's branch coarsely, and moving the switched domain's tree
+# buffers into its fence (domain_cells.tcl) slows that branch further: on 2.2's first layouts the region's
+# staging registers were clocked 30 to 50 ps after the free-running registers. Once the buffers stand in
+# the fence, each gate whose registers' mean arrival is later than that of its clock's free-running
+# registers moves its clock pin to the net above its tree buffer, where that wins more than it overshoots:
+# the move is made when the lateness exceeds half of what one level takes. Arrivals are the timer's on
+# wires estimated from the placement. A gate's registers are those that it reaches through buffers alone;
+# the free-running registers of a clock are those that its root net reaches through buffers alone.
+proc rehang_arrival {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} {
+    return ""
+  }
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    return ""
+  }
+  return $value
+}
+
+proc rehang_register_mean {net} {
+  set sum 0.0
+  set count 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^BUF} [$master getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        set value [rehang_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$value ne ""} {
+          set sum [expr {$sum + $value}]
+          incr count
+        }
+      }
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# The root of a gate's clock: up through tree buffers and clock gates to a net that no cell drives
+proc rehang_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {[regexp {^BUF} $name]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return $net
+    }
+  }
+}
+
+if {$::gate_rehang} {
+  source [file join $here domain_cells.tcl]
+  detailed_placement
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set targets [dict create]
+    set moves {}
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set gated [[$inst findITerm GCLK] getNet]
+      set net [$clock_pin getNet]
+      if {$gated eq "NULL" || $net eq "NULL"} {
+        continue
+      }
+      set root [rehang_root $net]
+      if {![dict exists $targets [$root getName]]} {
+        dict set targets [$root getName] [rehang_register_mean $root]
+      }
+      set target [dict get $targets [$root getName]]
+      set mean [rehang_register_mean $gated]
+      set driver [$net getFirstOutput]
+      if {$target eq "" || $mean eq "" || $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set late [expr {$mean - $target}]
+      set above [[[$driver getInst] findITerm A] getNet]
+      set at_gate [rehang_arrival "[$inst getName]/CLK"]
+      set at_above [rehang_arrival "[[$driver getInst] getName]/A"]
+      if {$at_gate eq "" || $at_above eq ""} {
+        continue
+      }
+      set level [expr {$at_gate - $at_above}]
+      if {$late > $level / 2.0} {
+        lappend moves [list $inst $clock_pin $above $late $level]
+      }
+    }
+    puts "cts_finish: round $round of the gated branches, [llength $moves] gates one level up"
+    if {![llength $moves]} {
+      break
+    }
+    foreach move $moves {
+      lassign $move inst clock_pin above late level
+      $clock_pin disconnect
+      $clock_pin connect $above
+      puts [format "cts_finish:   %s onto %s, %.1f ps late, one level %.1f ps" [$inst getName] [$above getName] \
+        $late $level]
+    }
+  }
 }
 
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the net above the nearest leaf, so
@@ -57,7 +186,26 @@ foreach entry $::sram_clock_roots {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
-  foreach leaf [tree_leaves [$block findNet $root_name]] {
+  set leaves [tree_leaves [$block findNet $root_name]]
+  # With CTS_GATE_REHANG, an SRAM behind a clock gate takes a gated leaf where there is one: the registers
+  # beside it that take the gate's clock directly lie deeper in the tree than the gated staging that
+  # writes it.
+  set root_driver [[$block findNet $root_name] getFirstOutput]
+  if {$::gate_rehang && $root_driver ne "NULL" && [string match ICG* [[[$root_driver getInst] getMaster] getName]]} {
+    set gated_leaves {}
+    foreach leaf $leaves {
+      foreach iterm [[lindex $leaf 0] getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          lappend gated_leaves $leaf
+          break
+        }
+      }
+    }
+    if {[llength $gated_leaves]} {
+      set leaves $gated_leaves
+    }
+  }
+  foreach leaf $leaves {
     lassign $leaf net x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -70,6 +218,19 @@ foreach entry $::sram_clock_roots {
   }
   set leaf_driver [[$best getFirstOutput] getInst]
   set parent [[$leaf_driver findITerm A] getNet]
+  # With CTS_GATE_REHANG, an SRAM at a gated leaf hangs on that leaf, with its buffer beside the leaf's
+  # driver. Hung on the net above with a buffer at the SRAM, four SRAMs of the region loaded the top net
+  # of the region's tree with their wires and clocked its staging 10 to 20 ps later.
+  set at_driver 0
+  if {$::gate_rehang} {
+    foreach iterm [$best getITerms] {
+      if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set parent $best
+        set at_driver 1
+        break
+      }
+    }
+  }
 
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "${macro_name}_clkbuf"]
   set net [odb::dbNet_create $block "${macro_name}_clk"]
@@ -82,6 +243,9 @@ foreach entry $::sram_clock_roots {
     set x [expr {[$macro_box xMin] - 2 * $dbu}]
   } else {
     set x [expr {[$macro_box xMax] + 2 * $dbu}]
+  }
+  if {$at_driver} {
+    lassign [$leaf_driver getLocation] x pin_y
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
