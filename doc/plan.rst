@@ -959,7 +959,10 @@ loads in every cycle. The gate wrapper takes the kit's LVT gate, and the clock-t
 for the registers it drives and places it at their middle; the staging gates of ``u_wg_hi`` stay inside
 the fence behind the upper group's gate. A macro takes its clock beside the nearest leaf of its tree,
 where the net into a clock gate counts as a leaf, since most of the region's registers are behind the
-staging gates.
+staging gates; behind the upper group's gate a macro takes a gated leaf itself, with its buffer at the
+leaf's driver, so that its wire loads no net that clocks registers. Once the region's tree buffers stand
+in the fence, a gate whose registers are clocked later than its clock's free-running registers by more
+than half a tree level takes its clock one level higher in the tree.
 
 Utilization falls with the logic, because the outline stays: the synthesized netlist of 2.2 fills 59.7%
 of the core at the floorplan (2.0: 62.4%). No cell is added to raise it. The floorplan check holds 2.2 to
