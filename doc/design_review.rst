@@ -590,8 +590,8 @@ spares and the budgets (rows PR-1 to PR-6). The rows after them come from 2.2's 
        branches.
      - high
      - The fill buffer stays ungated; its flops are free-running.
-     - sign-off of 2.2: setup +43.6 ps, hold +7.2 ps, port skew within its limit; ``u_fill`` 2.44 mW in
-       2.1 and 2.49 mW in 2.2, 1,187 flops all free-running (``make power-units``)
+     - sign-off of 2.2: setup +40.1 ps, hold +7.8 ps, port skew within its limit; ``u_fill`` 2.44 mW in
+       2.1 and 2.48 mW in 2.2, 1,187 flops all free-running (``make power-units``)
    * - PR-2
      - Gating the queue's read select in a stall changes ``rn_uop`` while its valid bits are low, and the
        write buses change in nearly every delivering cycle; the estimate also left out the D pins of the
@@ -600,25 +600,28 @@ spares and the budgets (rows PR-1 to PR-6). The rows after them come from 2.2's 
      - No data gating in the queue: ``rn_uop`` loads in every cycle as in 2.1. The estimate was checked
        against 2.1's measured power before the RTL changed.
      - ``make lp-seq-equiv`` (every output in every cycle, ``rn_uop`` included) and ``make lp-cosim``
-       (16,000,000 cycles); ``u_queue`` 24.69 mW in 2.1 and 5.44 mW in 2.2
+       (16,000,000 cycles); ``u_queue`` 24.69 mW in 2.1 and 5.42 mW in 2.2
    * - PR-3
      - Through the old wrapper every gate is an RVT x1 cell barred from repair, and the tree balances
        gated against ungated branches only coarsely, while paths cross a gate boundary in every cycle.
      - high
      - The wrapper takes the LVT gate; the tree stage sizes each gate for its registers and puts it at
        their middle (219 gates: 10 x1, 133 x2, 29 x4, 47 x5); the region's staging gates stay in PD_SW; a
-       macro's clock hangs beside the nearest leaf, where a net into a gate counts. A skew budget for each
-       crossing class came from 2.1's margins before routing.
-     - skew by crossing class after the first and the released tree (``make lp-crossings``): every class
-       keeps a positive margin; check-upf (the gates of ``u_wg_hi`` in PD_SW); sign-off clock skew 70.9 ps
-       and port skew 53.2 ps, against 2.1's 27.2 and 19.6 ps (open, row P2-2)
+       macro's clock hangs beside the nearest leaf, where a net into a gate counts, and behind the upper
+       group's gate on a gated leaf with its buffer at the leaf's driver; a late gated branch takes its
+       clock one tree level up. A skew budget for each crossing class came from 2.1's margins before
+       routing.
+     - skew by crossing class after the first, second and released tree (``make lp-crossings``): every
+       class keeps a positive margin; check-upf (the gates of ``u_wg_hi`` in PD_SW); sign-off clock skew
+       45.5 ps and port skew 25.7 ps (``d84bcc9``: 70.9 and 53.2 ps), against 2.1's 27.2 and 19.6 ps
+       (open, row P2-2)
    * - PR-4
      - A spare flop hung on the nearest leaf may hang on a gated leaf, which pulses only when its register
        loads; it still passes scan, ``base_layers``, equivalence, LVS and timing.
      - high
      - Spare flops and clock gates must lie within 60 um of a free-running leaf of their own domain's
        clock; the spare stage hangs a spare clock buffer on the free-running tree where none is in reach.
-     - check-spares on 2.2 (44.3 um at most, 34.8 um in the region; 5 spare clock buffers) and its fault
+     - check-spares on 2.2 (51.3 um at most, 34.9 um in the region; 5 spare clock buffers) and its fault
        run with a spare flop on a gated leaf; ``make lp-metal`` with ``lp-metal-workload``: two spare
        flops on free-running leaves follow their D in every cycle of the workload
    * - PR-5
@@ -628,7 +631,7 @@ spares and the budgets (rows PR-1 to PR-6). The rows after them come from 2.2's 
      - The spares' budget is 2.1's spare area (124.615 um2), with the share reported; the floorplan check
        takes a lower bound from 2.2's own synthesized area (59.7% at the floorplan, less one point) and
        keeps 65%.
-     - check-spares (112.674 um2, 0.895%) and check-floorplan on 2.2's placed design (60.3%, band 58.7 to
+     - check-spares (113.666 um2, 0.894%) and check-floorplan on 2.2's placed design (60.3%, band 58.7 to
        65.0%), with their fault runs
    * - PR-6
      - A fourth full-size flow in CI would take it well past an hour.
@@ -645,18 +648,23 @@ spares and the budgets (rows PR-1 to PR-6). The rows after them come from 2.2's 
        mask and quota.
      - ``make lp-units`` and ``lp-units-fault`` (that mutant, applied to a copy, fails the bench)
    * - P2-2
-     - Gated branches reach their flops later than ungated leaves, up to 52 ps in the region, whose
-       staging sits behind two gates, so clock and port skew stand far above 2.1's and hold at FF is 4.5
-       ps under it.
+     - Gated branches reached their flops later than ungated leaves, up to 52 ps in the region, whose
+       staging sits behind two gates, so clock and port skew stood far above 2.1's (70.9 and 53.2 ps in
+       ``d84bcc9``). The cause: moving the region's tree buffers into the fence and hanging four macros
+       with their wires on the top net of the region's tree.
      - medium
-     - Open. Sign-off's limits pass; a tree that balances the region's staging against the ungated
-       leaves, or gates grouped by place rather than by word, is the next step.
-     - sign-off clocks and slack on 2.2
+     - Mended in part: the tree stage hangs the region's macros on gated leaves with a short stub and
+       moves a late gated branch one level up (``CTS_GATE_REHANG``). Still open: skew above 2.1's and hold
+       at FF 3.9 ps under it, since a level is a step of 34 to 41 ps in the region; a finer step, or gates
+       grouped by place rather than by word, is the next step.
+     - sign-off clocks and slack on 2.2: clock skew 45.5 ps, port skew 25.7 ps (10.8 ps in ``func``),
+       hold +7.8 ps; ``make lp-crossings`` on the tree stage of both design commits
    * - P2-3
      - Release of 2.2. Every check must pass in every mode on one run from a clean checkout, with logic
        power at most 32.0 mW, and the same run must show that 1.0, 1.1, 2.0 and 2.1 still build unchanged.
      - release
      - ``make release-2.2`` rebuilds 1.0 to 2.1 and compares their views with the recorded manifests,
        then runs 2.2's corner bench, unit benches, views, checks, leakage and sign-off.
-     - the release run of 2.2 on a fresh clone of ``d84bcc9``: SIGNOFF PASS, 30 checks passed, logic
-       power 19.17 mW, every hash of 1.0, 1.1, 2.0 and 2.1 repeated
+     - the release run of 2.2 on a fresh clone of ``5ff2273``: SIGNOFF PASS, 30 checks passed, logic
+       power 19.18 mW, every hash of 1.0, 1.1, 2.0 and 2.1 repeated (and so the earlier one of
+       ``d84bcc9``)

@@ -790,7 +790,7 @@ modes are those of 2.1. Its views are written by ``make lp-handoff`` to ``build/
      - 83.9 mW
    * - static drop VDD / VDD_SW / VSS
      - 1.37% / 0.91% / 1.58%
-     - 0.98% / 1.13% / 1.46%
+     - 0.98% / 1.40% / 2.06%
 
 The core's power budget for the block can drop by 23.5 mW at the peak workload. The macros' share is
 unchanged, since their clocks are not gated and their energy is per access. The saving rests on the
@@ -801,9 +801,9 @@ What the gates mean for the core:
 
 * Timing. The gates change no path at the block's pins: every port register is as in 2.1, the port
   budgets are met, and the Liberty models of 2.2 carry its own clock-to-output and setup figures. The
-  clock insertion delay is longer than 2.1's (359 ps against 312 ps mean at SS), because the tree now
+  clock insertion delay is longer than 2.1's (366 ps against 312 ps mean at SS), because the tree now
   reaches 219 gates before the gated registers; a core that balances its own tree against the block's
-  must take the new figure from the views. The block's internal clock skew is larger than 2.1's (70.9 ps
+  must take the new figure from the views. The block's internal clock skew is larger than 2.1's (45.5 ps
   against 27.2 ps), within sign-off's limits.
 * Test. Every gate's test enable is ``scan_en``, so scan shift clocks every flop. There are 18 chains as before:
   16 always-on chains of 1,056 and 1,057 flops (the flops of ECO 2 are now synthesized with the rest, so
@@ -819,7 +819,7 @@ What the gates mean for the core:
 Spares in 2.2 keep 2.1's kinds, names and rules, in 68 clusters (16 in the region). A spare flop or clock
 gate that a fix uses must take its clock from a free-running leaf of its own domain's clock, never from
 a gated leaf, which pulses only when its register loads: every spare flop and clock gate lies within
-44.3 um of one (34.8 um in the region), and five spare clock buffers (``spare_cNN_clkbuf``) hang on the
+51.3 um of one (34.9 um in the region), and five spare clock buffers (``spare_cNN_clkbuf``) hang on the
 free-running tree, their outputs open, where no leaf was in reach. ``make lp-metal`` is the dry run of
 such a fix on a scratch copy of 2.2.
 

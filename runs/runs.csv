@@ -41,4 +41,6 @@ release_2.1,build/eco2/synth 69579 cells (LVT; sign-off counts 69561),6_final,40
 lp_first,build/lp/synth 49206 cells (LVT; 219 clock gates),6_final,,,,,,,first layout of 2.2: gates sized by register count and macros hung beside register leaves; sign-off power 103.05 mW with logic 19.14 mW; slack 54 of 54; 1723 tree buffers; 12520 hold buffers at the routed repair; not kept
 lp_gate_leaves,build/lp/synth 49206 cells (LVT; 219 clock gates),6_final,43.6,0,7.2,,0,40601,macros hung beside the nearest leaf where a net into a clock gate counts; spare flops every 46 um and spare clock buffers; 8334 hold buffers at the routed repair; working-tree sign-off passed every check but record; logic 19.17 mW; clock skew 70.9 ps; port skew 53.2 ps
 lp_cts_max_skew_15,build/lp/synth 49206 cells (LVT; 219 clock gates),4_cts,,,,,,,trial: tree with -max_skew 15 instead of 30; 2883 tree buffers against 1723; the timer's spread of register clocks 71.9 ps against 76.3 ps; not kept
-release_2.2,build/lp/synth 49206 cells (LVT; 219 clock gates; sign-off counts 49188),6_final,43.6,0,7.2,,0,40601,release run of 2.2: make release-2.2 --record on a fresh clone of d84bcc9; SIGNOFF PASS 30 passed; logic power 19.17 mW (goal 32.0) and 103.08 mW in all; clock skew 70.9 ps; port skew 53.2 ps; 68 spare clusters and 5 spare clock buffers; 1.0 1.1 2.0 and 2.1 rebuilt to every hash of their manifests; GDS the same as the working build's; DRC clean on 304 of 704 windows over five draws
+release_2.2_d84bcc9,build/lp/synth 49206 cells (LVT; 219 clock gates; sign-off counts 49188),6_final,43.6,0,7.2,,0,40601,first release run of 2.2: make release-2.2 --record on a fresh clone of d84bcc9, which never landed (CI out of disk space); SIGNOFF PASS 30 passed; logic power 19.17 mW (goal 32.0) and 103.08 mW in all; clock skew 70.9 ps; port skew 53.2 ps; 68 spare clusters and 5 spare clock buffers; 1.0 1.1 2.0 and 2.1 rebuilt to every hash of their manifests; GDS the same as the working build's; DRC clean on 304 of 704 windows over five draws
+lp_rehang,build/lp/synth 49206 cells (LVT; 219 clock gates),6_final,40.1,0,7.8,,0,40968,tree stage with CTS_GATE_REHANG: 7 late gates one level up and the region's macros on gated leaves with their buffers at the leaf drivers; 10082 hold buffers at the routed repair; sign-off slack and electrical passed on the working build; spread of register clocks at SS 45.5 ps
+release_2.2,build/lp/synth 49206 cells (LVT; 219 clock gates; sign-off counts 49188),6_final,40.1,0,7.8,,0,40968,release run of 2.2: make release-2.2 --record on a fresh clone of 5ff2273; SIGNOFF PASS 30 passed; logic power 19.18 mW (goal 32.0) and 103.09 mW in all; clock skew 45.5 ps; port skew 25.7 ps (10.8 ps in func); IR 0.98% VDD 1.40% VDD_SW 2.06% VSS; layout identical to lp_rehang; 1.0 1.1 2.0 and 2.1 rebuilt to every hash of their manifests; DRC clean on 141 of 704 windows

@@ -47,19 +47,19 @@ larkana_uoc_1g2_eco2,wire_length_um,1.16144e+06
 larkana_uoc_1g2_lp,bench_hit_uops_per_cycle,8
 larkana_uoc_1g2_lp,bench_peak_end_ns,1457.83
 larkana_uoc_1g2_lp,bench_peak_start_ns,678.042
-larkana_uoc_1g2_lp,cell_area_um2,12591.5
+larkana_uoc_1g2_lp,cell_area_um2,12718.3
 larkana_uoc_1g2_lp,core_area_um2,63937.8
 larkana_uoc_1g2_lp,die_area_um2,66187.8
 larkana_uoc_1g2_lp,excepted_endpoints,0
 larkana_uoc_1g2_lp,exceptions,9
-larkana_uoc_1g2_lp,hold_slack_ns,0.007228
-larkana_uoc_1g2_lp,logic_power_mw,19.1745
+larkana_uoc_1g2_lp,hold_slack_ns,0.007838
+larkana_uoc_1g2_lp,logic_power_mw,19.1842
 larkana_uoc_1g2_lp,period_ns,0.833
-larkana_uoc_1g2_lp,power_mw,103.079
-larkana_uoc_1g2_lp,setup_slack_ns,0.043622
+larkana_uoc_1g2_lp,power_mw,103.09
+larkana_uoc_1g2_lp,setup_slack_ns,0.040076
 larkana_uoc_1g2_lp,synth_cells,49188
 larkana_uoc_1g2_lp,timed_endpoints,140307
-larkana_uoc_1g2_lp,wire_length_um,1.11367e+06
+larkana_uoc_1g2_lp,wire_length_um,1.12051e+06
 larkana_uoc_eco1,bench_hit_uops_per_cycle,8
 larkana_uoc_eco1,bench_peak_end_ns,1664.1
 larkana_uoc_eco1,bench_peak_start_ns,773.976

@@ -38,7 +38,7 @@ second column gives it in brackets. The 2.1 column is from the release run of 2.
 `make release-2.1 SIGNOFF_ARGS=--record` on a fresh clone of commit `c7548b4` with an empty build folder
 (record in `runs/eco2.rst`); 2.1 is held to the targets of 2.0 and to those of the rows marked 2.1. The
 2.2 column is from the release run of 2.2, `make release-2.2 SIGNOFF_ARGS=--record` on a fresh clone of
-commit `d84bcc9` with an empty build folder (record in `runs/power_2.2.rst`); 2.2 is held to the targets
+commit `5ff2273` with an empty build folder (record in `runs/power_2.2.rst`); 2.2 is held to the targets
 of 2.1 and to those of the rows marked 2.2, and where a row marked 2.1 names 2.1's figure as 2.2's
 bound, the 2.2 column says so.
 
@@ -48,24 +48,24 @@ bound, the 2.2 column says so.
 | drop-in of 2.0 in 1.1's place | (pins, pin order and outline of 1.1) | | pins, pin order and outline: 0 changes against 1.1's final DEF; the same macro places and bump feed points | pins, pin order, outline, placement and clock tree: 0 changes against 2.0's final DEF, with 56 listed cells with a clock pin added | pins, pin order and outline: 0 changes against 2.1's final DEF; the same macro places, region, bump sites and feed points | sign-off frozen, goals, rebuilt |
 | ECO on the released layout | no cell moved or removed, cells as the patch needs, pins, outline and clock tree kept | 2 cells added, 0 moved, 0 removed, 0 resized, 7 nets rerouted; pins, pin order, outline, placement and clock tree unchanged | | ECO 2: 211 cells; spares: 1,236 cells; of 2.0's cells 0 moved, 0 removed, 0 resized; 799 nets rerouted | a new base from RTL | sign-off frozen and goals |
 | OCC after a one-cycle isolation pulse out of sequence | the valid lines of each domain, exactly | as the model at every offset k-4 to k+4 (1.0 fails at k+1) | the same, at 833 ps | the same, at 833 ps | the same, at 833 ps | bench, test=iso |
-| core clock, setup at SS (func, func_sw_off) | 952 ps (833 ps), 30 ps uncertainty, 5% OCV | +42.8 ps | +40.9 ps | +40.7 ps | +43.6 ps | sign-off slack |
-| hold at FF, all three modes | 8 ps uncertainty | +13.9 ps | +10.7 ps | +11.7 ps | +7.2 ps (row P2-2) | sign-off slack |
-| aclk and scan shift (100 MHz) | 525 MHz (600 MHz), met | met; scan_shift setup +3.96 ns | met; aclk +141.7 ps, scan_shift setup +4.71 ns | met; scan_shift setup +4.71 ns | met; scan_shift setup +3.87 ns | sign-off slack |
-| compare to enable, registered tag read data to data-macro enable | one cycle | +128.0 ps at SS (estimate, typical-only SRAM view; run closure_g) | +53.6 ps at SS at 833 ps (estimate, typical-only SRAM view; the router's timer on sign-off's SS parasitics) | not measured again | +54.6 ps at SS (estimate; the router's timer on sign-off's SS parasitics) | see `runs/grade_1g2.rst` |
+| core clock, setup at SS (func, func_sw_off) | 952 ps (833 ps), 30 ps uncertainty, 5% OCV | +42.8 ps | +40.9 ps | +40.7 ps | +40.1 ps | sign-off slack |
+| hold at FF, all three modes | 8 ps uncertainty | +13.9 ps | +10.7 ps | +11.7 ps | +7.8 ps (row P2-2) | sign-off slack |
+| aclk and scan shift (100 MHz) | 525 MHz (600 MHz), met | met; scan_shift setup +3.96 ns | met; aclk +141.7 ps, scan_shift setup +4.71 ns | met; scan_shift setup +4.71 ns | met; scan_shift setup +3.88 ns | sign-off slack |
+| compare to enable, registered tag read data to data-macro enable | one cycle | +128.0 ps at SS (estimate, typical-only SRAM view; run closure_g) | +53.6 ps at SS at 833 ps (estimate, typical-only SRAM view; the router's timer on sign-off's SS parasitics) | not measured again | +50.2 ps at SS (estimate; the router's timer on sign-off's SS parasitics) | see `runs/grade_1g2.rst` |
 | port budgets | 430/480/760 ps (377/420/665 ps) | met | met | met | met | sign-off sdc, slack |
 | slew, capacitance, port buffers | within Liberty and SDC limits | all items pass | all items pass | all items pass | all items pass | sign-off electrical |
 | hit throughput | 8 micro-ops per cycle | 8.000 | 8.000 | 8.000 | 8.000 | bench, test=workload |
 | latency, hit into an empty queue | at most 8 cycles | 7 cycles (checked exactly) | 7 cycles (checked exactly) | 7 cycles (checked exactly) | 7 cycles (checked exactly) | bench |
-| power at the workload | | 108.3 mW | 126.6 mW | 126.6 mW | 103.1 mW, of which logic 19.17 mW (at most 32.0) | sign-off power |
+| power at the workload | | 108.3 mW | 126.6 mW | 126.6 mW | 103.1 mW, of which logic 19.18 mW (at most 32.0) | sign-off power |
 | macro power | each macro at least 4 mW (4.57 mW) | 4.06 mW each | 4.66 mW each, 83.90 mW in all | 4.66 mW each, 83.90 mW in all | 4.66 mW each, 83.90 mW in all | sign-off power, goals |
-| static IR drop, VDD / VDD_SW / VSS | at most 2.4% at the workload's power | 1.00% / 1.02% / 1.35% at 108.3 mW | 1.37% / 0.91% / 1.58% at 126.6 mW | 1.37% / 0.91% / 1.58% at 126.6 mW | 0.98% / 1.13% / 1.46% at 103.1 mW | sign-off ir |
+| static IR drop, VDD / VDD_SW / VSS | at most 2.4% at the workload's power | 1.00% / 1.02% / 1.35% at 108.3 mW | 1.37% / 0.91% / 1.58% at 126.6 mW | 1.37% / 0.91% / 1.58% at 126.6 mW | 0.98% / 1.40% / 2.06% at 103.1 mW | sign-off ir |
 | VDD_SW bumps over the region | at least 4, the sites of 1.1 | 6 | 6, the same sites and feed points | 6, the same sites and feed points | 6, the same sites and feed points | check-targets, sign-off rebuilt |
 | die | at most 66,190 um2 (and 315.09 x 210.06 um) | 66,188 um2 (315.09 x 210.06 um, 1.500 : 1) | 66,188 um2 (315.09 x 210.06 um, 1.500 : 1) | 66,188 um2 (315.09 x 210.06 um, 1.500 : 1) | 66,188 um2 (315.09 x 210.06 um, 1.500 : 1) | sign-off goals |
-| utilization | 62% | 62.3% at the floorplan, 63.3% placed | 62.4% at the floorplan, 63.2% placed | no placed stage; final 65.91%, at 2.0's final 65.67% plus ECO 2 and the spares (2.1) | 59.7% at the floorplan, 60.3% placed (band 58.7% to 65% from 2.2's synthesized area); final 63.88% | floorplan report, check-floorplan |
+| utilization | 62% | 62.3% at the floorplan, 63.3% placed | 62.4% at the floorplan, 63.2% placed | no placed stage; final 65.91%, at 2.0's final 65.67% plus ECO 2 and the spares (2.1) | 59.7% at the floorplan, 60.3% placed (band 58.7% to 65% from 2.2's synthesized area); final 64.08% | floorplan report, check-floorplan |
 | signal layers | M1 to M7 | M1 to M7, no router violation | M1 to M7, no router violation | M1 to M7, no router violation | M1 to M7, no router violation | sign-off routing |
-| SLVT share | at most 35% of cells | 0% | 0% at synthesis, 0.4% of the final netlist (350 of 95,260 cells) | 0.4% of the final netlist (385 of 96,707 cells) | 0% at synthesis, 1.1% of the final netlist (844 of 79,367 cells) | check-targets |
+| SLVT share | at most 35% of cells | 0% | 0% at synthesis, 0.4% of the final netlist (350 of 95,260 cells) | 0.4% of the final netlist (385 of 96,707 cells) | 0% at synthesis, 0.8% of the final netlist (686 of 81,086 cells) | check-targets |
 | synthesized cells | at most 110,000 | 68,256 for the patched RTL (1.0: 67,850), QUEUE_DEPTH 160 | 69,146, mapped to LVT | 69,579, mapped to LVT | 49,206, mapped to LVT | synthesis |
-| leakage that SLVT adds over LVT | reported | none | +4.6 uW at TT and +26 uW at SS, on 350 cells; the final netlist leaks 150 uW at TT | final netlist 152.7 uW at TT, 1,461 uW at SS; the spares add 1.5 and 14.8 uW | final netlist 151.7 uW at TT, 1,428.5 uW at SS; SLVT adds +10.3 and +58.1 uW; the spares add 1.4 and 13.4 uW | `make grade-1g2-leakage` |
+| leakage that SLVT adds over LVT | reported | none | +4.6 uW at TT and +26 uW at SS, on 350 cells; the final netlist leaks 150 uW at TT | final netlist 152.7 uW at TT, 1,461 uW at SS; the spares add 1.5 and 14.8 uW | final netlist 151.9 uW at TT, 1,438.5 uW at SS; SLVT adds +8.3 and +46.6 uW; the spares add 1.4 and 13.3 uW | `make grade-1g2-leakage` |
 | clamps on every net leaving VDD_SW | all | 530 of 530, all AND2x2_ASAP7_75t_R | 530 of 530, all AND2x2_ASAP7_75t_R | 530 of 530, all AND2x2_ASAP7_75t_R, and 6 spare clamps | 530 of 530, all AND2x2_ASAP7_75t_R, and 6 spare clamps | check-clamps, check-upf |
 | power intent held to the layout | passes | 4 of 4 items | 4 of 4 items | 4 of 4 items, the region's spares in PD_SW on VDD_SW | 4 of 4 items, the staging gates of `u_wg_hi` in PD_SW | check-upf |
 | power-down simulation on the final netlist | passes | passes; fails without the clear of ways 4-7 | the same | the same | the same, with the gates in | check-power-down |
@@ -73,15 +73,15 @@ bound, the 2.2 column says so.
 | coverage | 90% of lines and branches | 100% of lines (616) and branches (239) | 100% of lines (616) and branches (239) | 100% of lines (619) and branches (239) | 100% of lines and branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20 (survivor below) | 29 of 30 and 20 of 20 (the same survivor) | 29 of 30 and 20 of 20 (the same survivor) | 28 of 30 and 20 of 20 (the same survivor, and one that the register unit bench kills, row P2-1) | sign-off mutants |
 | DRC | no class beyond a stock block's | 0 violations on 263 of the 704 windows, three draws (1.0: 141 windows) | 0 violations on 327 of the 704 windows, five draws | 0 violations on 271 of the 704 windows, three draws | 0 violations on 304 of the 704 windows, five draws | sign-off drc, `--seed 1` to `--seed 4` |
-| LVS | clean | 7 of 7 items: 0 opens of 87,178 nets (1.0: 87,176), 0 shorts | 7 of 7 items: 0 opens of 101,033 nets, 0 shorts | 7 of 7 items: 0 opens of 101,328 nets, 0 shorts | 7 of 7 items: 0 opens of 84,125 nets, 0 shorts | sign-off lvs |
+| LVS | clean | 7 of 7 items: 0 opens of 87,178 nets (1.0: 87,176), 0 shorts | 7 of 7 items: 0 opens of 101,033 nets, 0 shorts | 7 of 7 items: 0 opens of 101,328 nets, 0 shorts | 7 of 7 items: 0 opens of 85,844 nets, 0 shorts | sign-off lvs |
 | quota test after an isolation pulse (2.1) | the occupancy that the clear leaves | | | ECO 1 corner bench 370 of 370 (2.0: 354, the 16 listed misses) | ECO 1 corner bench 370 of 370 | `make eco2-corners`, `eco1-corners` |
-| spare reach (2.1) | each gate kind of the cell's domain within 30 um, flop and clock gate within 60 um | | | 27.0 um and 56.5 um at most, 78 clusters | 28.3 um and 51.0 um at most, 68 clusters (2.2 as 2.1) | check-spares |
-| spare cost (2.1) | at most 1% of the standard-cell area | | | 0.897% (124.6 um2) | 112.7 um2, 0.895% (2.2: at most 2.1's 124.6 um2) | check-spares |
+| spare reach (2.1) | each gate kind of the cell's domain within 30 um, flop and clock gate within 60 um | | | 27.0 um and 56.5 um at most, 78 clusters | 25.8 um and 52.8 um at most, 68 clusters (2.2 as 2.1) | check-spares |
+| spare cost (2.1) | at most 1% of the standard-cell area | | | 0.897% (124.6 um2) | 113.7 um2, 0.894% (2.2: at most 2.1's 124.6 um2) | check-spares |
 | metal-only dry run (2.1) | base layers unchanged, equivalent, LVS and timing clean | | | four edits; frozen base_layers, equiv, LVS, timing (setup +40.7 ps, hold +11.7 ps) and the project's checks pass | two spare flops on free-running leaves; frozen base_layers, equiv, LVS and the project's checks pass, and each flop follows its D on the workload (2.2) | `make eco2-metal-signoff`, `eco2-metal-checks` |
-| logic power on the workload (2.2) | at most 32.0 mW (2.1: 42.7 mW) | | | 42.72 mW | 19.17 mW | sign-off power, goals |
+| logic power on the workload (2.2) | at most 32.0 mW (2.1: 42.7 mW) | | | 42.72 mW | 19.18 mW | sign-off power, goals |
 | 2.2's RTL against 2.1's, every output in every cycle (2.2) | a sequential proof | | | | proved by the checker with every gate taken as its enable (5,348 of 5,348 points) and by Yosys and ABC on the two RTLs; co-simulation of 16,000,000 cycles | `make lp-seq-equiv`, `lp-cosim` |
-| clock and port skew (2.2) | beside 2.1's | | | 27.2 ps, 19.6 ps | 70.9 ps, 53.2 ps (open, row P2-2) | sign-off clocks |
-| spare flop and clock gate to a free-running leaf (2.2) | within 60 um, in their own domain | | | | 44.3 um at most (34.8 um in PD_SW), 5 spare clock buffers | check-spares |
+| clock and port skew (2.2) | beside 2.1's | | | 27.2 ps, 19.6 ps | 45.5 ps, 25.7 ps (10.8 ps in `func`; open, row P2-2) | sign-off clocks |
+| spare flop and clock gate to a free-running leaf (2.2) | within 60 um, in their own domain | | | | 51.3 um at most (34.9 um in PD_SW), 5 spare clock buffers | check-spares |
 
 The DRC deck of this kit runs on sample windows of the die, a fifth of them in each run, weighted toward
 the windows with more wires; for 1.1 the release run and two further draws together checked 263 of the
@@ -110,10 +110,14 @@ ungated. `make lp` applies the patch to a copy of 2.1's sources in `build/lp/src
 spares with a free-running clock in reach (`flow/spares.tcl`). Its DEF, GDS and netlist are in
 `build/lp/final/`, `make lp-handoff` writes its views (`runs/handoff_manifest_2.2.tsv`), and
 `doc/integration.rst` says what the gates mean for the core's timing and test. The design commit of 2.2
-is `d84bcc9`, signed off by the release run on a fresh clone of it, which also rebuilt 1.0, 1.1, 2.0 and
-2.1 and repeated every hash of their manifests. The commits after it add the sequential comparison with
-2.1, the register unit's bench, a report of what sizing bought, CI in its new lanes and the records;
-none of them changes what a release builds.
+is `5ff2273`, signed off by the release run on a fresh clone of it, which also rebuilt 1.0, 1.1, 2.0 and
+2.1 and repeated every hash of their manifests. It changes only the tree stage of 2.2 from the first
+design commit, `d84bcc9`, whose release run also passed but never landed (its CI ran out of disk space):
+late gated branches move one tree level up, and the region's macros hang on gated leaves with a short
+stub (`CTS_GATE_REHANG`), which took sign-off's clock skew from 70.9 to 45.5 ps. The commits between the
+two add the sequential comparison with 2.1, the register unit's bench, a report of what sizing bought,
+CI in its new lanes with a free-space check, and records; the commits after `5ff2273` hold records only.
+None of them changes what a release builds.
 
 Release 2.1 is release 2.0 with one respin of its base layers, made as an ECO on 2.0's routed database
 (`runs/eco2.rst`). ECO 2 mends review row EC-2: after a one-cycle isolation pulse with the upper group
@@ -163,7 +167,7 @@ earlier one named `b711d87` with a dirty tree, because it was written after sign
 `runs/signoff.csv`.
 
 Closed in 2.2: SIGNOFF PASS of `larkana_uoc_1g2_lp` in `func`, `func_sw_off` and `scan_shift` from a
-clean checkout with logic power 19.17 mW against the goal of 32.0 mW and macro power 83.90 mW, with
+clean checkout with logic power 19.18 mW against the goal of 32.0 mW and macro power 83.91 mW, with
 2.1's pins, pin order and outline frozen; the locked bench at 833 ps, the ECO 1 corner bench with no miss
 on 2.2's RTL, the unit benches with the gates' cases, and 2.2's RTL against 2.1's by the checker and by
 an open-tool proof, with every gate taken as its enable and every output compared in every cycle, and by
@@ -194,14 +198,16 @@ new timing exception was needed. `tb/pending` holds no row of the project's, and
 row of a project's own check, the ECO 1 corner bench (EC-2 below), which no sign-off check reads.
 
 Open or not checked, with the reason:
-- 2.2's clock skew (70.9 ps) and port skew (53.2 ps, 39.2 ps in `func`) stand far above 2.1's 27.2 ps
-  and 19.6 ps, and its hold at FF (+7.2 ps) 4.5 ps under 2.1's, though sign-off's limits pass. The gated
-  branches reach their flops later than an ungated leaf, the region's write staging up to 52 ps,
-  behind two gates and a tree that spans a word's four macros (review row P2-2). No further tree was
-  built for it before release.
+- 2.2's clock skew (45.5 ps) and port skew (25.7 ps in `scan_shift`, 10.8 ps in `func`) stand above
+  2.1's 27.2 ps and 19.6 ps, and its hold at FF (+7.8 ps) 3.9 ps under 2.1's, though sign-off's limits
+  pass (review row P2-2). The tree stage now moves late gated branches one level up, a step of 34 to
+  41 ps in the region, so both ends of the spread are the region's data staging; a finer step was not
+  tried. The routed repair added 10,082 hold buffers (`d84bcc9`: 8,334), and the static drop on VSS rose
+  to 2.06% of the 2.4% limit (`d84bcc9`: 1.46%) at the region's leaf driver that four macro clock
+  buffers now stand beside.
 - Sign-off's mutants on 2.2 leave a second survivor, an inverted byte strobe in one domain's quota-gate
   enable, which the locked bench cannot reach; the register unit's own bench kills it (row P2-1).
-- Power sizing on 2.2 bought about 0.04 mW, by the timer's report with sign-off's activity rather than by
+- Power sizing on 2.2 bought about 0.03 mW, by the timer's report with sign-off's activity rather than by
   a sign-off power run of the layout before sizing.
 - The DRC deck draws a fifth of the die's windows in each run, favouring those with more wires. The
   release run of 2.2 and four further draws on its GDS checked 304 of the 704 windows (43.2%) with no
