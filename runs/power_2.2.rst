@@ -557,8 +557,11 @@ with the release run's own draw they checked 304 of the 704 windows (``runs/drc_
 
 A dry run of ``.ci/run`` on a fresh clone of ``41ef0b6`` (CI with 2.2's layout and every release's RTL
 steps) passed 30 steps with 0 failed in 36 minutes, beside the release run's sign-off and two DRC draws,
-and one on ``e500929``, whose commits after ``41ef0b6`` hold only records, passed the same 30 steps in
-22 minutes on an otherwise idle machine.
+and one on ``e500929`` passed the same 30 steps in 22 minutes on an otherwise idle machine. The CI run of
+the first submission failed after 416 s when the file system filled during the extraction of 2.2's
+layout; ``.ci/run`` now checks for 12 GB free first. Dry runs on ``e6485c1`` (that check, beside
+layout trials) and on ``d76d404`` (the records of ``5ff2273``, on an otherwise idle machine) passed 30
+of 30 in 25 minutes each; the build folder of a dry run reached 6.8 GB.
 
 What failed or went unchecked
 -----------------------------

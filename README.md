@@ -248,10 +248,12 @@ Open or not checked, with the reason:
   `runs/eco2.rst`. Reach is measured in a straight line from centre to centre. 2.2's dry run used two
   spare flops on free-running leaves and two spare inverters; it was not timed by sign-off's timing group,
   and no spare clock buffer, clock gate or clamp of 2.2 was used.
-- CI takes about 22 minutes: a dry run of `.ci/run` on a fresh clone of `e500929` with an empty HOME and
-  environment passed 30 steps in 22 minutes on an otherwise idle machine, and one on `41ef0b6` in 36
-  minutes beside the release run's sign-off and two sign-off DRC runs (2.1: 48). It builds only 2.2's
-  layout; the layouts of
+- CI takes about 25 minutes: a dry run of `.ci/run` on a fresh clone of `d76d404` (the records of 2.2's
+  design commit `5ff2273`) with an empty HOME and environment passed 30 steps in 25 minutes on an
+  otherwise idle machine, and one on `e6485c1` in 25 minutes beside layout trials; earlier ones took 22
+  minutes on `e500929` and 36 beside a release run's sign-off (2.1: 48). CI first checks that its file system has 12 GB free (a dry
+  run's build folder reached 6.8 GB), since the first submission of 2.2 failed in CI when the file system
+  filled. It builds only 2.2's layout; the layouts of
   1.0 to 2.1 are rebuilt and compared with their manifests by the release run alone. It judges opens and
   shorts only through the sign-off command's routing check, which runs outside CI, as do the mutants and
   coverage of the patched copies.
