@@ -172,6 +172,71 @@ if {$::gate_rehang} {
   }
 }
 
+set ::macro_lead [expr {[info exists ::env(CTS_MACRO_LEAD)] ? $::env(CTS_MACRO_LEAD) : 0}]
+
+# Mean clock arrival of the flops that drive an SRAM's inputs, back through buffers and inverters
+proc lead_writers {macro} {
+  set sum 0.0
+  set count 0
+  set seen [dict create]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm A] getNet]
+        continue
+      }
+      if {[[$inst getMaster] isSequential] && ![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        set value [rehang_arrival "[$inst getName]/CLK"]
+        if {$value ne ""} {
+          set sum [expr {$sum + $value}]
+          incr count
+        }
+      }
+      break
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# Mean clock arrival at the registers and clock gates on a leaf
+proc lead_leaf_arrival {net} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set value [rehang_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$value ne ""} {
+      set sum [expr {$sum + $value}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# Clock arrival on a tree net, at the first buffer that it drives
+proc lead_net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      return [rehang_arrival "[[$iterm getInst] getName]/A"]
+    }
+  }
+  return ""
+}
+set ::lead_taps [dict create]
+
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the net above the nearest leaf, so
 # that it sits at the registers' level of the tree. Hung on the leaf itself, its 25 fF pin slowed that
 # leaf and clocked the SRAM some 60 ps after the registers that write it, at the cost of hold buffers.
@@ -232,7 +297,74 @@ foreach entry $::sram_clock_roots {
     }
   }
 
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "${macro_name}_clkbuf"]
+  # Lead (CTS_MACRO_LEAD, ps)
+  # The SRAM's tap climbs the register tree until its clock is predicted to come that far ahead of the
+  # flops that write it, so that its inputs' 50 ps of hold need less added delay. The prediction is the
+  # arrival at the tap's loads plus the delay of the last level above the nearest leaf. No two SRAMs take
+  # the same tap where another net of that level is free. The climb stops at the SRAM's own root net.
+  set buffer_master [$leaf_driver getMaster]
+  if {$::macro_lead > 0} {
+    set root_net [$block findNet $root_name]
+    set writers [lead_writers $macro]
+    set leaf_mean [lead_leaf_arrival $best]
+    set at_leaf_driver [rehang_arrival "[$leaf_driver getName]/A"]
+    set tap $parent
+    set lead ""
+    if {$writers ne "" && $leaf_mean ne "" && $at_leaf_driver ne ""} {
+      set last_level [expr {$leaf_mean - $at_leaf_driver}]
+      while {1} {
+        set at_tap [lead_net_arrival $tap]
+        if {$at_tap ne ""} {
+          set lead [expr {$writers - $at_tap - $last_level}]
+          if {$lead >= $::macro_lead} {
+            break
+          }
+        }
+        set driver [$tap getFirstOutput]
+        if {$tap eq $root_net || $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set tap [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    if {$lead ne ""} {
+      puts [format "cts_finish: %s predicted %.1f ps ahead of its writers at %s" $macro_name $lead [$tap getName]]
+    }
+    set tap_driver [$tap getFirstOutput]
+    if {[dict exists $::lead_taps [$tap getName]] && $tap_driver ne "NULL"
+        && [regexp {^BUF} [[[$tap_driver getInst] getMaster] getName]]} {
+      set free ""
+      set free_distance 0
+      foreach iterm [[[[$tap_driver getInst] findITerm A] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]
+            || [string match *_clkbuf [$inst getName]]} {
+          continue
+        }
+        set sibling [[$inst findITerm Y] getNet]
+        if {$sibling eq "NULL" || [dict exists $::lead_taps [$sibling getName]]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$free eq "" || $distance < $free_distance} {
+          set free $sibling
+          set free_distance $distance
+        }
+      }
+      if {$free ne ""} {
+        set tap $free
+      }
+    }
+    dict set ::lead_taps [$tap getName] $macro_name
+    set parent $tap
+
+    # The buffer stands beside the SRAM's pin, as without a lead. Beside the tap's load nearest the SRAM,
+    # its own wire reached 90 ps at the fast corner.
+    set at_driver 0
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master "${macro_name}_clkbuf"]
   set net [odb::dbNet_create $block "${macro_name}_clk"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -269,6 +401,16 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# Scan chains by tree position (SCAN_ORDER_BY_TREE), ahead of the hold repair that their hops would need
+if {[info exists ::env(SCAN_ORDER_BY_TREE)] && $::env(SCAN_ORDER_BY_TREE)} {
+  source [file join $here scan_order.tcl]
+  estimate_parasitics -placement
+  repair_design_helper
+  source [file join $here domain_cells.tcl]
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_skew -digits 1
 repair_timing_helper
 

@@ -56,7 +56,8 @@ FLOW_STAGE_3_1_place_gp_skip_io   := $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tc
 FLOW_STAGE_3_3_place_gp           := $(FLOW_SCRIPTS)/place_prepare.tcl
 FLOW_STAGE_3_4_place_resized      := $(addprefix $(FLOW_SCRIPTS)/,resize_prepare.tcl port_buffers.tcl domain_cells.tcl \
 	place_repair.tcl)
-FLOW_STAGE_4_1_cts                := $(addprefix $(FLOW_SCRIPTS)/,cts_prepare.tcl cts_finish.tcl domain_cells.tcl)
+FLOW_STAGE_4_1_cts                := $(addprefix $(FLOW_SCRIPTS)/,cts_prepare.tcl cts_finish.tcl domain_cells.tcl \
+	scan_order.tcl)
 FLOW_STAGE_6_final                := $(addprefix $(FLOW_SCRIPTS)/,final_prepare.tcl fill_domain.tcl layer_rc.tcl via_rc.tcl)
 FLOW_STAGES := 1_synth 2_1_floorplan 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_3_place_gp \
 	3_4_place_resized \
