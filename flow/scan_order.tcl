@@ -79,9 +79,12 @@ proc order_walk {block chain} {
     set flop [expr {[dict exists $::order_next $flop] ? [dict get $::order_next $flop] : ""}]
   }
 
-  # The end: back from the port through buffers and the clamp cell to the last flop's output net
+  # The end: back from the port through buffers and the clamp cell to the last flop's output net. The pin
+  # that moves to the new last flop is the one on the first net, from the port, that other loads share:
+  # repair may have hung the port's path on a functional inverter of the flop's output, which must stay.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set end $bterm
+  set shared 0
   set net [$bterm getNet]
   while {1} {
     set driver [$net getFirstOutput]
@@ -95,8 +98,12 @@ proc order_walk {block chain} {
     if {!([order_is_buffer $inst] || [regexp {^u_clamp[./]} [$inst getName]])} {
       utl::error FLW 964 "scan_out\[$chain\] is driven through [$inst getName]"
     }
-    set end [$inst findITerm A]
-    set net [$end getNet]
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    if {!$shared} {
+      set end $input
+      set shared [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2}]
+    }
   }
   if {$inst ne [lindex $flops end]} {
     utl::error FLW 965 "scan chain $chain ends on [[lindex $flops end] getName], its port on [$inst getName]"
