@@ -345,6 +345,12 @@ foreach entry $::sram_clock_roots {
         if {$sibling eq "NULL" || [dict exists $::lead_taps [$sibling getName]]} {
           continue
         }
+        # A free net of the level serves only with the lead that the tap was chosen for: a leaf among the
+        # siblings would clock the SRAM later than its writers.
+        set at_sibling [lead_net_arrival $sibling]
+        if {$lead eq "" || $at_sibling eq "" || $writers - $at_sibling - $last_level < $::macro_lead} {
+          continue
+        }
         lassign [$inst getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$free eq "" || $distance < $free_distance} {
