@@ -129,13 +129,14 @@ check: synth-check $(FLOW_CHECKS) checks checks-faults check-views check-views-f
 
 # Continuous integration
 # Each step runs even after another has failed, and the last line counts them. CI builds one full-size
-# layout, that of 2.2, with its checks, views and manifest (first lane), and the RTL steps of every release:
+# layout, that of 2.3, with its checks, views and manifest (first lane), and the RTL steps of every release:
 # synthesis with its bounds, the benches and corner benches of 1.0 to 2.1 and the co-simulation and proof
-# of 2.2 against 2.1 (second lane), and the mutants of 1.0 with the benches of 2.2 (third lane). A copy of
-# sources is built by one lane only, or before another lane needs it: the third lane makes 2.1's copy
-# first, and reaches 2.2's steps after the first lane has made 2.2's. The layouts of 1.0 to 2.1 are
-# rebuilt by the release run alone. The first lane prints as it goes, the others after it.
-CI_LANE_1 ?= lp-synth lp lp-early lp-equiv lp-checks lp-handoff-views lp-check-manifest lp-check-manifest-fault
+# of 2.2 against 2.1 (second lane), and the mutants of 1.0 with the benches of 2.2, whose RTL 2.3 keeps
+# (third lane). A copy of sources is built by one lane only, or before another lane needs it: the first
+# lane makes 2.2's copy and netlist first, which 2.3's source check and the other lanes' steps of 2.2
+# read, and the third lane makes 2.1's copy first. The layouts of 1.0 to 2.2 are rebuilt by the release
+# run alone. The first lane prints as it goes, the others after it.
+CI_LANE_1 ?= lp-synth ar-synth ar ar-early ar-equiv ar-checks ar-handoff-views ar-check-manifest ar-check-manifest-fault
 CI_LANE_2 ?= synth-check bench eco1-bench-on-1.0 eco1-synth eco1-bench eco1-corners eco1-corners-on-1.0 \
 	grade-1g2-synth grade-1g2-bench eco2-synth eco2-bench eco2-corners lp-cosim lp-cosim-fault lp-seq-equiv
 CI_LANE_3 ?= eco2-src mutants lp-bench lp-corners lp-units lp-units-fault lp-seq-equiv-fault
