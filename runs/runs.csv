@@ -44,3 +44,12 @@ lp_cts_max_skew_15,build/lp/synth 49206 cells (LVT; 219 clock gates),4_cts,,,,,,
 release_2.2_d84bcc9,build/lp/synth 49206 cells (LVT; 219 clock gates; sign-off counts 49188),6_final,43.6,0,7.2,,0,40601,first release run of 2.2: make release-2.2 --record on a fresh clone of d84bcc9, which never landed (CI out of disk space); SIGNOFF PASS 30 passed; logic power 19.17 mW (goal 32.0) and 103.08 mW in all; clock skew 70.9 ps; port skew 53.2 ps; 68 spare clusters and 5 spare clock buffers; 1.0 1.1 2.0 and 2.1 rebuilt to every hash of their manifests; GDS the same as the working build's; DRC clean on 304 of 704 windows over five draws
 lp_rehang,build/lp/synth 49206 cells (LVT; 219 clock gates),6_final,40.1,0,7.8,,0,40968,tree stage with CTS_GATE_REHANG: 7 late gates one level up and the region's macros on gated leaves with their buffers at the leaf drivers; 10082 hold buffers at the routed repair; sign-off slack and electrical passed on the working build; spread of register clocks at SS 45.5 ps
 release_2.2,build/lp/synth 49206 cells (LVT; 219 clock gates; sign-off counts 49188),6_final,40.1,0,7.8,,0,40968,release run of 2.2: make release-2.2 --record on a fresh clone of 5ff2273; SIGNOFF PASS 30 passed; logic power 19.18 mW (goal 32.0) and 103.09 mW in all; clock skew 45.5 ps; port skew 25.7 ps (10.8 ps in func); IR 0.98% VDD 1.40% VDD_SW 2.06% VSS; layout identical to lp_rehang; 1.0 1.1 2.0 and 2.1 rebuilt to every hash of their manifests; DRC clean on 141 of 704 windows
+ar_arrival_bins,build/lp/synth 49206 cells (LVT; 219 clock gates),5_1_grt,,,,,,,2.3 trial: chains re-stitched after the tree by clock arrival in 10 ps bins with flops by height within a bin; macros two tree levels up; global routing failed on congestion along the chains' slices; 13726 endpoints short at the tree stage and repair stopped at its buffer limit
+ar_arrival_leaves,build/lp/synth 49206 cells (LVT; 219 clock gates),5_1_grt,,,,104523,,,2.3 trial: chains by clock net from the latest mean arrival to the earliest; 7019 endpoints short and 8846 hold buffers at the tree stage; global routing failed (381 edges short of tracks) where chains crossed the queue's bit-sliced rows
+ar_leaf_bins,build/lp/synth 49206 cells (LVT; 219 clock gates),5_2_route,,,,17229,2851,,2.3 trial: chains by clock net in 8 ps bins of arrival and by height within a bin; macros tapped by predicted lead with their buffers at the tap (90 ps of wire to an SRAM pin at FF); 8726 hold buffers at the tree stage; detailed routing left 2851 violations
+ar_nearest,build/lp/synth 49206 cells (LVT; 219 clock gates),5_route,,,,362,,,2.3 trial: nearest flop within 8 ps bins; SRAM buffers at their pins; 12729 hold buffers at the tree stage (10393 on scan hops between branches)
+ar_nearest_down,build/lp/synth 49206 cells (LVT; 219 clock gates),5_route,,,,613,,,2.3 trial: as ar_nearest with a penalty on hops to a later clock net; 10631 hold buffers at the tree stage (8368 on scan hops between branches)
+ar_tree_order,build/lp/synth 49206 cells (LVT; 219 clock gates),6_1_fill,23.6,0,10.1,4860,0,,2.3 trial (de7614e): chains in clock-tree order; 13749 hops between clock nets before and 1438 after; 1397 endpoints short and 2045 hold buffers at the tree stage and 68 at the routed repair; router's figures after the routed repair; standard cells 10918.8 um2 before sizing and spares; the four-state reset run on the final netlist read one wrong bit (a chain's moved end took a functional inverter)
+ar_795a4a5,build/ar/synth 49206 cells (LVT; 219 clock gates),6_final,,,-7.9,,,,2.3 working build with the end fix; sign-off hold at FF -7.9 ps at 30 SRAM data inputs where two SRAMs had taken a leaf as a free sibling of their tap; sign-off stopped after its slack group
+ar_lead30,build/ar/synth 49206 cells (LVT; 219 clock gates),4_cts,,,,,,,2.3 trial: CTS_MACRO_LEAD 30 in place of 50; the SRAMs took the same taps and the spread of register clocks at the tree stage (wires estimated) stayed 56.6 ps (2.2: 42.3 ps); 2684 hold buffers at the tree stage
+ar_048a529,build/ar/synth 49206 cells (LVT; 219 clock gates; sign-off counts 49188),6_final,39.8,0,5.5,,0,39191,2.3 working build: make ar-signoff --record; SIGNOFF PASS 30 passed; cell_area_um2 10941 (goal 12000); logic power 19.155 mW (goal 20.0) and 103.06 mW in all; 2123 hold buffers (171.4 um2); port skew 40.3 ps (40.1 ps in func); IR 0.98% VDD 1.05% VDD_SW 1.45% VSS; DRC clean on 141 of 704 windows; not a release run

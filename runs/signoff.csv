@@ -29,6 +29,22 @@ larkana_uoc_1g2,setup_slack_ns,0.040869
 larkana_uoc_1g2,synth_cells,69128
 larkana_uoc_1g2,timed_endpoints,139426
 larkana_uoc_1g2,wire_length_um,1.15675e+06
+larkana_uoc_1g2_ar,bench_hit_uops_per_cycle,8
+larkana_uoc_1g2_ar,bench_peak_end_ns,1457.83
+larkana_uoc_1g2_ar,bench_peak_start_ns,678.042
+larkana_uoc_1g2_ar,cell_area_um2,10941.4
+larkana_uoc_1g2_ar,core_area_um2,63937.8
+larkana_uoc_1g2_ar,die_area_um2,66187.8
+larkana_uoc_1g2_ar,excepted_endpoints,0
+larkana_uoc_1g2_ar,exceptions,9
+larkana_uoc_1g2_ar,hold_slack_ns,0.00548
+larkana_uoc_1g2_ar,logic_power_mw,19.1554
+larkana_uoc_1g2_ar,period_ns,0.833
+larkana_uoc_1g2_ar,power_mw,103.061
+larkana_uoc_1g2_ar,setup_slack_ns,0.039799
+larkana_uoc_1g2_ar,synth_cells,49188
+larkana_uoc_1g2_ar,timed_endpoints,140307
+larkana_uoc_1g2_ar,wire_length_um,1.16849e+06
 larkana_uoc_1g2_eco2,bench_hit_uops_per_cycle,8
 larkana_uoc_1g2_eco2,bench_peak_end_ns,1457.83
 larkana_uoc_1g2_eco2,bench_peak_start_ns,678.042
