@@ -658,7 +658,10 @@ spares and the budgets (rows PR-1 to PR-6). The rows after them come from 2.2's 
        at FF 3.9 ps under it, since a level is a step of 34 to 41 ps in the region; a finer step, or gates
        grouped by place rather than by word, is the next step.
      - sign-off clocks and slack on 2.2: clock skew 45.5 ps, port skew 25.7 ps (10.8 ps in ``func``),
-       hold +7.8 ps; ``make lp-crossings`` on the tree stage of both design commits
+       hold +7.8 ps; ``make lp-crossings`` on the tree stage of both design commits. 2.3's working build
+       (``048a529``) is worse: port skew 40.3 ps (40.1 ps in ``func``), spread 62.7 ps against 47.0 ps by
+       the same measure, hold +5.5 ps, since its SRAMs' taps load the region's top nets; the finer step
+       was not tried (``signoff/pending`` rows ar-hold and ar-skew)
    * - P2-3
      - Release of 2.2. Every check must pass in every mode on one run from a clean checkout, with logic
        power at most 32.0 mW, and the same run must show that 1.0, 1.1, 2.0 and 2.1 still build unchanged.
@@ -668,3 +671,67 @@ spares and the budgets (rows PR-1 to PR-6). The rows after them come from 2.2's 
      - the release run of 2.2 on a fresh clone of ``5ff2273``: SIGNOFF PASS, 30 checks passed, logic
        power 19.18 mW, every hash of 1.0, 1.1, 2.0 and 2.1 repeated (and so the earlier one of
        ``d84bcc9``)
+
+Release 2.3: area recovery
+==========================
+
+The plan's section on release 2.3 was read against the requirements, the locked limits of 2.3 and the
+project as released in 2.2, for faults between the area goal, the SRAM clocks, the scan chains, the
+margins and the hold cells (rows AR-1 to AR-5). The run record "Release 2.3: area recovery" holds the
+baseline that the fixes were weighed against.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - AR-1
+     - A target of half the hold buffers saves 842.7 um2 at BUFx2 and leaves 124 um2 under the goal of
+       12,000 um2, before lock-up latches and the spares' growth; if the remaining half were hold cells,
+       the count target would pass and the goal fail.
+     - high
+     - The target is an area budget: hold buffers, hold cells and lock-up latches together at most
+       900 um2, and a latch only where a hop needs more delay than three BUFx2 give.
+     - ``make ar-hold-repair`` on 2.2 (23,300 buffers, 1,957.9 um2) and 2.3 (2,123, 171.4 um2, working
+       build of ``048a529``); sign-off's ``cell_area_um2`` 10,941 um2 and its goal passing on that build
+   * - AR-2
+     - Macro clocks tapped higher with their buffers at the pins repeat ``d84bcc9``, and delaying the
+       staging instead moves the late end of the skew by the whole lead and the SRAMs' hold onto the
+       staging flops.
+     - high
+     - The staging is not delayed. Each SRAM taps the tree where its clock is predicted 50 ps (SS) ahead
+       of its writers, on a net of that level that no other SRAM takes where one is free. Its buffer
+       stands at the SRAM's pin: at the tap its own wire reached 90 ps at FF.
+     - SRAM-input hold buffers 3,044 in 2.2, 848 in 2.3; sign-off slack passes on 2.3, but port skew
+       rose to 40.3 ps because the SRAMs' stubs load the region's top tree nets (open, row ar-skew in
+       ``signoff/pending``, and row P2-2)
+   * - AR-3
+     - The routed repair aims at +10 ps and sign-off gives +7.8 ps, so cutting the routed margin to the
+       measured difference leaves too little; buffers removed at the tree stage come back in the routed
+       repair.
+     - medium
+     - Measured on 2.2: sign-off within 5.8 ps of the router after routing, the router at routing within
+       3.5 ps of the tree stage for 95% of scan inputs. The routed margin stays at 10 ps; the tree stage's
+       goes from 20 to 14 ps. The baseline also showed that 2.2's tree-stage repair stopped at its
+       buffer limit with 19,023 endpoints short, which is why the routed repair added 10,083.
+     - ``make ar-hold-repair`` on 2.2 and 2.3 (routed repair of 2.3: 24 buffers); sign-off hold on 2.3
+       +5.5 ps, under 2.2's +7.8 ps at a fill port register (open, row ar-hold in ``signoff/pending``)
+   * - AR-4
+     - A lock-up latch in the region fails the power-intent check or stands outside the fence; the scan
+       check stops at a latch and sign-off's structure check fails an unlisted one.
+     - medium
+     - Not needed in 2.3: with the chains in clock-tree order no hop needs more than three BUFx2 (one hop
+       takes three, one takes two), so no latch is placed. The latch handling was not written.
+     - ``make ar-hold-repair`` (buffers at each scan input); check-scan on 2.3 (18 chains, 2,314 cycles)
+   * - AR-5
+     - Sign-off's random draw of DRC windows can't be aimed at the cells that repair placed, so it can't
+       show the hold cells clean.
+     - medium
+     - Open: the trial of the kit's hold buffers on a full build, judged by the router's pin access and
+       DRC and by the flow's DRC step over the windows densest in hold cells, was not run. 2.3 uses no
+       hold cell.
+     - none yet

@@ -823,6 +823,28 @@ a gated leaf, which pulses only when its register loads: every spare flop and cl
 free-running tree, their outputs open, where no leaf was in reach. ``make lp-metal`` is the dry run of
 such a fix on a scratch copy of 2.2.
 
+Release 2.3: area recovery (in progress)
+========================================
+
+Release 2.3 is 2.2 rebuilt from the same RTL and patches with far less hold repair. It is not released
+yet: the figures here are from the working build of commit ``048a529`` (run record "Release 2.3: area
+recovery"). Its function is 2.2's cycle for cycle, and it drops into the same place: the outline, pins and
+pin order, macro places, VDD_SW region, bump sites and feed points, the UPF, the clocks, budgets and modes
+are those of 2.2, and its LEF is byte for byte 2.2's. Its views are written by ``make ar-handoff`` to
+``build/ar/handoff/`` (``runs/handoff_manifest_2.3.tsv``).
+
+What 2.3 changes for the core:
+
+* Test. The 18 chains keep their ports, clamps, domains and lengths (16 always-on chains of 1,056 and
+  1,057 flops, two of 393 on VDD_SW), but each chain's flops and their order are new: the chains follow
+  the clock tree, so test patterns written for 2.2 must be generated again from 2.3's netlist. No lock-up
+  latch and no hold cell was added, so shift needs nothing new from the tester.
+* SRAM clocks. Each SRAM's clock is tapped higher in the block's tree than in 2.2, predicted 56 to 107 ps
+  (SS) ahead of the flops that write it. This is inside the block: no port register moved, and the port
+  budgets are met. The SRAMs' read data leaves earlier by the same amount.
+* Area and power. About 21,000 fewer hold buffers, about 1,780 um2 fewer standard cells; the block's
+  leakage and logic power fall with them (see the run record for sign-off's figures).
+
 Known limits
 ============
 

@@ -975,6 +975,38 @@ spare stage hangs a spare clock buffer on the free-running tree where none is wi
 Power sizing after the routed repair gives the setup slack that paths have beyond 40 ps to smaller
 cells, which keeps the worst setup of the block where 2.1 has it.
 
+Release 2.3: area recovery
+==========================
+
+Release 2.3 is 2.2 rebuilt from the same sources and patches with its hold repair brought down to what
+the design needs. The function, outline, pins, pin order, macro places, VDD_SW region, bump sites, feed
+points, grade, modes and uncertainty are 2.2's. 2.2 had 23,300 hold buffers (1,957.9 um2, 15% of its
+standard cells), four in five of them on scan hops between clock branches and an eighth at the SRAMs'
+write data (run record "Release 2.3: area recovery").
+
+Scan chains. The chains are stitched by place before the tree exists, which is what lets scan share the
+placer's ordering, and then ordered again once the tree stands. Each domain's flops are sorted by their
+place in the tree, the drivers from the root down to their clock net, and cut into the same 16
+always-on and 2 switched chains of equal length. A chain then finishes one clock net before it takes
+the next, and the next mostly hangs from the same parent, so a hop sees no skew, or the skew and OCV of
+one tree level. The chains keep their ports and clamps. For example, a hop between two leaves under one
+BUFx12 of the region sees about 2 ps of OCV at FF (5% of the last level twice), where a hop between the
+region's staging and a leaf of the west tree saw the OCV of some 130 ps of unshared tree on each side
+(about 13 ps). A lock-up latch
+would go only where a hop needs more delay than three BUFx2 give; in 2.3 none does.
+
+SRAM clocks. Each SRAM's 264 inputs need 50 ps of hold at every corner. Its clock is tapped high enough in
+its tree to arrive about 50 ps (SS) ahead of the mean clock of the flops that write it, from the timer's
+arrival at the tap plus one level. The setup that this costs comes from paths with room: on 2.2 the write
+data had +246.9 ps at SS, the data and tag addresses +265.7 and +224.9 ps, and compare to enable
+(+50.2 ps) changes only by the difference between the tag's and the data macro's leads. The SRAM's
+buffer stands at its pin, and two SRAMs share a tap only when no other net of that level gives the lead.
+
+Margins. Repair aims 10 ps past the uncertainty after routing, as in 1.0, since sign-off came within
+5.8 ps of the router's timer on 2.2's near-critical endpoints and sign-off's own bound is 0 ps. The tree
+stage aims 14 ps past it: the routed margin plus the 3.5 ps by which 95% of scan inputs on 2.2 lost slack
+from the tree stage to routing.
+
 Checks of our own
 =================
 

@@ -9,13 +9,16 @@ sit on a switched supply (VDD_SW) with their own grid and clamps. The block is o
 in a 1.2 GHz grade (833 ps) with the same function, outline and pins. Release 2.1 is that grade with one
 respin of its base layers: a functional fix (ECO 2) and spare cells for later fixes in metal alone.
 Release 2.2 is 2.1 rebuilt from RTL with clock gates by structure, which cut the logic's power on the
-peak workload from 42.7 mW to 19.2 mW with the same function cycle for cycle.
+peak workload from 42.7 mW to 19.2 mW with the same function cycle for cycle. Release 2.3, in progress, is
+2.2 rebuilt from the same RTL with its hold repair brought down from 23,300 buffers to about 2,100.
 
 ![Routed layout of release 2.0](runs/routed_1g2.png)
 
 ![Spare cells and the cells of ECO 2 on the routed layout of release 2.1](runs/eco2_spares.png)
 
 ![Routed layout of release 2.2, clock gates in red and spares in yellow](runs/power_2.2.png)
+
+![Routed layout of 2.3's working build, hold buffers in red and spares in yellow](runs/area_2.3.png)
 
 The specification is in `doc/plan.rst` (design, floorplan, clocking, budgets, the 1.2 GHz grade) and
 `doc/interface.rst` (ports, registers and the order of events). `doc/integration.rst` holds the notes for
@@ -83,6 +86,28 @@ bound, the 2.2 column says so.
 | clock and port skew (2.2) | beside 2.1's | | | 27.2 ps, 19.6 ps | 45.5 ps, 25.7 ps (10.8 ps in `func`; open, row P2-2) | sign-off clocks |
 | spare flop and clock gate to a free-running leaf (2.2) | within 60 um, in their own domain | | | | 51.3 um at most (34.9 um in PD_SW), 5 spare clock buffers | check-spares |
 
+Release 2.3 is held to the targets of 2.2 and to those below; its column is from `make ar-signoff
+SIGNOFF_ARGS=--record` and `make ar-checks` on the working build of commit `048a529`, not from a release
+run (record in `runs/area_2.3.rst`).
+
+| target (2.3) | required | 2.2 | 2.3, working build |
+|---|---|---|---|
+| sign-off, modes `func`, `func_sw_off`, `scan_shift` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed, 4 not applicable |
+| standard-cell area | at most 12,000 um2 | 12,718.3 um2 | 10,941.4 um2 |
+| logic power on the workload | at most 20.0 mW, macros at least 82.28 mW | 19.18 mW, macros 83.91 mW | 19.16 mW, macros 83.91 mW (103.06 mW in all) |
+| hold buffers, hold cells and lock-up latches | at most 900 um2 (the project's count) | 23,300 buffers, 1,957.9 um2 | 2,123 buffers, 171.4 um2; no hold cell, no latch |
+| setup at SS | beside 2.2's | +40.1 ps | +39.8 ps |
+| hold at FF | at least 2.2's +7.8 ps, aiming at 2.1's +11.7 ps | +7.8 ps | +5.5 ps, `fl_uops[77]` into the fill entries (missed, `signoff/pending`) |
+| port skew | at most 2.2's, aiming at 2.1's 19.6 ps | 25.7 ps (10.8 ps in `func`) | 40.3 ps (40.1 ps in `func`, limit 41.65 ps; missed, `signoff/pending`) |
+| spread of register clocks at SS | at most 2.2's, aiming at 2.1's | 47.0 ps (sign-off's own figure 45.5 ps) | 62.7 ps (missed); both by the router's timer on sign-off's parasitics without derates |
+| static IR drop, VDD / VDD_SW / VSS | at most 2.4%, VSS at most 2.2's 2.06% | 0.98% / 1.40% / 2.06% | 0.98% / 1.05% / 1.45% |
+| drop-in | pins, pin order and outline of 2.2 | | 0 changes against 2.2's final DEF; the LEF is 2.2's byte for byte |
+| function | 2.2's sources and patches | | 13 of 13 RTL files equal 2.2's (`make ar-src-check`); locked bench at 833 ps; equivalence and gate-level runs pass |
+| compare to enable, staging into the SRAMs | | +50.2 ps at SS, +9.0 ps at FF | +55.8 ps at SS, +8.1 ps at FF (estimates; the router's timer on sign-off's parasitics) |
+| scan | 18 chains, the switched domain's on its own two | 18 chains shifted | 18 chains of 1,056 to 1,057 and 393 flops shifted (2,314 cycles); no lock-up latch |
+| spares | 2.2's kinds and reach, at most 124.6 um2 | 113.7 um2, 68 clusters | 107.9 um2 (0.986%), 65 clusters; flop and clock gate at most 41.8 um from a free-running leaf |
+| DRC, LVS | as every release | 304 of 704 windows over five draws | 0 violations on 141 windows (one draw); LVS 0 opens, 0 shorts |
+
 The DRC deck of this kit runs on sample windows of the die, a fifth of them in each run, weighted toward
 the windows with more wires; for 1.1 the release run and two further draws together checked 263 of the
 704 (`runs/drc_windows_1.1.csv`), and for 2.0 the release run and four further draws checked 327
@@ -98,6 +123,19 @@ and `doc/interface.rst`) and the patches in `eco/` that the release applies in o
 build folder: 1.1 and 2.0 apply `eco1_test.patch` and `eco1_fix.patch`, 2.1 adds `eco2_test.patch` and
 `eco2_fix.patch`, and 2.2 adds `lp_gates.patch`. Each copy is synthesized and laid out from there, so
 every release builds from one checkout.
+
+Release 2.3 is in progress and not released: it has no release run yet. It is 2.2 built again from
+2.2's RTL, its sources copied with 2.2's patch list (`make ar-src-check` holds every RTL file of the copy
+to 2.2's by its hash), through a flow that needs far less hold repair (`runs/area_2.3.rst`,
+`flow/ar.mk`, `flow/config_ar.mk`). Once the tree stands, the scan chains are ordered again by each flop's
+place in the clock tree (`flow/scan_order.tcl`), keeping their ports, clamps, domains and lengths; each
+SRAM's clock taps the tree where it is predicted 50 ps ahead of the flops that write it
+(`CTS_MACRO_LEAD`); and the tree stage's hold margin is 14 ps, set from the measured correlation between
+the tree stage, the routed design and sign-off. `make ar` builds it in `build/ar/final/` with 2.2's pins,
+macro places, region and bump sites. On the working build of `048a529`, hold buffers fell from 23,300
+(1,957.9 um2) to 2,123 (171.4 um2) and standard cells from 12,718.3 to 10,941.4 um2 by the project's
+count; the sign-off
+figures of that build are in the 2.3 table under the targets. No lock-up latch was needed.
 
 Release 2.2 is release 2.1 with clock gates designed into the RTL, built anew from RTL through the whole
 flow (`runs/power_2.2.rst`). `eco/lp_gates.patch` puts a gate on each of the op queue's 160 entries,
@@ -198,6 +236,16 @@ new timing exception was needed. `tb/pending` holds no row of the project's, and
 row of a project's own check, the ECO 1 corner bench (EC-2 below), which no sign-off check reads.
 
 Open or not checked, with the reason:
+- Release 2.3 is not released. Its working build (`make ar` on `048a529`) is signed off by hand with
+  `make ar-signoff` (figures below), and the project's checks pass on it, but the release run from a clean
+  checkout with 1.0 to 2.2 rebuilt to their manifests, the four further DRC draws on its GDS, the trial of
+  the kit's hold cells (review row AR-5), a finer tree step for the region's gates (row P2-2) and a
+  metal-only dry run on 2.3 were not made. No lock-up latch was needed, so their handling (row AR-4) was
+  not written. `make release-2.3` does not exist yet.
+- 2.3 misses two of its aims, listed in `signoff/pending` (rows ar-hold and ar-skew): hold at FF is
+  +5.5 ps against 2.2's +7.8 ps, at a fill port register, and port skew is 40.3 ps (40.1 ps in `func`,
+  1.5 ps under sign-off's limit) against 2.2's 25.7 ps, because the region's SRAMs, tapped high for their
+  lead, load the top nets of the region's tree with their stubs. Leakage of 2.3 was not measured.
 - 2.2's clock skew (45.5 ps) and port skew (25.7 ps in `scan_shift`, 10.8 ps in `func`) stand above
   2.1's 27.2 ps and 19.6 ps, and its hold at FF (+7.8 ps) 3.9 ps under 2.1's, though sign-off's limits
   pass (review row P2-2). The tree stage now moves late gated branches one level up, a step of 34 to
@@ -248,13 +296,15 @@ Open or not checked, with the reason:
   `runs/eco2.rst`. Reach is measured in a straight line from centre to centre. 2.2's dry run used two
   spare flops on free-running leaves and two spare inverters; it was not timed by sign-off's timing group,
   and no spare clock buffer, clock gate or clamp of 2.2 was used.
-- CI takes about 25 minutes: a dry run of `.ci/run` on a fresh clone of `d76d404` (the records of 2.2's
+- CI takes 14 to 25 minutes: a dry run of `.ci/run` on a fresh clone of `eea5390`, which builds 2.3's
+  layout, passed 31 steps in 13.5 minutes with an empty HOME and environment, beside a sign-off run of 2.3
+  (build folder 6.6 GB). Before it, a dry run of `.ci/run` on a fresh clone of `d76d404` (the records of 2.2's
   design commit `5ff2273`) with an empty HOME and environment passed 30 steps in 25 minutes on an
   otherwise idle machine, and one on `e6485c1` in 25 minutes beside layout trials; earlier ones took 22
   minutes on `e500929` and 36 beside a release run's sign-off (2.1: 48). CI first checks that its file system has 12 GB free (a dry
   run's build folder reached 6.8 GB), since the first submission of 2.2 failed in CI when the file system
-  filled. It builds only 2.2's layout; the layouts of
-  1.0 to 2.1 are rebuilt and compared with their manifests by the release run alone. It judges opens and
+  filled. It builds only 2.3's layout; the layouts of
+  1.0 to 2.2 are rebuilt and compared with their manifests by the release run alone. It judges opens and
   shorts only through the sign-off command's routing check, which runs outside CI, as do the mutants and
   coverage of the patched copies.
 
@@ -264,19 +314,21 @@ The test command, which CI runs on a clean checkout, is
 
     bash .ci/run
 
-It runs `make ci` in three lanes side by side. The first builds one full-size layout, that of 2.2: its
-synthesis with the cell-count and SLVT bound, the layout flow through routing, the routed repair, power
-sizing, the spares, fill and GDS, the early sign-off check on the placed design, the equivalence of the
-layout with 2.2's RTL, the project's own checks (floorplan, routed gates, scan shift, four-state reset,
-power-down, clamps, power intent, targets, spares), each with its run on a bad input, the hand-off views
-and their comparison with `runs/handoff_manifest_2.2.tsv`, which must fail on a changed hash. The second
+It runs `make ci` in three lanes side by side. The first makes 2.2's source copy and netlist, which the
+other lanes' steps of 2.2 read, and then builds one full-size layout, that of 2.3: its synthesis with the
+cell-count and SLVT bound, the layout flow through routing with the scan order and SRAM lead, the routed
+repair, power sizing, the spares, fill and GDS, the early sign-off check on the placed design, the
+equivalence of the layout with 2.3's RTL, the check that 2.3's sources equal 2.2's, the project's own
+checks (floorplan, routed gates, scan shift, four-state reset, power-down, clamps, power intent, targets,
+spares), each with its run on a bad input, the hand-off views and their comparison with
+`runs/handoff_manifest_2.3.tsv`, which must fail on a changed hash. The second
 runs the RTL steps of 1.0 to 2.1: synthesis of each release with its bounds, the locked bench on each
 (at 833 ps from 2.0 on), the ECO 1 test on the RTL of 1.0, where it must fail, and the ECO 1 corner bench
 on 1.0, 1.1 and 2.1; then the co-simulation of 2.2's RTL against 2.1's and the sequential proof, each
 with its fault run. The third runs the mutants of 1.0 and 2.2's benches: the locked bench at 833 ps, the
 corner bench with no miss, and the unit benches of the queue, the way group and the register unit with
-their fault runs. The layouts of 1.0 to 2.1, the whole sign-off of any release and the DRC draws run
-only in a release run (`make release-2.2`).
+their fault runs. The layouts of 1.0 to 2.2, the whole sign-off of any release and the DRC draws run
+only in a release run (`make release-2.2`) or by hand (`make ar-signoff` for 2.3).
 Other targets:
 
 | target | what it does |
@@ -311,6 +363,9 @@ Other targets:
 | `make lp-crossings`, `lp-sizing-power`, `power-units` | skew and slack by gate crossing, the power that sizing bought, and power by group and unit from a sign-off run |
 | `make lp-metal`, `lp-metal-signoff`, `lp-metal-checks`, `lp-metal-workload` | the metal-only dry run on a scratch copy of 2.2, its sign-off groups, the project's checks and the workload check of its spare flops |
 | `make release-2.2` | the release run of 2.2: the rebuild of 1.0 to 2.1 against their manifests, then 2.2's benches, views, checks, leakage and sign-off |
+| `make ar`, `make ar-synth`, `make ar-routed` | release 2.3 (in progress): 2.2's sources in a copy of their own, their synthesis and the layout with less hold repair, with its DEF, GDS and netlist in `build/ar/final/` |
+| `make ar-src-check`, `ar-equiv`, `ar-early`, `ar-checks`, `ar-handoff`, `ar-signoff` | 2.3's sources against 2.2's, equivalence, early check, own checks, hand-off views and sign-off of 2.3's layout |
+| `make ar-hold-repair`, `ar-crossings`, `ar-picture` | hold buffers by class and stage with every endpoint's hold slack (2.2's with `HOLD_RESULTS` and `HOLD_FINAL`), skew by gate crossing, and the picture |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 
 Synthesis, the flow's stages and the hand-off views restart on the content of their inputs, so a
