@@ -202,6 +202,12 @@ Skew on the registers. The finer step than one tree level for the region's stagi
    * - spares
      - 68 clusters, 113.7 um2
      - 65 clusters, 107.9 um2 (0.986%)
+   * - leakage of the final netlist at TT and SS (``flow/report_leakage.py``)
+     - 151.9 uW, 1,438.5 uW
+     - 118.4 uW, 1,106.2 uW
+   * - SLVT cells of the final netlist
+     - 686 (0.8%)
+     - 895 (1.5%)
 
 Sign-off of the working build
 -----------------------------
@@ -222,7 +228,7 @@ violation. ``make ar-checks`` passed on the same layout: the source check (13 of
 scan shift through 18 chains in 2,314 cycles, four-state reset, power-down, clamps (530 of 530), the UPF
 (4 of 4), targets, routed gates, spares and the floorplan check with the band of 58.7 to 65.0% from 2.3's
 synthesized area (59.7% at the floorplan, 60.3% placed, 61.3% final), each with its run on a bad input.
-Leakage of 2.3 was not measured.
+Leakage falls with the buffers, from 151.9 to 118.4 uW at TT; repair took SLVT for 895 cells (1.5%).
 
 Two aims of the release are missed and stand in ``signoff/pending``; the drop on VSS (1.45%) is under
 2.2's 2.06%, which meets its aim:
@@ -256,6 +262,7 @@ What failed or was not run
   2.3 were not made.
 - No lock-up latch is needed, so the latch handling of AR-4 was not written, and the power-intent check's
   run on a latch named outside ``u_wg_hi`` was not made.
-- Leakage of 2.3 was not measured; its power and drop come from the sign-off run listed above.
+- Power by class of hold buffer was not computed, for 2.2 or for 2.3; the power and drop of 2.3 come from
+  the sign-off run listed above.
 - The figures of the baseline rest on the router's timer; the sign-off column used sign-off's FF
   parasitics in that timer, with each mode's constraints.

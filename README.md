@@ -105,6 +105,7 @@ run (record in `runs/area_2.3.rst`).
 | function | 2.2's sources and patches | | 13 of 13 RTL files equal 2.2's (`make ar-src-check`); locked bench at 833 ps; equivalence and gate-level runs pass |
 | compare to enable, staging into the SRAMs | | +50.2 ps at SS, +9.0 ps at FF | +55.8 ps at SS, +8.1 ps at FF (estimates; the router's timer on sign-off's parasitics) |
 | scan | 18 chains, the switched domain's on its own two | 18 chains shifted | 18 chains of 1,056 to 1,057 and 393 flops shifted (2,314 cycles); no lock-up latch |
+| leakage of the final netlist, TT / SS | reported | 151.9 / 1,438.5 uW, SLVT 686 cells | 118.4 / 1,106.2 uW, SLVT 895 cells (1.5%) |
 | spares | 2.2's kinds and reach, at most 124.6 um2 | 113.7 um2, 68 clusters | 107.9 um2 (0.986%), 65 clusters; flop and clock gate at most 41.8 um from a free-running leaf |
 | DRC, LVS | as every release | 304 of 704 windows over five draws | 0 violations on 141 windows (one draw); LVS 0 opens, 0 shorts |
 
@@ -245,7 +246,7 @@ Open or not checked, with the reason:
 - 2.3 misses two of its aims, listed in `signoff/pending` (rows ar-hold and ar-skew): hold at FF is
   +5.5 ps against 2.2's +7.8 ps, at a fill port register, and port skew is 40.3 ps (40.1 ps in `func`,
   1.5 ps under sign-off's limit) against 2.2's 25.7 ps, because the region's SRAMs, tapped high for their
-  lead, load the top nets of the region's tree with their stubs. Leakage of 2.3 was not measured.
+  lead, load the top nets of the region's tree with their stubs.
 - 2.2's clock skew (45.5 ps) and port skew (25.7 ps in `scan_shift`, 10.8 ps in `func`) stand above
   2.1's 27.2 ps and 19.6 ps, and its hold at FF (+7.8 ps) 3.9 ps under 2.1's, though sign-off's limits
   pass (review row P2-2). The tree stage now moves late gated branches one level up, a step of 34 to
@@ -298,7 +299,7 @@ Open or not checked, with the reason:
   and no spare clock buffer, clock gate or clamp of 2.2 was used.
 - CI takes 14 to 25 minutes: a dry run of `.ci/run` on a fresh clone of `eea5390`, which builds 2.3's
   layout, passed 31 steps in 13.5 minutes with an empty HOME and environment, beside a sign-off run of 2.3
-  (build folder 6.6 GB). Before it, a dry run of `.ci/run` on a fresh clone of `d76d404` (the records of 2.2's
+  (build folder 6.6 GB), and one on `0d64f24` passed 31 steps in 14.7 minutes. Before them, a dry run of `.ci/run` on a fresh clone of `d76d404` (the records of 2.2's
   design commit `5ff2273`) with an empty HOME and environment passed 30 steps in 25 minutes on an
   otherwise idle machine, and one on `e6485c1` in 25 minutes beside layout trials; earlier ones took 22
   minutes on `e500929` and 36 beside a release run's sign-off (2.1: 48). CI first checks that its file system has 12 GB free (a dry
