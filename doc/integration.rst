@@ -363,8 +363,8 @@ controller is off and ``pm_sw_off_req`` is low in cycle B, the restore of steps 
 and ``pm_sw_off_ack`` falls in B+5.
 
 Isolation raised out of this order, with the upper group on, is a SoC error, but the block stays safe.
-If ``pm_iso_en`` rises in cycle i and stays high, lookups accepted in i-2 and later do not hit ways 4-7,
-and a lookup accepted in i-3 or earlier keeps its hit. In every cycle in which ``iso_q`` is high, the
+If ``pm_iso_en`` rises in cycle i, for one cycle or more, a lookup accepted in i-3 or earlier keeps its
+hit, and lookups accepted from i-2 on do not hit the lines that the clear removes. In every cycle in which ``iso_q`` is high, the
 valid bits of ways 4-7 and the occupancy in them are cleared, and no micro-op read from an isolated way is
 ever delivered. From release 1.1 on this holds for a pulse of any length: a beat whose slot k or k+1
 meets ``iso_q`` uses ways 0-3, one whose install in ways 4-7 meets it in k+2 leaves no line and moves no

@@ -293,11 +293,12 @@ The top's parameters are QUEUE_DEPTH (160) and RENAME_CREDITS (48). The testbenc
 Lookups
 =======
 
-A lookup accepted in cycle a carries a key made of the full 48-bit address, the context, the domain and
-the privilege. It hits a way when the way's valid bit is set, the way is enabled and its stored
-``{vtag, entry, ctx, dom, priv}`` equals the key. A way is enabled when its bit in WAY_DISABLE is clear
-and, for ways 4-7, when the upper group is on (see `Power handshake`_). Fills never leave two valid
-enabled ways with one key, so a lookup hits at most one way.
+A lookup accepted in cycle a carries a key made of the full 48-bit address, the context, the domain and the
+privilege. A line sits in set VA[10:5] and stores vtag VA[47:11] and entry VA[4:0] of its address, as
+"Larkana-UOC plan", section Memories, has it. The lookup hits a way when the way's valid bit is set, the
+way is enabled and its stored ``{vtag, entry, ctx, dom, priv}`` equals the key. A way is enabled when its
+bit in WAY_DISABLE is clear and, for ways 4-7, when the upper group is on (see `Power handshake`_). Fills
+never leave two valid enabled ways with one key, so a lookup hits at most one way.
 
 Every lookup that is not killed gets exactly one response, in cycle a+4, and responses come in
 acceptance order. On a hit ``fe_rsp_hit`` is 1 and ``fe_rsp_count`` is n = min(count, ``fe_req_limit``),
@@ -312,10 +313,10 @@ at least 64 and rename returning each credit in the cycle after it takes the mic
 on full lines with ``fe_req_limit`` of 8 or more keeps ``fe_req_ready`` high and delivers eight
 micro-ops a cycle.
 
-After a miss the fetch unit must not have another lookup accepted until the decoder's beats for the
-missed window have been accepted, and it sends the killed lookups again from the cycle after the last of
-those beats at the earliest. A lookup accepted in the same cycle as a beat is the older of the two, so
-it would miss again and the window would reach rename twice.
+After a miss the fetch unit must not have another lookup accepted until the decoder's beats for the missed
+window have been accepted, and it sends the killed lookups again from the cycle after the last of those
+beats at the earliest. A ``fe_flush`` ends that wait. A lookup accepted in the same cycle as a beat is the
+older of the two, so it would miss again and the window would reach rename twice.
 
 Fill beats
 ==========
@@ -331,9 +332,9 @@ predicted-taken branch while the line keeps the whole window. A beat is installe
 following hold:
 
 * ``fl_first`` and ``fl_last`` are both high,
-* its usable mask (see `Replacement`_) is not empty,
-* no valid, enabled way of the set holds its key,
 * it is not a beat of a domain under a domain switch (see `Domain commands`_),
+* no valid, enabled way of the set holds its key,
+* its usable mask (see `Replacement`_) is not empty,
 * the quota rule finds a victim.
 
 The conditions are tested in this order, and the first that fails decides. A beat whose key is
@@ -365,6 +366,7 @@ section Fills. A beat accepted in cycle b enters in the first cycle k of b+2 or 
 * no domain command, WAY_DISABLE flush or power-down drain holds the pipeline, unless the beat was
   already held in the buffer when it started.
 
+A beat held by a domain command enters in e+1 at the earliest, and one held by a power-down drain in d+2.
 So slots are at least four cycles apart, and a beat that meets an idle pipeline enters in b+2, or in
 b+5 if a lookup was accepted in b as well.
 
@@ -414,9 +416,10 @@ meanwhile, and every lookup accepted after c, are executed after the walk.
 A flush-all (``dc_op`` 1) waits for the lookups and beats ahead of it in the same way, then clears every
 valid bit and every OCC in one cycle. It has no window of its own for beats.
 
-A write that changes WAY_DISABLE starts a flush-all of its own, which gives no ``dc_done``. It waits
-while a command runs and starts in the first cycle without one. A command whose handshake falls in that
-cycle goes first.
+A write that changes WAY_DISABLE, whose later transfer is at aclk edge E (see `Register timing`_), starts a
+flush-all of its own. It starts in E+2, or in the ``dc_done`` cycle of a command that runs then, and runs
+as a flush-all accepted in that cycle, without ``dc_done``. A command whose handshake falls in that cycle
+goes first.
 
 Neither command touches the pseudo-LRU state or the counters.
 
@@ -539,8 +542,8 @@ Kills
   rename took, those of t+1 included.
 
 For example, on a cold cache a lookup of X accepted in cycle 0 misses and responds in cycle 4. The same
-lookup sent again and accepted in cycle 4 is killed and gets no response, while one accepted in cycle 5
-responds in cycle 9.
+lookup sent again and accepted in cycle 4 is killed and gets no response. The window ends there, and the
+fetch unit sends nothing more until the decoder's beats for X have been accepted.
 
 Where requests meet
 -------------------
@@ -705,8 +708,8 @@ Reset values are those after ``rst_n``. ``s_axi_aresetn`` does not change any re
      - STATUS
      - RO
      - 
-     - bit 0 upper group off (``pm_sw_off_ack``), bit 1 isolation (``iso_q``), bit 2 command busy,
-       bit 3 fill buffer holds a beat
+     - bit 0 upper group off (``pm_sw_off_ack``), bit 1 isolation (``iso_q``), bit 2 command busy, set
+       in cycles c+1 to e-1 of a command accepted in c, bit 3 fill buffer holds a beat
    * - 0x008
      - WAY_DISABLE
      - RW
@@ -766,4 +769,6 @@ edges. Let E be an aclk edge, which is also the rising edge that starts core cyc
   counted in a read at E+2.
 * OCC, FILLS and DROPS change when a beat is executed, which the ports do not show. They are exact in a
   read made after a STATUS read that showed bit 3 low, when no beat was accepted in between.
+* A read counts an install or eviction in OCC from the beat's slot k+4 on, and the clear of a domain
+  switch or flush-all from its ``dc_done`` cycle.
 * A write that changes WAY_DISABLE sets bit 2 of STATUS until its flush is done.
