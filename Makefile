@@ -26,6 +26,7 @@ include tools/seq_equiv.mk
 -include flow/lp.mk
 -include flow/lp_metal.mk
 -include flow/ar.mk
+-include flow/fix.mk
 include tests/cases/checks.mk
 -include tests/cases/spares.mk
 -include tests/cases/seq_equiv.mk

@@ -3,9 +3,17 @@
 # The sources of 2.3 are those of 2.2, copied with the same patch list; make ar-src-check holds every file
 # of the copy to 2.2's by its hash. The layout runs in the flow variants ar (floorplan to the routed repair)
 # and ar_final (power sizing, spares, final report), each restarting on its inputs' content.
-AR_DIR       := $(BUILD)/ar
-AR_PATCHES   := $(LP_PATCHES)
-AR_CONFIG    := signoff/$(TOP)_1g2_ar.toml
+# Release 2.4 runs these rules with its own names and two patches more (flow/fix.mk): AR_EXTRA_PATCHES, whose
+# RTL files alone may differ from 2.2's, and the names of its configuration, variants and records.
+AR_EXTRA_PATCHES ?=
+AR_DIR        := $(BUILD)/ar
+AR_PATCHES    := $(LP_PATCHES) $(AR_EXTRA_PATCHES)
+AR_CONFIG     := signoff/$(TOP)_1g2_ar.toml
+AR_RELEASE    := 2.3
+AR_MANIFEST   := runs/handoff_manifest_2.3.tsv
+AR_PICTURE    := runs/area_2.3.png
+AR_CHECK_NAME := $(TOP)_1g2_ar
+AR_CHANGED     = $(filter $(RTL_FILES),$(shell sed -n 's|^+++ b/||p' $(AR_EXTRA_PATCHES) /dev/null))
 AR_DESIGN    := $(AR_DIR)/design.json
 AR_RTL        = $(addprefix $(AR_DIR)/src/,$(RTL_FILES))
 AR_SYNTH_DIR := $(AR_DIR)/synth
@@ -17,7 +25,7 @@ AR_FINAL_V   := $(AR_FINAL_DIR)/$(TOP).v
 
 .PHONY: ar ar-src ar-src-check ar-src-check-fault ar-synth ar-bench ar-place ar-cts ar-route ar-routed ar-layout \
 	ar-final ar-early ar-signoff ar-checks ar-handoff ar-handoff-views ar-crossings ar-hold-repair \
-	ar-picture ar-equiv ar-check-manifest ar-check-manifest-fault ar-start signoff-2.3
+	ar-picture ar-equiv ar-check-manifest ar-check-manifest-fault ar-start signoff-2.3 ar-corners ar-leakage release-2.3
 
 ar: ar-final
 
@@ -35,19 +43,22 @@ $(AR_DESIGN): $(AR_DIR)/src.sha256
 
 ar-src: $(AR_DESIGN)
 
-# 2.3's copy against 2.2's: the same patch list, and the same hash for every RTL file
-ar_src_compare = cd $(1)/src && sha256sum $(RTL_FILES) > $(abspath $(AR_DIR))/$(2).sha256 && cd - > /dev/null && \
-	(cd $(LP_DIR)/src && sha256sum --quiet -c $(abspath $(AR_DIR))/$(2).sha256)
+# The copy against 2.2's: 2.2's patch list followed by the extra patches, and 2.2's hash for every RTL file
+# that no extra patch names
+ar_src_compare = cd $(1)/src && sha256sum $(filter-out $(AR_CHANGED),$(RTL_FILES)) > $(abspath $(AR_DIR))/$(2).sha256 && \
+	cd - > /dev/null && (cd $(LP_DIR)/src && sha256sum --quiet -c $(abspath $(AR_DIR))/$(2).sha256)
 
 ar-src-check: $(AR_DESIGN) $(LP_DESIGN)
-	@test "$(AR_PATCHES)" = "$(LP_PATCHES)" || { echo "ar-src-check: patch lists differ"; exit 1; }
-	@$(call ar_src_compare,$(AR_DIR),rtl) || { echo "FAIL ar-src-check: 2.3's sources differ from 2.2's"; exit 1; }
-	@echo "PASS ar-src-check: $(words $(RTL_FILES)) RTL files of 2.3 equal 2.2's, patches $(AR_PATCHES)"
+	@test "$(AR_PATCHES)" = "$(strip $(LP_PATCHES) $(AR_EXTRA_PATCHES))" || { echo "ar-src-check: patch lists differ"; exit 1; }
+	@$(call ar_src_compare,$(AR_DIR),rtl) || { echo "FAIL ar-src-check: $(AR_RELEASE)'s sources differ from 2.2's"; exit 1; }
+	@echo "PASS ar-src-check: $(words $(filter-out $(AR_CHANGED),$(RTL_FILES))) RTL files of $(AR_RELEASE) equal 2.2's$(if \
+	  $(AR_CHANGED), and $(words $(AR_CHANGED)) are changed by $(AR_EXTRA_PATCHES)), patches $(AR_PATCHES)"
 
 # The comparison's run on a copy with one line changed, which must fail
 ar-src-check-fault: $(AR_DESIGN) $(LP_DESIGN)
 	@rm -rf $(AR_DIR)/bad && mkdir -p $(AR_DIR)/bad && cp -r $(AR_DIR)/src $(AR_DIR)/bad/
 	@sed -i '0,/assign/s/assign/assign  /' $(AR_DIR)/bad/src/rtl/uoc_op_queue.sv
+	@test -z "$(filter rtl/uoc_op_queue.sv,$(AR_CHANGED))" || { echo "ar-src-check-fault: the changed file is not compared"; exit 1; }
 	@if $(call ar_src_compare,$(AR_DIR)/bad,bad) > $(AR_DIR)/bad/compare.log 2>&1; then \
 	  echo "ar-src-check-fault: a changed file was not found"; exit 1; fi
 	@echo "ar-src-check-fault: the changed file was found"
@@ -70,6 +81,12 @@ ar-synth: $(AR_NETLIST)
 
 ar-bench: $(AR_DESIGN)
 	$(SIGNOFF) run $(AR_CONFIG) -j $(JOBS) --only lock,design,bench --out $(AR_DIR)/signoff_bench
+
+# The corner bench of ECO 1 on the copy, where no case may fail
+ar-corners: $(AR_DESIGN)
+	@$(MAKE) --no-print-directory $(CHECKS_DIR)/cells.v
+	-@$(call eco1_corners_run,$(AR_DIR))
+	python3 tests/cases/eco1_corners_judge.py $(AR_DIR)/corners.log tests/cases/lp_corners_misses.txt
 
 # Layout, floorplan to the routed repair
 AR_VARIANT := ar
@@ -169,7 +186,7 @@ ar-signoff: $(AR_NETLIST) ar-final
 AR_CHECK_VARS = FLOW_RESULTS=$(ARF_RESULTS) CHECKS_DIR=$(AR_DIR)/checks CHECK_FLOW_LOGS=$(ARF_LOGS) \
 	CHECK_ROUTE_JSON=$(ARF_LOGS)/6_1_spares.json CHECK_RTL="$(AR_RTL)" SYNTH_NETLIST=$(AR_NETLIST) \
 	CHECK_BUMPS=$(AR_RESULTS)/power_sources.toml CHECK_PLACED_DEF=$(AR_RESULTS)/3_place.def \
-	CHECK_TARGET_SDC=constraints/func_1g2.sdc CHECK_NAME=$(TOP)_1g2_ar
+	CHECK_TARGET_SDC=constraints/func_1g2.sdc CHECK_NAME=$(AR_CHECK_NAME) $(AR_CHECK_EXTRA)
 AR_SPARE_VARS = SPARE_DEF=$(AR_FINAL_DEF) SPARE_START_DEF=$(ARF_RESULTS)/6_0_size.def SPARE_OUT=$(AR_DIR)/checks/spares \
 	SPARE_ARGS="--clock-reach 60 --area-budget 124.615"
 
@@ -196,7 +213,7 @@ $(ARF_RESULTS)/6_0_size.def: $(ARF_RESULTS)/6_0_size.odb
 	  || (tail -n 20 $(ARF_LOGS)/6_0_size_def.log; exit 1)
 
 AR_HANDOFF_VARS = HANDOFF_RESULTS=$(ARF_RESULTS) HANDOFF_DIR=$(AR_DIR)/handoff HANDOFF_SDC_SUFFIX=_1g2 \
-	HANDOFF_VTS="$(G12_VTS)"
+	HANDOFF_VTS="$(G12_VTS)" $(AR_HANDOFF_EXTRA)
 
 ar-handoff: ar-final
 	$(MAKE) --no-print-directory handoff check-views check-views-fault $(AR_HANDOFF_VARS)
@@ -206,6 +223,29 @@ ar-handoff-views: ar-final
 
 signoff-2.3:
 	$(MAKE) --no-print-directory ar-signoff ar-checks ar-handoff
+
+# Leakage of the final netlist at TT and SS
+ar-leakage: ar-final
+	@mkdir -p $(AR_DIR)/leakage
+	@for corner in TT SS; do \
+	  report=$(AR_DIR)/leakage/final_$(AR_RELEASE)_$$corner.txt; \
+	  python3 flow/report_leakage.py --netlist $(AR_FINAL_V) --corner $$corner \
+	    --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM > $$report || { cat $$report; exit 1; }; \
+	  echo "final_$(AR_RELEASE) at $$corner:"; grep -E "^(RVT|LVT|SLVT|total)" $$report; \
+	done
+
+# Release 2.3 from a clean checkout: a rebuild of 1.0 to 2.2 whose views must repeat every hash of their
+# recorded manifests, then 2.3's benches, views, checks and sign-off. Its own views are held to the
+# manifest of the working build, which the release's layout must repeat.
+release-2.3:
+	$(MAKE) --no-print-directory check-manifests
+	$(MAKE) --no-print-directory grade-1g2-handoff eco2-handoff lp-handoff
+	tests/cases/compare_manifest.sh runs/handoff_manifest_2.0.tsv $(G12_DIR)/handoff/MANIFEST
+	tests/cases/compare_manifest.sh runs/handoff_manifest_2.1.tsv $(ECO2_DIR)/handoff/MANIFEST
+	tests/cases/compare_manifest.sh runs/handoff_manifest_2.2.tsv $(LP_DIR)/handoff/MANIFEST
+	$(MAKE) --no-print-directory ar-bench ar-corners lp-units ar-handoff ar-checks ar-leakage
+	tests/cases/compare_manifest.sh $(AR_MANIFEST) $(AR_DIR)/handoff/MANIFEST
+	$(MAKE) --no-print-directory ar-signoff
 
 # Skew and slack by class of path across the clock gates, as for 2.2 (make lp-crossings)
 ar-crossings:
@@ -234,7 +274,7 @@ ar-hold-repair:
 # Routed layout with the hold buffers marked in red and the spares in yellow
 ar-picture: $(ARF_RESULTS)/6_final.def
 	$(PYTHON_EXE) flow/picture.py --mark '(^|/)hold[0-9]+$$=255,40,40' --mark '(^|/)spare_=255,230,0' \
-	  $< runs/area_2.3.png $(FLOW_LEFS)
+	  $< $(AR_PICTURE) $(FLOW_LEFS)
 
 # Equivalence of 2.3's layout with its RTL
 AR_EQUIV_DIR := $(AR_DIR)/equiv
@@ -250,13 +290,13 @@ ar-equiv: $(AR_NETLIST)
 	$(EQUIV_RUN) $(AR_EQUIV_DIR)/run $(TOP) $(AR_EQUIV_DIR)/layout.v $(AR_SYNTH_DIR)/stages \
 	  QUEUE_DEPTH=$(QUEUE_DEPTH) -- $(AR_RTL)
 
-# The views of a rebuild against 2.3's recorded manifest, and the comparison's run on a manifest whose GDS
+# The views of a rebuild against the recorded manifest, and the comparison's run on a manifest whose GDS
 # hash is changed, which must fail
 ar-check-manifest: ar-final
 	$(MAKE) --no-print-directory handoff $(AR_HANDOFF_VARS)
-	tests/cases/compare_manifest.sh runs/handoff_manifest_2.3.tsv $(AR_DIR)/handoff/MANIFEST
+	tests/cases/compare_manifest.sh $(AR_MANIFEST) $(AR_DIR)/handoff/MANIFEST
 
 ar-check-manifest-fault:
 	@test -f $(AR_DIR)/handoff/MANIFEST || { echo "ar-check-manifest-fault: no $(AR_DIR)/handoff/MANIFEST"; exit 1; }
 	@sed 's/^\(GDS\t[^\t]*\t[^\t]*\t[^\t]*\t\)[0-9a-f]*/\10000/' $(AR_DIR)/handoff/MANIFEST > $(AR_DIR)/handoff/MANIFEST.bad
-	@$(call check_fault,tests/cases/compare_manifest.sh runs/handoff_manifest_2.3.tsv $(AR_DIR)/handoff/MANIFEST.bad,$(AR_DIR)/handoff/manifest_fault.log,ar-check-manifest with a changed GDS hash)
+	@$(call check_fault,tests/cases/compare_manifest.sh $(AR_MANIFEST) $(AR_DIR)/handoff/MANIFEST.bad,$(AR_DIR)/handoff/manifest_fault.log,ar-check-manifest with a changed GDS hash)
