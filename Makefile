@@ -28,6 +28,7 @@ include tools/seq_equiv.mk
 -include flow/ar.mk
 -include flow/fix.mk
 include tests/cases/checks.mk
+include tests/cases/order.mk
 -include tests/cases/spares.mk
 -include tests/cases/seq_equiv.mk
 -include tests/cases/units.mk

@@ -1,0 +1,36 @@
+# Directed tests of the order of power-down drains, WAY_DISABLE flushes and fill beats
+
+# order-bench runs every test in one run on the RTL copy in ORDER_SRC, the fixed release by default.
+# order-bench-on-2.2 runs each test alone on 2.2's copy, where each must fail with a FAIL line of its own.
+ORDER_DIR   := $(BUILD)/order
+ORDER_SRC   ?= $(BUILD)/fix/src
+ORDER_TESTS := drain_order drain_deadlock flush_order flush_status beat_slot
+
+order_run = $(SIM_RUN) $(SIM_GATE_OPTS) -I $(CHECKS_CASES) --top order_tb $(CHECKS_DIR)/cells.v \
+	$(CHECKS_CASES)/clock_gate_models.v $(1)/sim/fakeram7_64x256.sv $(addprefix $(1)/,$(RTL_FILES)) \
+	$(CHECKS_CASES)/order_tb.sv +test=$(2)
+
+.PHONY: order-bench order-bench-on-2.2
+
+order-bench: $(CHECKS_DIR)/cells.v
+	@test -d $(ORDER_SRC)/rtl || { echo "order-bench: no RTL in $(ORDER_SRC)/rtl"; exit 1; }
+	@mkdir -p $(ORDER_DIR)
+	@$(call check_pass,$(call order_run,$(ORDER_SRC),all),$(ORDER_DIR)/bench.log,order-bench); \
+	grep -q "^BENCH PASS" $(ORDER_DIR)/bench.log || { echo "order-bench: no BENCH PASS line, see $(ORDER_DIR)/bench.log"; exit 1; }; \
+	for test in $(ORDER_TESTS); do \
+	  grep -q "^PASS $$test$$" $(ORDER_DIR)/bench.log || { echo "order-bench: $$test did not pass, see $(ORDER_DIR)/bench.log"; exit 1; }; \
+	done; \
+	echo "order-bench: $(words $(ORDER_TESTS)) tests passed on $(ORDER_SRC)"
+
+# A run that cannot start or compile prints no FAIL line of the test, so it never counts as a found fault.
+order-bench-on-2.2: $(LP_DESIGN) $(CHECKS_DIR)/cells.v
+	@test -d $(LP_DIR)/src/rtl || { echo "order-bench-on-2.2: no sources of 2.2 in $(LP_DIR)/src"; exit 1; }
+	@mkdir -p $(ORDER_DIR)/2.2
+	@status=0; \
+	for test in $(ORDER_TESTS); do \
+	  log=$(ORDER_DIR)/2.2/$$test.log; \
+	  ( $(call check_fault,$(call order_run,$(LP_DIR)/src,$$test),$$log,order-bench-on-2.2: $$test); \
+	    grep -q "^FAIL $$test: " $$log || { echo "order-bench-on-2.2: $$test gave no FAIL line of its own, see $$log"; exit 1; }; \
+	    grep -q "^BENCH FAIL" $$log || { echo "order-bench-on-2.2: $$test did not end in BENCH FAIL, see $$log"; exit 1; } ) || status=1; \
+	done; \
+	exit $$status
