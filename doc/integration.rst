@@ -580,7 +580,9 @@ releases.
    * - netlist
      - ``larkana_uoc.v``
      - 
-     - the final layout's netlist, without taps, fill and decaps
+     - the final layout's netlist, without taps, fill and decaps. Up to 2.3 one flat module; from 2.4 on
+       the top with ``u_wg_hi`` as an instance of ``larkana_uoc_wg_hi`` (see the UPF row), whose cells and
+       inner nets the DEF and SPEF name with the prefix ``u_wg_hi/``
    * - Liberty
      - ``larkana_uoc_func_SS.lib``, ``larkana_uoc_func_TT.lib``, ``larkana_uoc_func_FF.lib``
      - SS, TT, FF; ``func``
@@ -602,9 +604,15 @@ releases.
    * - UPF
      - ``larkana_uoc.upf``
      - 
-     - PD_AON (VDD, VSS) and PD_SW (VDD_SW, VSS, element ``u_wg_hi``), the supply port and power
-       states (VDD_SW on or off), and the isolation strategy on ``clamp_enable``, mapped to the
-       instantiated clamps
+     - PD_AON (VDD, VSS, element ``.``) and PD_SW (VDD_SW, VSS, element ``u_wg_hi``), the supply port
+       and power states (VDD_SW on or off), and the isolation strategy on ``clamp_enable``, mapped to the
+       instantiated clamps. Up to 2.3 the netlist is flat, so ``u_wg_hi`` is only the prefix of the
+       names of its RTL cells. From 2.4 on the netlist keeps ``u_wg_hi`` as an instance of
+       ``larkana_uoc_wg_hi``, which holds every cell whose VDD pin the DEF joins to VDD_SW (the cells
+       that the layout flow added there included) and nothing else, so PD_SW is that instance. Its UPF
+       also declares the clamp cell with ``define_isolation_cell -cells {AND2x2_ASAP7_75t_R} -power VDD
+       -ground VSS -enable B -valid_location sink -non_dedicated``, since the kit's Liberty does not mark
+       the AND as an isolation cell. With ``B`` low the cell holds 0, the strategy's clamp value.
    * - manifest
      - ``MANIFEST``
      - 

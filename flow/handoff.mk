@@ -9,6 +9,10 @@ HANDOFF_DB      ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS_IN  ?= $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_SPEF_IN ?= $(HANDOFF_RESULTS)/6_final.spef
 HANDOFF_UPF_IN  ?= upf/$(TOP).upf
+# With HANDOFF_NETLIST_HIER=1 the netlist keeps u_wg_hi as an instance of HANDOFF_HIER_MODULE, which holds
+# every cell whose VDD pin the DEF joins to VDD_SW, so that the UPF's PD_SW names an instance of it.
+HANDOFF_NETLIST_HIER ?=
+HANDOFF_HIER_MODULE  ?= $(TOP)_wg_hi
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func func_sw_off scan_shift
 # Timing models: func with both supplies on, func_sw_off with VDD_SW off and isolation on
@@ -73,7 +77,8 @@ handoff-force:
 # The stamps are named here as well as made by the rules below, so that make never takes one for an
 # intermediate file and deletes it.
 HANDOFF_STAMP_FILES = $(addprefix $(HANDOFF_STAMPS)/,routed_db routed_gds routed_spef upf tool handoff_layout.tcl \
-	handoff_model.tcl handoff_sdc.tcl $(addprefix mode_,$(HANDOFF_MODES)) $(addprefix libs_,$(HANDOFF_CORNERS)))
+	handoff_model.tcl handoff_sdc.tcl $(addprefix mode_,$(HANDOFF_MODES)) $(addprefix libs_,$(HANDOFF_CORNERS)) \
+	$(if $(filter 1,$(HANDOFF_NETLIST_HIER)),handoff_netlist.py))
 
 $(HANDOFF_STAMP_FILES): handoff-force
 
@@ -100,6 +105,9 @@ $(HANDOFF_STAMPS)/upf: handoff-force
 $(HANDOFF_STAMPS)/handoff_%.tcl: flow/handoff_%.tcl handoff-force
 	@$(call handoff_stamp,$<)
 
+$(HANDOFF_STAMPS)/handoff_netlist.py: flow/handoff_netlist.py handoff-force
+	@$(call handoff_stamp,$<)
+
 $(HANDOFF_STAMPS)/libs_%: handoff-force
 	@cd $(HANDOFF_LIB_DIR) && $(HANDOFF_STAMP_TOOL) $(abspath $@) $(call handoff_lib_names,$*)
 
@@ -120,10 +128,19 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_STAMPS)/routed_gds $(GDS_FIXED_STAMP)
 	@mkdir -p $(@D)
 	$(or $(GDS_FIXED_TIMES),python3 flow/gds_fixed_times.py) $(HANDOFF_GDS_IN) $@.tmp && mv $@.tmp $@
 
-$(HANDOFF_LAYOUT) &: $(HANDOFF_STAMPS)/routed_db $(HANDOFF_STAMPS)/handoff_layout.tcl $(HANDOFF_STAMPS)/tool
+# The router's flat netlist is kept in the work folder when the hierarchical one is written from it.
+HANDOFF_HIER_RUN = mv $(HANDOFF_WORK)/layout/$(TOP).v $(HANDOFF_WORK)/layout/$(TOP)_flat.v && \
+	python3 flow/handoff_netlist.py --netlist $(HANDOFF_WORK)/layout/$(TOP)_flat.v \
+	  --def $(HANDOFF_WORK)/layout/$(TOP).def --lef $(FLOW_LEFS) --module $(HANDOFF_HIER_MODULE) \
+	  --out $(HANDOFF_WORK)/layout/$(TOP).v > $(HANDOFF_WORK)/netlist.log 2>&1 \
+	  || (tail -n 20 $(HANDOFF_WORK)/netlist.log; exit 1)
+
+$(HANDOFF_LAYOUT) &: $(HANDOFF_STAMPS)/routed_db $(HANDOFF_STAMPS)/handoff_layout.tcl $(HANDOFF_STAMPS)/tool \
+	$(if $(filter 1,$(HANDOFF_NETLIST_HIER)),$(HANDOFF_STAMPS)/handoff_netlist.py)
 	@mkdir -p $(HANDOFF_WORK)/layout
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$(HANDOFF_WORK)/layout/$(TOP) $(HANDOFF_RUN) flow/handoff_layout.tcl \
 	  > $(HANDOFF_WORK)/layout.log 2>&1 || (tail -n 20 $(HANDOFF_WORK)/layout.log; exit 1)
+	$(if $(filter 1,$(HANDOFF_NETLIST_HIER)),$(HANDOFF_HIER_RUN))
 	for view in v def lef; do mv $(HANDOFF_WORK)/layout/$(TOP).$$view $(HANDOFF_DIR)/$(TOP).$$view || exit 1; done
 
 # Parasitics
@@ -173,13 +190,30 @@ $(HANDOFF_MANIFEST): $(HANDOFF_FILES) handoff-force
 VIEWS_CHECK = VIEWS_TOP=$(TOP) VIEWS_MODES="$(HANDOFF_MODEL_MODES)" VIEWS_CORNERS="$(HANDOFF_CORNERS)" \
 	FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) $(OPENROAD) -no_splash -exit tests/cases/check_views.tcl
 
+# Read-back of the hierarchical netlist: linked by the router, it must hold as many instances and nets as
+# the router's flat netlist beside it
+HANDOFF_TECH_LEF ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+HANDOFF_READBACK = for form in flat hier; do \
+	  netlist=$(HANDOFF_WORK)/layout/$(TOP)_flat.v; test $$form = flat || netlist=$(HANDOFF_DIR)/$(TOP).v; \
+	  { printf 'read_lef %s\n' $(HANDOFF_TECH_LEF) $(FLOW_LEFS); printf 'read_verilog %s\nlink_design %s\n' $$netlist $(TOP); \
+	    echo 'set block [ord::get_db_block]'; \
+	    echo 'puts "linked [llength [$$block getInsts]] instances and [llength [$$block getNets]] nets"'; \
+	  } > $(HANDOFF_WORK)/readback_$$form.tcl; \
+	  $(HANDOFF_RUN) $(HANDOFF_WORK)/readback_$$form.tcl > $(HANDOFF_WORK)/readback_$$form.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/readback_$$form.log; exit 1; }; \
+	done; \
+	flat=$$(grep '^linked' $(HANDOFF_WORK)/readback_flat.log); hier=$$(grep '^linked' $(HANDOFF_WORK)/readback_hier.log); \
+	if [ -n "$$hier" ] && [ "$$hier" = "$$flat" ]; then echo "PASS netlist read-back: $$hier, as the flat netlist"; \
+	else echo "FAIL netlist read-back: $${hier:-nothing} against $${flat:-nothing} of the flat netlist"; exit 1; fi
+
 # As check_pass in tests/cases/checks.mk, with every result line shown, since they are more than 20
-check-views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS)
+check-views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS) $(if $(filter 1,$(HANDOFF_NETLIST_HIER)),$(HANDOFF_DIR)/$(TOP).v)
 	@mkdir -p $(HANDOFF_WORK)
 	@status=0; VIEWS_DIR=$(HANDOFF_DIR) $(VIEWS_CHECK) > $(HANDOFF_WORK)/check_views.txt 2>&1 || status=$$?; \
 	grep -E "^(PASS|FAIL)|FAIL |^ERROR|^[0-9]+ passed" $(HANDOFF_WORK)/check_views.txt; \
 	test $$status -eq 0 && grep -q "^PASS" $(HANDOFF_WORK)/check_views.txt \
 	  || { echo "check-views: failed, see $(HANDOFF_WORK)/check_views.txt"; exit 1; }
+	@$(if $(filter 1,$(HANDOFF_NETLIST_HIER)),$(HANDOFF_READBACK))
 
 # The check must fail when the SS view stands in for the FF one, in each mode on its own.
 check-views-fault: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS)

@@ -1,5 +1,6 @@
 """The UPF against the layout: the switched domain's cells, the isolation signal, the clamps and the supplies"""
 import argparse
+import gzip
 import itertools
 import os
 import re
@@ -48,22 +49,24 @@ def tcl_words(text):
 
 def read_upf(path):
     """Domains with elements and supplies, supply nets, and the isolation strategy of PD_SW with its cells"""
-    upf = {"domains": {}, "supply_nets": [], "isolation": [], "cells": {}}
+    upf = {"domains": {}, "supply_nets": [], "isolation": [], "cells": {}, "isolation_cells": {}}
     with open(path) as source:
         lines = source.read().replace("\\\n", " ").splitlines()
     for line in lines:
         words = [] if line.lstrip().startswith("#") else tcl_words(line)
         if not words:
             continue
-        command, options, positional, key = words[0], {}, [], None
+        command, options, positional, key, flags = words[0], {}, [], None, set()
         for word in words[1:]:
             if re.fullmatch(r"-[a-z_]+", word):
+                flags |= {key} if key else set()
                 key = word[1:]
             elif key:
                 options.setdefault(key, word)
                 key = None
             else:
                 positional.append(word)
+        flags |= {key} if key else set()
 
         def option(name):
             if name not in options:
@@ -78,9 +81,15 @@ def read_upf(path):
                 power=option("primary_power_net"), ground=option("primary_ground_net"))
         elif command == "set_isolation":
             upf["isolation"].append({name: option(name) for name in ("domain", "applies_to", "clamp_value",
-                                     "isolation_signal", "isolation_sense")} | {"name": positional[0]})
+                                     "isolation_signal", "isolation_sense")} | {"name": positional[0]}
+                                    | {"location": options.get("location", "self")})
         elif command == "use_interface_cell":
             upf["cells"][option("strategy")] = tcl_words(option("lib_cells"))
+        elif command == "define_isolation_cell":
+            for cell in tcl_words(option("cells")):
+                upf["isolation_cells"][cell] = {name: options.get(name) for name in
+                                                ("enable", "power", "ground", "valid_location")} \
+                    | {"non_dedicated": "non_dedicated" in flags}
     for name in ("PD_SW", "PD_AON"):
         if not {"elements", "power", "ground"} <= set(upf["domains"].get(name, {})):
             reader.error(f"upf: no domain {name} with elements and supplies in {path}")
@@ -89,6 +98,89 @@ def read_upf(path):
         reader.error("upf: expected one set_isolation on the outputs of PD_SW, mapped by use_interface_cell")
     upf["strategy"] = strategies[0]
     return upf
+
+
+# Liberty of the clamp cells
+def block(text, start):
+    """Text of the brace group that opens at or after start"""
+    depth, index = 0, text.index("{", start)
+    for position in range(index, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[position], 0)
+        if depth == 0:
+            return text[index + 1:position]
+    return text[index + 1:]
+
+
+def liberty_cell(paths, name):
+    """Isolation mark, input pins and output functions of one cell, from the first Liberty file that has it"""
+    for path in paths:
+        with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as source:
+            text = source.read()
+        match = re.search(rf"\bcell\s*\(\s*\"?{re.escape(name)}\"?\s*\)", text)
+        if not match:
+            continue
+        body = block(text, match.end())
+        cell = {"isolation": re.search(r"\bis_isolation_cell\s*:\s*true\b", body) is not None,
+                "inputs": [], "functions": {}, "file": os.path.basename(path)}
+        for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)", body):
+            text_of_pin = block(body, pin.end())
+            direction = re.search(r"\bdirection\s*:\s*(\w+)", text_of_pin)
+            function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", text_of_pin)
+            if direction and direction.group(1) == "input":
+                cell["inputs"].append(pin.group(1))
+            elif function:
+                cell["functions"][pin.group(1)] = function.group(1)
+        return cell
+    return None
+
+
+def liberty_function(expression):
+    """A Liberty function as a Python function of {pin: 0 or 1}"""
+    tokens = re.findall(r"\w+|[!'()*&+|^]", expression)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def factor():
+        token = take()
+        if token == "!":
+            inner = factor()
+            value = lambda pins: 1 - inner(pins)
+        elif token == "(":
+            value = disjunction()
+            take()
+        elif token in ("0", "1"):
+            value = lambda pins, constant=int(token): constant
+        else:
+            value = lambda pins, pin=token: pins[pin]
+        while peek() == "'":
+            take()
+            value = lambda pins, inner=value: 1 - inner(pins)
+        return value
+
+    def conjunction():
+        value = factor()
+        while peek() not in (None, ")", "+", "|"):
+            operator = take() if peek() in ("*", "&", "^") else "*"
+            right = factor()
+            value = (lambda pins, a=value, b=right: a(pins) & b(pins)) if operator != "^" else \
+                (lambda pins, a=value, b=right: a(pins) ^ b(pins))
+        return value
+
+    def disjunction():
+        value = conjunction()
+        while peek() in ("+", "|"):
+            take()
+            right = conjunction()
+            value = lambda pins, a=value, b=right: a(pins) | b(pins)
+        return value
+    return disjunction()
 
 
 def element_of(name, elements):
@@ -237,12 +329,16 @@ class Check:
                 reader.error(f"upf: no file {path}")
         self.arguments = arguments
         self.upf = read_upf(arguments.upf)
-        self.design = reader.read_verilog(arguments.netlist)
+        self.layout = read_def(arguments.layout)
+        self.components = self.layout["components"]
+        if arguments.strict:
+            self.design = reader.read_hierarchy(arguments.netlist)
+            self.by_def_name()
+        else:
+            self.design = reader.read_verilog(arguments.netlist)
         self.directions = reader.pin_directions()
         self.wires = reader.Connectivity(self.design, self.directions)
-        self.layout = read_def(arguments.layout)
         self.sizes = cell_sizes(self.layout["dbu"])
-        self.components = self.layout["components"]
         self.switched, self.always_on = self.upf["domains"]["PD_SW"], self.upf["domains"]["PD_AON"]
         group = self.layout["groups"].get("PD_SW", (set(), None))
         if group[1] not in self.layout["regions"]:
@@ -250,7 +346,26 @@ class Check:
         self.group, self.region = group[0], self.layout["regions"][group[1]]
         self.supply = {instance: net for net, data in self.layout["special"].items()
                        for instance, pin in data["members"] if pin == "VDD"}
+        self.ground = {instance: net for net, data in self.layout["special"].items()
+                       for instance, pin in data["members"] if pin == "VSS"}
         self.results = {}
+
+    def by_def_name(self):
+        """Leaf cells of the netlist keyed by their DEF component. The DEF keeps the flat names, so a cell that
+        the flow added inside a module instance is found by its own name when its path is not a component."""
+        self.paths, instances, self.unmatched, self.shared = {}, {}, [], []
+        for name, (master, connections) in self.design.instances.items():
+            path = self.design.paths[name]
+            component = name if name in self.components else path[-1]
+            if component not in self.components:
+                self.unmatched.append(name)
+                component = name
+            if component in instances:
+                self.shared.append(f"{'/'.join(self.paths[component])} and {name} of the netlist are both "
+                                   f"{component} of the DEF")
+                continue
+            instances[component], self.paths[component] = (master, connections), path
+        self.design.instances = instances
 
     def report(self, item, title, problems, figures):
         for line in problems[:8]:
@@ -338,6 +453,82 @@ class Check:
                     f"({region}) with {len(outside)} "
                     f"members outside it and {len(intruders)} other cells in it")
 
+    # a. Members of PD_SW, by the UPF's elements over the netlist's hierarchy, against the supplies of the DEF
+    def members_strict(self):
+        components, domains = self.components, self.upf["domains"]
+        problems = list(self.shared)
+        problems += [f"{name} of the netlist is not in the DEF" for name in self.unmatched]
+        problems += [f"{name} is {components[name][0]} in the DEF but {master} in the netlist"
+                     for name, (master, _) in self.design.instances.items()
+                     if name in components and components[name][0] != master]
+        problems += [f"{name} ({master}) is in the DEF but not in the netlist"
+                     for name, (master, _) in components.items()
+                     if name not in self.design.instances and not PHYSICAL.match(master)]
+
+        # Elements name a module instance or a leaf cell of the netlist, and . the top.
+        leaves = {path: name for name, path in self.paths.items()}
+        owner = {}
+        for domain, data in sorted(domains.items()):
+            for element in data.get("elements", []):
+                path = () if element == "." else tuple(element.split("/"))
+                if path and path not in self.design.scopes and path not in leaves:
+                    problems.append(f"element {element} of {domain} names no instance of the netlist")
+                elif owner.setdefault(path, domain) != domain:
+                    problems.append(f"element {element} is in both {owner[path]} and {domain}")
+
+        def domain_of(path):
+            return next((owner[path[:size]] for size in range(len(path), -1, -1) if path[:size] in owner), None)
+        self.cell_domain = {name: domain_of(path) for name, path in self.paths.items()}
+        counts, wrong = {}, 0
+        for name in sorted(self.cell_domain):
+            domain = self.cell_domain[name]
+            counts[domain] = counts.get(domain, 0) + 1
+            if domain is None:
+                problems.append(f"{name} is in no power domain")
+                continue
+            power, ground = domains[domain].get("power"), domains[domain].get("ground")
+            supply, return_net = self.supply.get(name), self.ground.get(name, self.ground.get("*"))
+            if supply != power or return_net != ground:
+                wrong += 1
+                problems.append(f"{name} ({components.get(name, ('?',))[0]}) is in {domain} by the UPF "
+                                f"({power}, {ground}) but on {supply} and {return_net} in the DEF")
+        switched = {name for name, domain in self.cell_domain.items() if domain == "PD_SW"}
+        scopes = [path for path in owner if owner[path] == "PD_SW"]
+        added = sum(1 for name in switched if not any(name == "/".join(path) or name.startswith("/".join(path) + "/")
+                                                      for path in scopes))
+        used = {path[:size] for name in switched for path in [self.paths[name]] for size in range(len(path) + 1)}
+        problems += [f"element {'/'.join(path)} of PD_SW holds no cell" for path in scopes if path not in used]
+
+        # The layout's own domain: the fence group and the cells on VDD_SW, taps, fill and decaps included
+        power = self.switched["power"]
+        on_switched = {name for name in components if self.supply.get(name) == power}
+        problems += [f"{name} is in the fence group but on {self.supply.get(name)}"
+                     for name in sorted(self.group - on_switched)]
+        problems += [f"{name} is on {power} but not in the fence group" for name in sorted(on_switched - self.group)]
+        physical = sorted(name for name in on_switched if PHYSICAL.match(components[name][0]))
+        self.domain = switched
+        outside = [name for name in sorted(switched | on_switched) if not self.inside(name)]
+        intruders = [name for name in sorted(set(components) - switched - on_switched) if self.overlaps(name)]
+        problems += [f"{name} of PD_SW lies outside the region" for name in outside]
+        problems += [f"{name} ({components[name][0]}) lies in the region but is not in PD_SW" for name in intruders]
+        if self.arguments.domain_cells:
+            with open(self.arguments.domain_cells) as source:
+                listed = {line.strip().replace("\\", "") for line in source if line.strip()}
+            problems += [f"{name} is listed in {self.arguments.domain_cells} but not in PD_SW by the UPF"
+                         for name in sorted(listed - switched)]
+            problems += [f"{name} of PD_SW by the UPF is not listed in {self.arguments.domain_cells}"
+                         for name in sorted(switched - listed)]
+        instances = " ".join(f"{'/'.join(path)} ({module})" for path, module in sorted(self.design.scopes.items()))
+        listed = " ".join(self.switched["elements"][:3]) + (f" and {len(self.switched['elements']) - 3} more"
+                                                           * (len(self.switched["elements"]) > 3))
+        self.report("a", "PD_SW members", problems,
+                    f"module instances {instances or 'none'}; elements {{{listed}}} hold {len(switched)} cells, "
+                    f"{added} of them named outside the elements; PD_AON holds {counts.get('PD_AON', 0)}; "
+                    f"{wrong} cells whose domain's supplies differ from theirs in the DEF; "
+                    f"{len(physical)} taps, fill and decaps on {power}, outside the netlist; fence group "
+                    f"{len(self.group)}, on {power} {len(on_switched)}; {len(outside)} members outside the region "
+                    f"and {len(intruders)} other cells in it")
+
     # Clamps, the loads outside PD_SW of the nets it drives, and their enables back through buffers and inverters
     def clamps(self):
         wires, self.clamp_problems, self.leaving, self.clamp_pins = self.wires, [], 0, {}
@@ -352,10 +543,14 @@ class Check:
                 else:
                     self.clamp_pins[load] = pin
         self.roots = {}
+        declared = self.upf["isolation_cells"] if self.arguments.strict else {}
         for name, data_pin in self.clamp_pins.items():
             master, connections = self.design.instances[name]
             enables = [net for pin, net in connections
                        if pin != data_pin and self.directions[master].get(pin) == "INPUT"]
+            if master in declared:
+                enable = declared[master]["enable"]
+                enables = [net for pin, net in connections if pin == enable and pin != data_pin]
             net, inversions, chain = (enables[0] if len(enables) == 1 else None), 0, []
             while net:
                 drivers = wires.drivers.get(net, [])
@@ -370,6 +565,7 @@ class Check:
     def signal(self):
         wires, signal = self.wires, self.upf["strategy"]["isolation_signal"]
         roots = sorted({root for root, _, _ in self.roots.values() if root})
+        self.signal_root = None
         if len(roots) != 1:
             return self.report("b", "isolation signal", [f"the clamp enables come from {len(roots)} nets"],
                                f"{signal}; roots {' '.join(roots[:6])}")
@@ -399,6 +595,7 @@ class Check:
                 problems.append(f"the clamp enables trace back to {root}, which is {match} of the RTL, not {signal}; "
                                 f"they differ at {difference(expected, actual)}")
         matched = not problems
+        self.signal_root = root if matched else None
         problems += [f"{name} has no single enable input behind buffers" for name in unreached]
         others = [f"{load} {pin}" for net in [root] + [wires.pin_net(cell, "Y") for cell in chain]
                   for load, pin in wires.loads.get(net, []) if load not in chain and load not in self.clamp_pins]
@@ -444,6 +641,84 @@ class Check:
                     f"PD_SW or the region; {wrong} that do not clamp to {value} with the isolation signal "
                     f"{strategy['isolation_sense']}")
 
+    # c. Clamp cells by their declaration and Liberty function, place and polarity
+    def clamp_cells_strict(self):
+        strategy, power = self.upf["strategy"], self.always_on["power"]
+        names, declared = self.upf["cells"][strategy["name"]], self.upf["isolation_cells"]
+        signal, sense = strategy["isolation_signal"], int(strategy["isolation_sense"] == "high")
+        value = int(strategy["clamp_value"])
+        problems, cells, shown = list(self.clamp_problems), {}, []
+        if not self.clamp_pins:
+            problems.append("no net leaves PD_SW, so the strategy isolates nothing")
+
+        # Declared cells: the enable level that holds the output, and the value it holds
+        for cell in names:
+            declaration = declared.get(cell)
+            liberty = liberty_cell(self.arguments.liberty, cell)
+            if declaration is None:
+                problems.append(f"{cell}, named by use_interface_cell for {strategy['name']}, has no "
+                                "define_isolation_cell")
+                continue
+            if liberty is None:
+                problems.append(f"{cell} is in none of the Liberty files given")
+                continue
+            enable, inputs, outputs = declaration["enable"], liberty["inputs"], liberty["functions"]
+            if enable not in inputs or len(inputs) != 2 or len(outputs) != 1:
+                problems.append(f"{cell} has inputs {' '.join(inputs)} and outputs {' '.join(outputs)}, so {enable} "
+                                "can't be the enable of a gate with one data input")
+                continue
+            if not liberty["isolation"] and not declaration["non_dedicated"]:
+                problems.append(f"{cell} is no isolation cell in {liberty['file']}, so its define_isolation_cell "
+                                "must be -non_dedicated")
+            location = declaration["valid_location"]
+            if location in ("source", "off") and strategy["location"] == "parent":
+                problems.append(f"{cell} is valid only in the {location} domain, but the strategy places it in "
+                                "the parent")
+            function = liberty_function(next(iter(outputs.values())))
+            data = next(pin for pin in inputs if pin != enable)
+            held = {level: {function({enable: level, data: bit}) for bit in (0, 1)} for level in (0, 1)}
+            active = [level for level in (0, 1) if len(held[level]) == 1]
+            if len(active) != 1 or any(function({enable: 1 - active[0], data: bit}) != bit for bit in (0, 1)):
+                problems.append(f"{cell} ({next(iter(outputs.values()))}) does not pass {data} at one level of "
+                                f"{enable} and hold it at the other")
+                continue
+            clamp = held[active[0]].pop()
+            if clamp != value:
+                problems.append(f"{cell} holds {clamp} with {enable} at {active[0]}, but {strategy['name']} "
+                                f"clamps to {value}")
+            cells[cell] = (enable, data, active[0])
+            shown.append(f"{cell} holds {clamp} with {enable} at {active[0]}"
+                         f"{', non-dedicated' if declaration['non_dedicated'] else ''}")
+
+        # Every clamp: the declared cell, data on its data pin, and its enable from the isolation signal
+        counted, misplaced, undriven, inverted = 0, 0, 0, 0
+        for name in sorted(self.clamp_pins):
+            master, data_pin = self.wires.masters[name], self.clamp_pins[name]
+            inside = self.overlaps(name)
+            if name in self.domain or self.supply.get(name) != power or inside:
+                misplaced += 1
+                problems.append(f"{name} is on {self.supply.get(name)}, {'in' if name in self.domain else 'not in'} "
+                                f"PD_SW and {'inside' if inside else 'outside'} the region")
+            if master not in cells:
+                problems.append(f"{name} reads PD_SW but is {master}, not a declared cell of {strategy['name']}")
+                continue
+            enable, data, active = cells[master]
+            counted += 1
+            if data_pin != data:
+                problems.append(f"{name} takes PD_SW's data on {data_pin}, not on {data}")
+            root, inversions, _ = self.roots[name]
+            if root is None or root != self.signal_root:
+                undriven += 1
+                problems.append(f"{name}'s {enable} is driven from {root}, not from {signal}")
+            elif (sense ^ inversions % 2) != active:
+                inverted += 1
+                problems.append(f"{name}'s {enable} is at {sense ^ inversions % 2} with {signal} "
+                                f"{strategy['isolation_sense']}, so it does not clamp")
+        self.report("c", "clamps", problems,
+                    f"{self.leaving} nets leave PD_SW onto {len(self.clamp_pins)} clamps, {counted} of them declared "
+                    f"cells ({'; '.join(shown) or 'none declared'}); {undriven} enables not from {signal}, "
+                    f"{inverted} at the wrong level; {misplaced} off {power} or in PD_SW or the region")
+
     # d. Supply nets and the region's rails
     def supplies(self):
         power, ground = self.switched["power"], self.switched["ground"]
@@ -474,11 +749,23 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--domain-cells", help="the switched cells that check-layout lists, compared when given")
     parser.add_argument("--rtl", default=RTL_TOP, help="the top RTL, for names that synthesis did not keep")
-    check = Check(parser.parse_args())
-    check.members()
+    parser.add_argument("--strict", action="store_true",
+                        help="domains by the netlist's hierarchy alone, and clamps by their declared cell")
+    parser.add_argument("--liberty", nargs="+", default=[], help="Liberty files of the clamp cells, with --strict")
+    arguments = parser.parse_args()
+    if arguments.strict and not arguments.liberty:
+        reader.error("upf: --strict needs the clamp cells' Liberty files (--liberty)")
+    check = Check(arguments)
+    if arguments.strict:
+        check.members_strict()
+    else:
+        check.members()
     check.clamps()
     check.signal()
-    check.clamp_cells()
+    if arguments.strict:
+        check.clamp_cells_strict()
+    else:
+        check.clamp_cells()
     check.supplies()
     failed = [item for item, ok in sorted(check.results.items()) if not ok]
     print(f"{'FAIL' if failed else 'PASS'} upf: {len(check.results) - len(failed)} of {len(check.results)} items pass"

@@ -115,12 +115,19 @@ check-clamps-fault: check-layout
 	@$(call check_fault,$(CHECKS_PYTHON) $(CHECKS_CASES)/clamp_check.py --def $(CHECK_LAYOUT)/bad/bypass_clamp.def,$(CHECK_LAYOUT)/bad/clamps_def.log,check-clamps on a DEF with a clamp bypassed)
 
 # Power intent against the layout: PD_SW's cells, the isolation signal, the clamps and the supplies
-CHECK_UPF ?= upf/$(TOP).upf
-upf_run = $(CHECKS_PYTHON) $(CHECKS_CASES)/check_upf.py --upf $(1) --netlist $(CHECK_NETLIST) --def $(2) \
-	--domain-cells $(CHECK_MEMBERS) --rtl rtl/$(TOP).sv
+# With CHECK_UPF_STRICT=1 the check reads CHECK_UPF_NETLIST, the hand-off netlist, and takes each cell's domain
+# from the UPF's elements over its hierarchy and each clamp by its define_isolation_cell and Liberty function.
+CHECK_UPF         ?= upf/$(TOP).upf
+CHECK_UPF_NETLIST ?= $(CHECK_NETLIST)
+CHECK_UPF_STRICT  ?=
+upf_command = $(CHECKS_PYTHON) $(CHECKS_CASES)/check_upf.py --upf $(1) --netlist $(3) --def $(2) \
+	--domain-cells $(CHECK_MEMBERS) --rtl rtl/$(TOP).sv$(if $(filter 1,$(4)), --strict --liberty $(CHECK_TT_LIBS))
+upf_run = $(call upf_command,$(1),$(2),$(CHECK_UPF_NETLIST),$(CHECK_UPF_STRICT))
 # A bad input counts as found only when the item it breaks fails.
 upf_fault = $(call check_fault,$(call upf_run,$(1),$(2)),$(3),$(4)); \
 	grep -q "^FAIL $(5)\." $(3) || { echo "$(4): item $(5) did not fail, see $(3)"; exit 1; }
+upf_strict_fault = $(call check_fault,$(call upf_command,$(1),$(CHECK_DEF),$(2),1),$(3),$(4)); \
+	for item in $(5); do grep -q "^FAIL $$item\." $(3) || { echo "$(4): item $$item did not fail, see $(3)"; exit 1; }; done
 
 check-upf: check-layout
 	@$(call check_pass,$(call upf_run,$(CHECK_UPF),$(CHECK_DEF)),$(CHECK_LAYOUT)/upf.log,check-upf)
@@ -133,6 +140,24 @@ check-upf-fault: check-layout
 	@$(call upf_fault,$(CHECK_LAYOUT)/bad/isolation_signal.upf,$(CHECK_DEF),$(CHECK_LAYOUT)/bad/upf_signal.log,check-upf with iso_q as the isolation signal,b)
 	@$(call upf_fault,$(CHECK_LAYOUT)/bad/element_out.upf,$(CHECK_DEF),$(CHECK_LAYOUT)/bad/upf_element.log,check-upf with an element left out of PD_SW,a)
 	@$(call upf_fault,$(CHECK_UPF),$(CHECK_LAYOUT)/bad/clamp_in_region.def,$(CHECK_LAYOUT)/bad/upf_clamp.log,check-upf with a clamp in the region,c)
+
+# The strict check on the flat pair of 2.3 and earlier: the flat netlist has no instance for PD_SW, so its
+# switched cells stand in PD_AON, and the UPF does not declare the clamp cell. When the strict variables name
+# a hierarchical netlist and another UPF, each mend is also taken away on its own.
+CHECK_UPF_FLAT ?= upf/$(TOP).upf
+
+.PHONY: check-upf-handoff-fault
+checks-faults: $(if $(filter 1,$(CHECK_UPF_STRICT)),check-upf-handoff-fault)
+
+check-upf-handoff-fault: check-layout
+	@mkdir -p $(CHECK_LAYOUT)/bad
+	@$(call upf_strict_fault,$(CHECK_UPF_FLAT),$(CHECK_NETLIST),$(CHECK_LAYOUT)/bad/upf_flat.log,check-upf-handoff-fault on the flat netlist and $(CHECK_UPF_FLAT),a c)
+	@if [ "$(CHECK_UPF_NETLIST)" != "$(CHECK_NETLIST)" ]; then \
+	  $(call upf_strict_fault,$(CHECK_UPF_FLAT),$(CHECK_UPF_NETLIST),$(CHECK_LAYOUT)/bad/upf_undeclared.log,check-upf-handoff-fault on the hierarchical netlist and $(CHECK_UPF_FLAT),c); \
+	fi
+	@if [ "$(CHECK_UPF)" != "$(CHECK_UPF_FLAT)" ]; then \
+	  $(call upf_strict_fault,$(CHECK_UPF),$(CHECK_NETLIST),$(CHECK_LAYOUT)/bad/upf_no_instance.log,check-upf-handoff-fault on the flat netlist and $(CHECK_UPF),a); \
+	fi
 
 # Targets that sign-off does not measure
 # Cell count and SLVT share come from the synthesis summary, utilization and outline from the floorplan

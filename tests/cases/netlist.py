@@ -65,11 +65,16 @@ def _key(reference):
 
 
 def read_verilog(path):
-    netlist = Netlist()
     with open(path) as source:
         text = re.sub(r"//[^\n]*", "", source.read())
+    return _read_module(text)
+
+
+def _read_module(text):
+    netlist = Netlist()
     body = text[text.index(";") + 1:]
     widths = {}
+    netlist.widths = widths
     for statement in body.split(";"):
         statement = statement.strip()
         if not statement or statement == "endmodule":
@@ -109,6 +114,79 @@ def read_verilog(path):
     for name in netlist.ports:
         netlist.written.setdefault(name, name)
     return netlist
+
+
+def read_hierarchy(path):
+    """All modules flattened from the top, the one module that no other instantiates. Leaves and nets inside
+    a module instance are named by their path joined with /. The path of every leaf is kept as a tuple in
+    .paths and the module of every module instance in .scopes, so an escaped name with a / in it is never
+    taken for hierarchy."""
+    with open(path) as source:
+        text = re.sub(r"//[^\n]*", "", source.read())
+    modules = {}
+    for chunk in re.split(r"\bendmodule\b", text):
+        match = re.search(r"\bmodule\s+(\\\S+|[A-Za-z_][\w$]*)", chunk)
+        if not match:
+            continue
+        module = _read_module(chunk[match.start():])
+        modules[_key(match.group(1))] = module
+    used = {master for module in modules.values() for master, _ in module.instances.values()}
+    tops = [name for name in modules if name not in used]
+    if len(tops) != 1:
+        error(f"netlist: {len(tops)} top modules in {path}")
+    flat = Netlist()
+    flat.ports = dict(modules[tops[0]].ports)
+    flat.widths = dict(modules[tops[0]].widths)
+    flat.paths, flat.scopes, flat.top = {}, {}, tops[0]
+    owners = {}
+
+    def net_name(scope, net, bindings):
+        if net in bindings:
+            return bindings[net]
+        if re.fullmatch(r"\d+'[bBhHdD][0-9a-fA-FxXzZ_]+", net) or not scope:
+            return net
+        name = "/".join(scope + (net,))
+        if owners.setdefault(name, scope) != scope:
+            error(f"netlist: net {name} of {'/'.join(scope)} has the name of a net of another scope")
+        return name
+
+    def expand(module, scope, bindings, connections):
+        """Bits of a module instance's pins by port bit, with each bus index as the module declares it"""
+        bits = {}
+        for pin, net in connections:
+            match = re.fullmatch(r"(.+)\[(\d+)\]", pin)
+            base, position = (match.group(1), int(match.group(2))) if match else (pin, None)
+            if base in module.widths:
+                high, low = module.widths[base]
+                if position is None and high != low:
+                    error(f"netlist: bus port {base} is connected as one bit in {'/'.join(scope) or 'the top'}")
+                position = position or 0
+                index = low + position if high >= low else low - position
+                bits[f"{base}[{index}]"] = net_name(scope, net, bindings)
+            else:
+                bits[pin] = net_name(scope, net, bindings)
+        return bits
+
+    def visit(name, scope, bindings):
+        module = modules[name]
+        for instance, (master, connections) in module.instances.items():
+            path = scope + (instance,)
+            if master in modules:
+                flat.scopes[path] = master
+                visit(master, path, expand(modules[master], scope, bindings, connections))
+                continue
+            joined = "/".join(path)
+            if joined in flat.instances:
+                error(f"netlist: two instances are named {joined}")
+            flat.instances[joined] = (master, [(pin, net_name(scope, net, bindings)) for pin, net in connections])
+            flat.paths[joined] = path
+        for target, source in module.assigns:
+            flat.assigns.append((net_name(scope, target, bindings), net_name(scope, source, bindings)))
+
+    visit(tops[0], (), {})
+    for name in flat.ports:
+        flat.written.setdefault(name, name)
+    return flat
 
 
 def reference(netlist, net, scope="dut"):
