@@ -9,6 +9,7 @@ AR_EXTRA_PATCHES ?=
 AR_DIR        := $(BUILD)/ar
 AR_PATCHES    := $(LP_PATCHES) $(AR_EXTRA_PATCHES)
 AR_CONFIG     := signoff/$(TOP)_1g2_ar.toml
+AR_FLOW_CONFIG := flow/config_ar.mk
 AR_RELEASE    := 2.3
 AR_MANIFEST   := runs/handoff_manifest_2.3.tsv
 AR_PICTURE    := runs/area_2.3.png
@@ -25,7 +26,8 @@ AR_FINAL_V   := $(AR_FINAL_DIR)/$(TOP).v
 
 .PHONY: ar ar-src ar-src-check ar-src-check-fault ar-synth ar-bench ar-place ar-cts ar-route ar-routed ar-layout \
 	ar-final ar-early ar-signoff ar-checks ar-handoff ar-handoff-views ar-crossings ar-hold-repair \
-	ar-picture ar-equiv ar-check-manifest ar-check-manifest-fault ar-start signoff-2.3 ar-corners ar-leakage release-2.3
+	ar-picture ar-equiv ar-check-manifest ar-check-manifest-fault ar-start signoff-2.3 ar-corners ar-leakage release-2.3 \
+	ar-handoff-equiv
 
 ar: ar-final
 
@@ -39,7 +41,7 @@ $(AR_DESIGN): $(AR_DIR)/src.sha256
 	  design = json.load(open(sys.argv[1])); period = float(sys.argv[2]); \
 	  design['clocks'] = [dict(clock, period_ns=period, target_ns=period) for clock in design['clocks']]; \
 	  design['flow'] = {'config': sys.argv[3], 'sdc': [sys.argv[4]]}; \
-	  json.dump(design, open(sys.argv[1], 'w'), indent=2)" $@ $(G12_PERIOD_NS) flow/config_ar.mk $(G12_SDC)
+	  json.dump(design, open(sys.argv[1], 'w'), indent=2)" $@ $(G12_PERIOD_NS) $(AR_FLOW_CONFIG) $(G12_SDC)
 
 ar-src: $(AR_DESIGN)
 
@@ -94,7 +96,7 @@ AR_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(AR_VARIANT)
 AR_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/$(AR_VARIANT)
 AR_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/$(AR_VARIANT)
 AR_FLOW_VARS = FLOW_VARIANT=$(AR_VARIANT) FLOW_NETLIST=$(AR_NETLIST) FLOW_SDC=$(abspath $(G12_SDC)) \
-	FLOW_CONFIG=$(abspath flow/config_ar.mk) FLOW_SDC_FILES="$(abspath $(wildcard constraints/*.sdc))" \
+	FLOW_CONFIG=$(abspath $(AR_FLOW_CONFIG)) FLOW_SDC_FILES="$(abspath $(wildcard constraints/*.sdc))" \
 	FLOW_DONT_USE="$(LP_DONT_USE)" \
 	FLOW_FLOORPLAN_INPUTS="$(abspath flow/pins_1g2.tcl flow/config_1g2.mk flow/config_lp.mk)"
 AR_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk $(AR_FLOW_VARS) FLOW_REPORT_VTS="$(G12_VTS)"
@@ -119,7 +121,7 @@ ARF_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/$(ARF_VARIANT)
 ARF_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/$(ARF_VARIANT)
 ARF_STAMPS  := $(ARF_RESULTS)/inputs
 ARF_FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config_ar.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ARF_VARIANT) \
+	DESIGN_CONFIG=$(abspath $(AR_FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ARF_VARIANT) \
 	FLOW_NETLIST=$(abspath $(AR_NETLIST)) FLOW_SDC=$(abspath $(G12_SDC)) OPENROAD_EXE=$(PNR_EXE) \
 	DONT_USE_CELLS="$(LP_DONT_USE)" \
 	PNR_SKEW_OPTION="$(PNR_SKEW_OPTION)" PNR_ECO_REPAIR=$(PNR_ECO_REPAIR)
@@ -135,7 +137,7 @@ $(ARF_RESULTS)/6_0_start.odb: ar-start
 
 $(ARF_STAMPS)/6_0_size.sha256: FORCE
 	@flow/content_stamp.sh $@ flow/power_sizing.tcl flow/eco_cells.tcl flow/via_rc.tcl flow/fill_domain.tcl \
-	  flow/domain_cells.tcl flow/config_lp.mk flow/config_ar.mk
+	  flow/domain_cells.tcl flow/config_lp.mk $(sort flow/config_ar.mk $(AR_FLOW_CONFIG))
 
 $(ARF_RESULTS)/6_0_size.odb: $(ARF_RESULTS)/6_0_start.odb $(ARF_STAMPS)/6_0_size.sha256
 	rm -f $@ $(ARF_RESULTS)/6_1_fill.odb $(ARF_LOGS)/6_report.log
@@ -144,7 +146,8 @@ $(ARF_RESULTS)/6_0_size.odb: $(ARF_RESULTS)/6_0_start.odb $(ARF_STAMPS)/6_0_size
 	@test -f $@ || (echo "ar: no $@, see $(ARF_LOGS)/6_0_size.log"; exit 1)
 
 $(ARF_STAMPS)/6_1_fill.sha256: FORCE
-	@flow/content_stamp.sh $@ flow/spares.tcl flow/eco_cells.tcl flow/via_rc.tcl flow/fill_domain.tcl
+	@flow/content_stamp.sh $@ flow/spares.tcl flow/domain_names.tcl flow/eco_cells.tcl flow/via_rc.tcl \
+	  flow/fill_domain.tcl $(AR_FLOW_CONFIG)
 
 $(ARF_RESULTS)/6_1_fill.odb: $(ARF_RESULTS)/6_0_size.odb $(ARF_STAMPS)/6_1_fill.sha256
 	rm -f $@ $(ARF_LOGS)/6_report.log
@@ -288,6 +291,16 @@ ar-equiv: $(AR_NETLIST)
 	$(PNR_EXE) -exit -no_init $(AR_EQUIV_DIR)/export.tcl > $(AR_EQUIV_DIR)/export.log 2>&1 \
 	  || { tail -n 20 $(AR_EQUIV_DIR)/export.log; exit 1; }
 	$(EQUIV_RUN) $(AR_EQUIV_DIR)/run $(TOP) $(AR_EQUIV_DIR)/layout.v $(AR_SYNTH_DIR)/stages \
+	  QUEUE_DEPTH=$(QUEUE_DEPTH) -- $(AR_RTL)
+
+# Equivalence of the hand-off netlist with the RTL, for a release whose hand-off netlist is not the
+# router's own (2.4's keeps u_wg_hi as a module)
+ar-handoff-equiv: SYNTH_VT = $(G12_VTS)
+ar-handoff-equiv: $(AR_NETLIST)
+	@test -f $(AR_DIR)/handoff/$(TOP).v || { echo "ar-handoff-equiv: no hand-off netlist; run make ar-handoff-views"; exit 1; }
+	@mkdir -p $(AR_DIR)/handoff_equiv
+	cp $(AR_DIR)/handoff/$(TOP).v $(AR_DIR)/handoff_equiv/handoff.v
+	$(EQUIV_RUN) $(AR_DIR)/handoff_equiv/run $(TOP) $(AR_DIR)/handoff_equiv/handoff.v $(AR_SYNTH_DIR)/stages \
 	  QUEUE_DEPTH=$(QUEUE_DEPTH) -- $(AR_RTL)
 
 # The views of a rebuild against the recorded manifest, and the comparison's run on a manifest whose GDS

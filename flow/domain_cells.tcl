@@ -11,9 +11,17 @@ set domain [$block findGroup PD_SW]
 # nets directly, which left those nets unclamped. The clamps are the domain's isolation cells, so none of
 # them may be resized, removed or absorbed from here on. The AND cells are already kept from global
 # placement on (place_prepare.tcl), and this covers the rest of u_clamp and the cells that repair adds in it.
+# With CLAMP_BUFFERS_FREE set (2.4's settings), the buffers in u_clamp stay free: those of the enable's tree
+# and the port buffers of scan_out[17:16] after the AND cells. A buffer changes no function, and no rebuild
+# can pass a kept AND cell or inverter. In 2.3's layout the port buffer of scan_out[16], kept at BUFx2,
+# left the routed repair 3.7 ps short on that port.
+set free_buffers [expr {[info exists ::env(CLAMP_BUFFERS_FREE)] && $::env(CLAMP_BUFFERS_FREE)}]
 set clamps 0
 foreach inst [$block getInsts] {
   if {[regexp {^u_clamp[./]} [$inst getName]]} {
+    if {$free_buffers && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
     $inst setDoNotTouch 1
     incr clamps
   }

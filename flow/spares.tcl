@@ -384,5 +384,10 @@ foreach inst $new_cells {
 }
 check_placement
 
+# With DOMAIN_NAMES set (2.4's settings), the switched domain's cells and nets are named under u_wg_hi.
+if {[info exists ::env(DOMAIN_NAMES)] && $::env(DOMAIN_NAMES)} {
+  source [file join $here domain_names.tcl]
+}
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
