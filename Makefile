@@ -130,20 +130,23 @@ endif
 check: synth-check $(FLOW_CHECKS) checks checks-faults check-views check-views-fault
 
 # Continuous integration
-# Each step runs even after another has failed, and the last line counts them. CI builds one full-size
-# layout, that of 2.3, with its checks, views and manifest (first lane), and the RTL steps of every release:
-# synthesis with its bounds, the benches and corner benches of 1.0 to 2.1 and the co-simulation and proof
-# of 2.2 against 2.1 (second lane), and the mutants of 1.0 with the benches of 2.2, whose RTL 2.3 keeps
-# (third lane). A copy of sources is built by one lane only, or before another lane needs it: the first
-# lane makes 2.2's copy and netlist first, which 2.3's source check and the other lanes' steps of 2.2
-# read, and the third lane makes 2.1's copy first. The layouts of 1.0 to 2.2 are rebuilt by the release
-# run alone. The first lane prints as it goes, the others after it.
+# Each step runs even after another has failed, and the last line counts them. CI builds two full-size
+# layouts with their checks, views and manifests: that of 2.3 (first lane) and that of 2.4 with its
+# benches and the order tests (fourth lane). The RTL steps of every release run beside them: synthesis
+# with its bounds, the benches and corner benches of 1.0 to 2.1 and the co-simulation and proof of 2.2
+# against 2.1 (second lane), and the mutants of 1.0 with the benches of 2.2, whose RTL 2.3 keeps (third
+# lane). A copy of sources is built by one lane only, or before another lane needs it: the first lane
+# makes 2.2's copy and netlist first, which the source checks of 2.3 and 2.4 and the other lanes' steps
+# of 2.2 read, the third lane makes 2.1's copy first and the fourth 2.4's. The layouts of 1.0 to 2.2 are
+# rebuilt by the release run alone. The first lane prints as it goes, the others after it.
 CI_LANE_1 ?= lp-synth ar-synth ar ar-early ar-equiv ar-checks ar-handoff-views ar-check-manifest ar-check-manifest-fault
 CI_LANE_2 ?= synth-check bench eco1-bench-on-1.0 eco1-synth eco1-bench eco1-corners eco1-corners-on-1.0 \
 	grade-1g2-synth grade-1g2-bench eco2-synth eco2-bench eco2-corners lp-cosim lp-cosim-fault lp-seq-equiv
 CI_LANE_3 ?= eco2-src mutants lp-bench lp-corners lp-units lp-units-fault lp-seq-equiv-fault
+CI_LANE_4 ?= fix-src fix-synth fix fix-early fix-equiv fix-handoff-views fix-handoff-equiv fix-checks fix-check-manifest \
+	fix-check-manifest-fault fix-bench fix-corners order-bench order-bench-on-2.2
 CI_LAST   ?=
-CI_STEPS   = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LAST)
+CI_STEPS   = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LANE_4) $(CI_LAST)
 CI_DIR    := $(BUILD)/ci
 
 ci_lane = for step in $(1); do \
@@ -156,10 +159,12 @@ ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/status
 	@( $(call ci_lane,$(CI_LANE_2)) ) > $(CI_DIR)/lane_2.log 2>&1 & lane_2=$$!; \
 	( $(call ci_lane,$(CI_LANE_3)) ) > $(CI_DIR)/lane_3.log 2>&1 & lane_3=$$!; \
+	( $(call ci_lane,$(CI_LANE_4)) ) > $(CI_DIR)/lane_4.log 2>&1 & lane_4=$$!; \
 	$(call ci_lane,$(CI_LANE_1)); \
-	wait $$lane_2 $$lane_3; \
+	wait $$lane_2 $$lane_3 $$lane_4; \
 	echo "=== lane 2 ($(CI_LANE_2))"; cat $(CI_DIR)/lane_2.log; \
-	echo "=== lane 3 ($(CI_LANE_3))"; cat $(CI_DIR)/lane_3.log
+	echo "=== lane 3 ($(CI_LANE_3))"; cat $(CI_DIR)/lane_3.log; \
+	echo "=== lane 4 ($(CI_LANE_4))"; cat $(CI_DIR)/lane_4.log
 	@$(call ci_lane,$(CI_LAST))
 	@passed=$$(grep -c ' passed$$' $(CI_DIR)/status); failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
