@@ -1007,6 +1007,41 @@ Margins. Repair aims 10 ps past the uncertainty after routing, as in 1.0, since 
 stage aims 14 ps past it: the routed margin plus the 3.5 ps by which 95% of scan inputs on 2.2 lost slack
 from the tree stage to routing.
 
+Release 2.4: order of drains and flushes
+========================================
+
+Release 2.4 is 2.2's RTL with one change to the order in which the invalidate engine, the power
+controller and the fill buffer let work through (``eco/order_fix.patch``), laid out by 2.3's flow and
+settings. The outline, pins, pin order, macro places, region, bump sites, grade, modes and uncertainty are
+2.3's, and the interface text of the change is ``eco/order_spec.patch``.
+
+The invalidate engine holds at most one running operation and one pending WAY_DISABLE flush. When a
+power-down drain starts, each of them is ahead of it if its command was accepted, or its write took
+effect, up to the request's cycle r, and behind it otherwise. The drain waits for the pipeline, for the
+beats marked in its first cycle and for the operations ahead of it, and an operation behind it waits in its
+own drain state until the clear. In 2.2 the drain waited for any running command, and a command accepted
+after r waited for a beat accepted after r, which waited for the clear, so the three waited on each other.
+
+A WAY_DISABLE change holds the pipeline like a running command from E+2, the cycle after its write,
+until its flush is done: ``fe_req_ready`` is low, STATUS bit 2 is set and beats accepted after the change
+wait. The beats held in the fill buffer when the change takes effect are marked ahead of its flush at that
+moment, and the flush takes those marks when it starts, which is later when a command runs. In 2.2 the
+flush marked the beats held at its start, which were the beats accepted after the write during a walk,
+and the lookups accepted in the walk's last cycle ran ahead of it.
+
+A beat that the drain marks in its first cycle counts as ahead of it in that cycle too, so it keeps its
+slot. For example, with the block idle, a beat and a power-down request both in cycle r give the beat its
+slot in r+2 and its first micro-op on ``rn_uop`` in r+8, as without the request.
+
+The hand-off netlist of 2.4 keeps ``u_wg_hi`` as an instance of ``larkana_uoc_wg_hi``, which holds every
+cell on VDD_SW, the tree's and repair's buffers included, and the flow names those cells and the nets
+inside the domain under ``u_wg_hi`` before the views are written, so that the netlist, DEF and SPEF agree.
+The hand-off UPF (``upf/larkana_uoc_handoff.upf``) is the power intent of ``upf/larkana_uoc.upf`` with the
+clamp cell declared as an ordinary gate used for isolation, and the UPF check of 2.4 takes each cell's
+domain from that UPF over the netlist's hierarchy alone. Two layout settings differ from 2.3's
+(``flow/config_fix.mk``): the buffers in ``u_clamp`` are free to be sized, since in the first layout the
+dont-touch port buffer of ``scan_out[16]`` kept the routed repair 3.7 ps short there, and the names above.
+
 Checks of our own
 =================
 
@@ -1020,7 +1055,10 @@ Besides sign-off, the project's own scripts check the following:
   0-3 with no unknown on any always-on output and return to eight ways with correct data after restore,
 * a check on the netlist and the placed design that every net leaving the region passes through a clamp,
 * a check that holds the UPF to the final netlist and DEF: the members of PD_SW and the fence, the
-  isolation signal at every clamp enable, the clamp cells and their polarity, and the supplies,
+  isolation signal at every clamp enable, the clamp cells and their polarity, and the supplies; from 2.4
+  on it reads the hand-off netlist and UPF and takes each cell's domain from the UPF's elements alone,
+* the directed tests of the order of drains, WAY_DISABLE flushes and beat slots (``make order-bench``),
+  each of which fails on 2.2's RTL,
 * utilization, keep-outs, pin sides, macro orientation, chains and routing layers against this plan,
 * the SLVT share (at most 35% of cells), port-register skew and insertion delay, and the outline,
 * in 2.1, the reach and cost of the spare cells on the final DEF and the final utilization against 2.0's
