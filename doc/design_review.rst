@@ -735,3 +735,55 @@ baseline that the fixes were weighed against.
        DRC and by the flow's DRC step over the windows densest in hold cells, was not run. 2.3 uses no
        hold cell.
      - none yet
+
+Release 2.4: order of drains and flushes
+========================================
+
+Three faults of 2.2's RTL, which 2.3 keeps, show at the ports, and the hand-off UPF did not describe the
+hand-off netlist. They were found after release 2.2, and release 2.4 mends all four in one layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - OR-1
+     - A power-down requested in cycle r waited for any running command, also one accepted from r+1 on.
+       A domain switch accepted in r+1 walked first and ``pm_sw_off_ack`` rose in r+72. With rename
+       holding its credits, a beat B1 waiting before r, a beat B2 accepted in r+4 and a flush-all after
+       it, the command waited for B2, B2 for the clear and the clear for the command, so the block hung
+       until a core reset.
+     - high
+     - The drain waits only for the command and the WAY_DISABLE flush that came up to r. A command
+       accepted or a change made during the drain waits for the clear.
+     - ``make order-bench`` (tests drain_order, drain_deadlock), which fails on 2.2 (``make
+       order-bench-on-2.2``); on 2.4 the acknowledge rises in r+3 and the hang case ends with the clear,
+       B2 and ``dc_done``
+   * - OR-2
+     - A WAY_DISABLE change that waited for a running command did not hold the pipeline: a lookup
+       accepted in the command's ``dc_done`` cycle hit a line that the flush then cleared, beats accepted
+       after the write were installed and then cleared, and STATUS bit 2 never showed the change.
+     - medium
+     - The change holds lookups and beats and sets bit 2 from E+2 until its flush is done, and its flush
+       runs only the beats held when the change took effect.
+     - ``make order-bench`` (tests flush_order, flush_status), which fails on 2.2
+   * - OR-3
+     - A beat whose slot fell in r+2 of a power-down request entered in r+3, since the drain marks the
+       held beats in r+1 and the mark showed from r+2.
+     - low
+     - A beat marked in the drain's first cycle counts as ahead of it in that cycle.
+     - ``make order-bench`` (test beat_slot: first micro-op in r+8 on 2.4, r+9 on 2.2)
+   * - OR-4
+     - The hand-off netlist was one flat module, so PD_SW's element ``u_wg_hi`` named no instance of it,
+       the cells that the flow added on VDD_SW stood in PD_AON, and the UPF named an AND cell that it
+       did not declare as an isolation cell. The project's UPF check accepted those cells by place.
+     - medium
+     - From 2.4 on the hand-off netlist keeps ``u_wg_hi`` as a module holding every cell on VDD_SW, the
+       flow names those cells under ``u_wg_hi``, and the hand-off UPF declares the clamp cell. The UPF
+       check of 2.4 takes domains from the UPF's elements alone.
+     - check-upf in its strict mode on 2.4 and ``check-upf-handoff-fault`` (the flat pair fails);
+       ``make fix-handoff-equiv`` and the views' read-back of the hierarchical netlist
