@@ -51,7 +51,7 @@ ar_src_compare = cd $(1)/src && sha256sum $(filter-out $(AR_CHANGED),$(RTL_FILES
 	cd - > /dev/null && (cd $(LP_DIR)/src && sha256sum --quiet -c $(abspath $(AR_DIR))/$(2).sha256)
 
 ar-src-check: $(AR_DESIGN) $(LP_DESIGN)
-	@test "$(AR_PATCHES)" = "$(strip $(LP_PATCHES) $(AR_EXTRA_PATCHES))" || { echo "ar-src-check: patch lists differ"; exit 1; }
+	@test "$(strip $(AR_PATCHES))" = "$(strip $(LP_PATCHES) $(AR_EXTRA_PATCHES))" || { echo "ar-src-check: patch lists differ"; exit 1; }
 	@$(call ar_src_compare,$(AR_DIR),rtl) || { echo "FAIL ar-src-check: $(AR_RELEASE)'s sources differ from 2.2's"; exit 1; }
 	@echo "PASS ar-src-check: $(words $(filter-out $(AR_CHANGED),$(RTL_FILES))) RTL files of $(AR_RELEASE) equal 2.2's$(if \
 	  $(AR_CHANGED), and $(words $(AR_CHANGED)) are changed by $(AR_EXTRA_PATCHES)), patches $(AR_PATCHES)"
