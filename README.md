@@ -341,14 +341,18 @@ Open or not checked, with the reason:
   `runs/eco2.rst`. Reach is measured in a straight line from centre to centre. 2.2's dry run used two
   spare flops on free-running leaves and two spare inverters; it was not timed by sign-off's timing group,
   and no spare clock buffer, clock gate or clamp of 2.2 was used.
-- CI takes 14 to 25 minutes: a dry run of `.ci/run` on a fresh clone of `eea5390`, which builds 2.3's
+- CI builds two layouts since 2.4: a dry run of `.ci/run` on a fresh clone of `b57b4fd` with an empty
+  HOME and environment passed 45 steps, 0 failed, in 34.5 minutes, beside the release run of 2.3 and
+  four DRC draws on the same machine (build folder 13 GB), so it runs past the aim of 30 minutes when the
+  machine is shared; it was not timed alone. CI now checks for 20 GB free. Before 2.4: a dry run of
+  `.ci/run` on a fresh clone of `eea5390`, which builds 2.3's
   layout, passed 31 steps in 13.5 minutes with an empty HOME and environment, beside a sign-off run of 2.3
   (build folder 6.6 GB), and one on `0d64f24` passed 31 steps in 14.7 minutes. Before them, a dry run of `.ci/run` on a fresh clone of `d76d404` (the records of 2.2's
   design commit `5ff2273`) with an empty HOME and environment passed 30 steps in 25 minutes on an
   otherwise idle machine, and one on `e6485c1` in 25 minutes beside layout trials; earlier ones took 22
   minutes on `e500929` and 36 beside a release run's sign-off (2.1: 48). CI first checks that its file system has 12 GB free (a dry
   run's build folder reached 6.8 GB), since the first submission of 2.2 failed in CI when the file system
-  filled. It builds only 2.3's layout; the layouts of
+  filled. It builds the layouts of 2.3 and 2.4; the layouts of
   1.0 to 2.2 are rebuilt and compared with their manifests by the release run alone. It judges opens and
   shorts only through the sign-off command's routing check, which runs outside CI, as do the mutants and
   coverage of the patched copies.
