@@ -5,8 +5,8 @@ Release 2.3 is release 2.2 rebuilt from the same RTL with its hold repair brough
 needs. This record starts with where 2.2's hold buffers go, so that every later figure has its before.
 The layout figures come from the working build of commit ``048a529`` (``make ar``), and the sign-off
 figures from ``make ar-signoff SIGNOFF_ARGS=--record`` on that layout, which gave SIGNOFF PASS with
-10,941 um2 of standard cells and 19.16 mW of logic power. No release run of 2.3 has been
-made yet (see the last section).
+10,941 um2 of standard cells and 19.16 mW of logic power. The release run, on a fresh clone of
+``b57b4fd``, repeated those figures (section Release run).
 
 Hold buffers of 2.2
 -------------------
@@ -253,11 +253,26 @@ Pictures
 The routed layout of 2.3 with the hold buffers in red and the spares in yellow (``make ar-picture``). What
 is left clusters at the west pins of six data macros and along the macro channels.
 
+Release run
+-----------
+
+``make release-2.3 SIGNOFF_ARGS=--record`` on a fresh clone of ``b57b4fd`` with an empty build folder
+rebuilt 1.0 to 2.2, whose views repeated every hash of their five manifests, and then 2.3's layout, whose
+17 views repeated every hash of the working build's manifest (GDS ``2009661d...``). The locked bench, the
+ECO 1 corner bench, the unit benches, the views, the project's checks with their fault runs, the source
+check (13 of 13 RTL files equal 2.2's) and the leakage report passed, and sign-off gave SIGNOFF PASS, 30
+passed, with the figures of the working build to the last digit (``runs/signoff.csv`` unchanged): cell
+area 10,941 um2, logic power 19.155 mW, setup +39.8 ps, hold +5.5 ps at ``fl_uops[77]``, port skew 40.3
+ps (40.1 ps in ``func``), clock skew 61.9 ps, drop 0.98 / 1.05 / 1.45%, LVS 0 opens of 64,623 nets. A
+first attempt on a clone of ``9ec861e`` had stopped at the source check, whose comparison of patch lists
+failed on the space that an empty extra list leaves; the same run had already repeated the manifests of
+1.0 to 2.2. Three further DRC draws (``--seed 1`` to ``--seed 3``) on the same GDS found no violation,
+and with the release run's draw checked 280 of the 704 windows (39.8%, ``runs/drc_windows_2.3.csv``).
+
 What failed or was not run
 --------------------------
 
-- The release run of 2.3 (a clean checkout with an empty build folder, 1.0 to 2.2 rebuilt to their
-  manifests) was not made, nor the four further DRC draws on 2.3's GDS.
+- The fourth further DRC draw was not made. 2.3 still misses two of its aims (rows ar-hold and ar-skew).
 - The hold cell trial (AR-5), the finer skew step for the region's gates, and the metal-only dry run on
   2.3 were not made.
 - No lock-up latch is needed, so the latch handling of AR-4 was not written, and the power-intent check's

@@ -110,7 +110,7 @@ of 54, power, drop, routing, gate-level runs).
      - 40.3 ps, 40.1 ps
      - 30.6 ps, 16.8 ps
    * - clock skew (sign-off's figure)
-     - not recorded
+     - 61.9 ps (release run)
      - 58.1 ps
    * - static drop, VDD / VDD_SW / VSS
      - 0.98 / 1.05 / 1.45%

@@ -128,7 +128,7 @@ SIGNOFF_ARGS=--record`, `make fix-checks` and `make fix-handoff` on the working 
 | hold buffers | at most 900 um2 | 2,123, 171.4 um2 | 1,639, 132.4 um2 |
 | setup at SS | beside 2.2's +40.1 ps | +39.8 ps | +43.0 ps |
 | hold at FF | at least 2.2's +7.8 ps | +5.5 ps (missed) | +1.9 ps, `fl_uops[310]` into the fill entries (missed, `signoff/pending` row fix-hold) |
-| port and clock skew | at most 2.2's 25.7 ps and 45.5 ps | 40.3 ps (missed) | port 30.6 ps in `scan_shift`, 16.8 ps in `func`; clock 58.1 ps (missed, row fix-skew) |
+| port and clock skew | at most 2.2's 25.7 ps and 45.5 ps | port 40.3 ps, clock 61.9 ps (missed) | port 30.6 ps in `scan_shift`, 16.8 ps in `func`; clock 58.1 ps (missed, row fix-skew) |
 | static IR drop, VDD / VDD_SW / VSS | at most 2.4%, VSS at most 2.06% | 0.98% / 1.05% / 1.45% | 0.98% / 0.99% / 1.45% |
 | drop-in | pins, pin order and outline of 2.2 | 0 changes | 0 changes against 2.2's final DEF |
 | leakage of the final netlist, TT / SS | reported | 118.4 / 1,106.2 uW, SLVT 895 cells | 132.3 / 1,180.0 uW, SLVT 2,401 cells (4.0%) |
@@ -163,7 +163,8 @@ and nets are named under `u_wg_hi`. Its hand-off netlist keeps `u_wg_hi` as a mo
 on VDD_SW, and its hand-off UPF, `upf/larkana_uoc_handoff.upf`, declares the clamp cell
 (`runs/handoff_manifest_2.4.tsv`). The design commit of the working build is `4040da7`.
 
-Release 2.3 is in progress and not released: it has no release run yet. It is 2.2 built again from
+Release 2.3 is in progress and not released: its release run passed (`make release-2.3` on `b57b4fd`),
+and two of its aims stay open. It is 2.2 built again from
 2.2's RTL, its sources copied with 2.2's patch list (`make ar-src-check` holds every RTL file of the copy
 to 2.2's by its hash), through a flow that needs far less hold repair (`runs/area_2.3.rst`,
 `flow/ar.mk`, `flow/config_ar.mk`). Once the tree stands, the scan chains are ordered again by each flop's
@@ -281,12 +282,14 @@ Open or not checked, with the reason:
   project's check, and IEEE 1801 gives no clamp value for a gate with an enable, so the check takes the
   value from the cell's Liberty function. Releases up to 2.3 keep their flat hand-off netlist and the
   UPF that names no instance of it.
-- Release 2.3 is not released. Its working build (`make ar` on `048a529`) is signed off by hand with
-  `make ar-signoff` (figures below), and the project's checks pass on it, but the release run from a clean
-  checkout with 1.0 to 2.2 rebuilt to their manifests, the four further DRC draws on its GDS, the trial of
+- Release 2.3 had its release run, `make release-2.3` on a fresh clone of `b57b4fd`: 1.0 to 2.2 rebuilt
+  to every hash of their manifests, 2.3's views to every hash of its working build's, its checks passed
+  and SIGNOFF PASS with the working build's figures (`runs/area_2.3.rst`); three further DRC draws found
+  no violation, 280 of 704 windows in all (`runs/drc_windows_2.3.csv`). It is not released while its two
+  missed aims below stand open. The fourth DRC draw, the trial of
   the kit's hold cells (review row AR-5), a finer tree step for the region's gates (row P2-2) and a
   metal-only dry run on 2.3 were not made. No lock-up latch was needed, so their handling (row AR-4) was
-  not written. `make release-2.3` does not exist yet.
+  not written.
 - 2.3 misses two of its aims, listed in `signoff/pending` (rows ar-hold and ar-skew): hold at FF is
   +5.5 ps against 2.2's +7.8 ps, at a fill port register, and port skew is 40.3 ps (40.1 ps in `func`,
   1.5 ps under sign-off's limit) against 2.2's 25.7 ps, because the region's SRAMs, tapped high for their
