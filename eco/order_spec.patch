@@ -13,7 +13,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +  cycle f, whether the flush waits for a command or not.
  
 -A beat held by a domain command enters in e+1 at the earliest, and one held by a power-down drain in d+2.
-+A beat held by a domain command enters in e+1 at the earliest, one held by a WAY_DISABLE change in f+1,
++A beat held by a domain command enters in e+1 at the earliest, one held by a WAY_DISABLE change in f+2,
 +and one held by a power-down drain in d+2.
  So slots are at least four cycles apart, and a beat that meets an idle pipeline enters in b+2, or in
  b+5 if a lookup was accepted in b as well.
