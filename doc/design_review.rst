@@ -740,7 +740,8 @@ Release 2.4: order of drains and flushes
 ========================================
 
 Three faults of 2.2's RTL, which 2.3 keeps, show at the ports, and the hand-off UPF did not describe the
-hand-off netlist. They were found after release 2.2, and release 2.4 mends all four in one layout.
+hand-off netlist. They were found after release 2.2, and release 2.4 mends all four in one layout. The
+fifth fault is one of 2.4's first RTL, found after its first layout.
 
 .. list-table::
    :header-rows: 1
@@ -787,3 +788,14 @@ hand-off netlist. They were found after release 2.2, and release 2.4 mends all f
        check of 2.4 takes domains from the UPF's elements alone.
      - check-upf in its strict mode on 2.4 and ``check-upf-handoff-fault`` (the flat pair fails);
        ``make fix-handoff-equiv`` and the views' read-back of the hierarchical netlist
+   * - OR-5
+     - With nothing in flight, a WAY_DISABLE change taking effect in E+1, ``pm_sw_off_req`` raised in E+1
+       and a command presented in E+2, the command took the engine ahead of the change's flush. It was
+       behind the drain and waited for the clear, the clear waited for the flush, which could not start,
+       and the block hung with ``pm_sw_off_ack``, ``fe_req_ready`` and ``dc_ready`` low, for both commands.
+     - high
+     - ``dc_ready`` is low in the cycle in which a flush ahead of a starting drain would start, so the
+       flush goes first and the command runs after the clear.
+     - ``make order-bench`` (test drain_race: both commands, the request and the command each three
+       cycles either side of E+1, 98 cases), which hangs without the fix (``make
+       order-bench-on-first-fix``)

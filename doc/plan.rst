@@ -1011,9 +1011,10 @@ Release 2.4: order of drains and flushes
 ========================================
 
 Release 2.4 is 2.2's RTL with one change to the order in which the invalidate engine, the power
-controller and the fill buffer let work through (``eco/order_fix.patch``), laid out by 2.3's flow and
-settings. The outline, pins, pin order, macro places, region, bump sites, grade, modes and uncertainty are
-2.3's, and the interface text of the change is ``eco/order_spec.patch``.
+controller and the fill buffer let work through (``eco/order_fix.patch`` and
+``eco/order_drain_fix.patch``), laid out by 2.3's flow and settings. The outline, pins, pin order, macro
+places, region, bump sites, grade, modes and uncertainty are 2.3's, and the interface text of the
+change is ``eco/order_spec.patch``.
 
 The invalidate engine holds at most one running operation and one pending WAY_DISABLE flush. When a
 power-down drain starts, each of them is ahead of it if its command was accepted, or its write took
@@ -1028,6 +1029,16 @@ wait. The beats held in the fill buffer when the change takes effect are marked 
 moment, and the flush takes those marks when it starts, which is later when a command runs. In 2.2 the
 flush marked the beats held at its start, which were the beats accepted after the write during a walk,
 and the lookups accepted in the walk's last cycle ran ahead of it.
+
+The engine runs one operation at a time, so an operation ahead of the drain must never wait behind one
+that is behind it. A command that arrives during a running command or flush is not accepted until that
+finishes, and a pending flush starts in the first cycle in which the engine is idle, so the only cycle in
+which a command can take the engine from a pending flush is E+2, the flush's first cycle. A command
+accepted there normally goes first. If the drain also starts in E+2, the request having come in E+1, the
+flush is ahead of the drain and the command behind it, so the command would hold the engine until the
+clear while the clear waits for the flush. In that one cycle ``dc_ready`` is low, the flush runs, and the
+command is accepted after it and runs after the clear. With the request in E or earlier both are behind
+the drain, and with the request in E+2 or later both are ahead of it, so neither order needs the rule.
 
 A beat that the drain marks in its first cycle counts as ahead of it in that cycle too, so it keeps its
 slot. For example, with the block idle, a beat and a power-down request both in cycle r give the beat its
@@ -1058,7 +1069,8 @@ Besides sign-off, the project's own scripts check the following:
   isolation signal at every clamp enable, the clamp cells and their polarity, and the supplies; from 2.4
   on it reads the hand-off netlist and UPF and takes each cell's domain from the UPF's elements alone,
 * the directed tests of the order of drains, WAY_DISABLE flushes and beat slots (``make order-bench``),
-  each of which fails on 2.2's RTL,
+  each of which fails on 2.2's RTL, and the test of a command, a WAY_DISABLE change and a power-down
+  request within three cycles of each other, which also fails without ``eco/order_drain_fix.patch``,
 * utilization, keep-outs, pin sides, macro orientation, chains and routing layers against this plan,
 * the SLVT share (at most 35% of cells), port-register skew and insertion delay, and the outline,
 * in 2.1, the reach and cost of the spare cells on the final DEF and the final utilization against 2.0's
