@@ -2,15 +2,18 @@
 
 # order-bench runs every test in one run on the RTL copy in ORDER_SRC, the fixed release by default.
 # order-bench-on-2.2 runs each test alone on 2.2's copy, where each must fail with a FAIL line of its own.
+# order-bench-on-first-fix runs drain_race on 2.4 as it stood before the fix of the drain race, which must
+# fail there too.
 ORDER_DIR   := $(BUILD)/order
 ORDER_SRC   ?= $(BUILD)/fix/src
-ORDER_TESTS := drain_order drain_deadlock flush_order flush_status beat_slot
+ORDER_TESTS := drain_order drain_deadlock flush_order flush_status beat_slot drain_race
+ORDER_FIRST_FIX := $(BUILD)/fix_first
 
 order_run = $(SIM_RUN) $(SIM_GATE_OPTS) -I $(CHECKS_CASES) --top order_tb $(CHECKS_DIR)/cells.v \
 	$(CHECKS_CASES)/clock_gate_models.v $(1)/sim/fakeram7_64x256.sv $(addprefix $(1)/,$(RTL_FILES)) \
 	$(CHECKS_CASES)/order_tb.sv +test=$(2)
 
-.PHONY: order-bench order-bench-on-2.2
+.PHONY: order-bench order-bench-on-2.2 order-bench-on-first-fix
 
 order-bench: $(CHECKS_DIR)/cells.v
 	@test -d $(ORDER_SRC)/rtl || { echo "order-bench: no RTL in $(ORDER_SRC)/rtl"; exit 1; }
@@ -34,3 +37,12 @@ order-bench-on-2.2: $(LP_DESIGN) $(CHECKS_DIR)/cells.v
 	    grep -q "^BENCH FAIL" $$log || { echo "order-bench-on-2.2: $$test did not end in BENCH FAIL, see $$log"; exit 1; } ) || status=1; \
 	done; \
 	exit $$status
+
+order-bench-on-first-fix: $(CHECKS_DIR)/cells.v
+	@$(MAKE) --no-print-directory ar-src AR_DIR=$(ORDER_FIRST_FIX) \
+	  AR_EXTRA_PATCHES="eco/order_spec.patch eco/order_fix.patch" AR_FLOW_CONFIG=flow/config_fix.mk > /dev/null
+	@mkdir -p $(ORDER_DIR)/first_fix
+	@log=$(ORDER_DIR)/first_fix/drain_race.log; \
+	$(call check_fault,$(call order_run,$(ORDER_FIRST_FIX)/src,drain_race),$$log,order-bench-on-first-fix: drain_race); \
+	grep -q "^FAIL drain_race: " $$log || { echo "order-bench-on-first-fix: drain_race gave no FAIL line of its own, see $$log"; exit 1; }; \
+	grep -q "^BENCH FAIL" $$log || { echo "order-bench-on-first-fix: drain_race did not end in BENCH FAIL, see $$log"; exit 1; }

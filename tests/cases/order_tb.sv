@@ -1000,6 +1000,213 @@ module order_tb;
     end_test();
   endtask
 
+  // Test drain_race
+  // A change of WAY_DISABLE takes effect in E+1, with nothing in flight and no beat held. The power-down
+  // request rises in r and the command is first presented in p, each of them three cycles either side of
+  // E+1. L is a line of domain 1 in way 0 that the flush of the change removes.
+  // The rule for writes to WAY_DISABLE covers lookups and beats alone, so a command may be running at the
+  // write and the request may be up already, and no combination is left out. The bench sends no lookup or
+  // beat from the write until long after its B transfer.
+  localparam int RACE_SET = 26;
+
+  task automatic race_case(bit flush_all, int request_offset, int command_offset);
+    string       label;
+    line_t       line;
+    line_t       new_line;
+    logic [47:0] address;
+    logic [47:0] new_line_address;
+    logic [31:0] status;
+    int          edge_e;
+    int          edge_b;
+    int          planned;
+    int          r;
+    int          presented;
+    int          limit;
+    int          accepted;
+    int          flush_start;
+    int          rise;
+    int          done;
+    int          waited;
+    bit          ready_e2;
+    bit          low_expected;
+
+    line = random_line();
+    address = new_address(RACE_SET);
+    install(address, 4'd1, line, "L");
+    settle("the fill of L");
+    expect_lookup(address, 4'd1, 1'b1, line, "L before the write", "in way 0");
+    settle("the lookup of L");
+
+    // E is planned so that aclk_en is high in E-1.
+    planned = cycle + 4;
+    if ((aclk_en === 1'b1) != (((planned - 1 - cycle) % 2) == 0)) begin
+      planned++;
+    end
+    r = planned + 1 + request_offset;
+    presented = planned + 1 + command_offset;
+    limit = planned + WAIT_LIMIT;
+    label = $sformatf("%s, request %s, command presented %s", flush_all ? "flush-all" : "domain switch",
+                      relative(r, planned, "E"), relative(presented, planned, "E"));
+
+    // Write, request and command
+    // The command is held by hand up to the case's limit rather than with send_command, so that a hang is
+    // reported with its combination.
+    accepted = -1;
+    fork
+      begin
+        wait_until_cycle(planned - 1);
+        axi_write(WAY_DISABLE, 32'h80, edge_e);
+        axi_write_response(edge_b);
+      end
+      begin
+        wait_until_cycle(r);
+        pm_sw_off_req = 1'b1;
+      end
+      begin
+        wait_until_cycle(presented);
+        dc_op = flush_all;
+        dc_dom = 4'd2;
+        dc_valid = 1'b1;
+        while (dc_ready !== 1'b1 && cycle < limit) begin
+          @(negedge clk);
+        end
+        if (dc_ready === 1'b1) begin
+          accepted = cycle;
+          @(negedge clk);
+        end
+        dc_valid = 1'b0;
+      end
+      begin
+        wait_until_cycle(planned + 2);
+        ready_e2 = dc_ready === 1'b1;
+      end
+    join
+    if (edge_e != planned) begin
+      fail($sformatf("bench: %s: the write's transfer was at %0d, planned for %0d", label, edge_e, planned));
+      return;
+    end
+
+    wait_for_ack(limit, rise);
+    done = -1;
+    if (accepted >= 0) begin
+      wait_for_done(accepted, limit, done);
+    end
+    $display("drain_race: %s: accepted %s, pm_sw_off_ack %s, dc_done %s, dc_ready in E+2 %b", label,
+             relative(accepted, planned, "E"), relative(rise, planned, "E"), relative(done, planned, "E"), ready_e2);
+
+    // Hang
+    if (rise < 0 || accepted < 0 || done < 0) begin
+      fail($sformatf("%s: the block hangs, in E+%0d pm_sw_off_ack is %b, the command %s, fe_req_ready %b and dc_ready %b, expected the acknowledge, one dc_done and both ready again",
+                     label, cycle - planned, pm_sw_off_ack, accepted < 0 ? "was never accepted" :
+                     done < 0 ? $sformatf("accepted %s has no dc_done", relative(accepted, planned, "E")) :
+                     "is done", fe_req_ready, dc_ready));
+      return;
+    end
+
+    // Handshake
+    // The flush starts in E+2, or in the dc_done cycle of a command that runs or is taken then, and no
+    // command is accepted in the cycle after its start.
+    if (presented <= planned + 1 && accepted != presented) begin
+      fail($sformatf("%s: accepted %s, expected in the cycle it was presented", label,
+                     relative(accepted, planned, "E")));
+    end
+    if (presented == planned + 2) begin
+      if (r == planned + 1 && accepted <= planned + 2) begin
+        fail($sformatf("%s: accepted in E+2, expected after the flush, which goes first when the drain starts in E+2",
+                       label));
+      end
+      else if (r != planned + 1 && accepted != planned + 2) begin
+        fail($sformatf("%s: accepted %s, expected in E+2 ahead of the flush", label, relative(accepted, planned, "E")));
+      end
+    end
+    flush_start = (accepted <= planned + 2 && done >= planned + 2) ? done : planned + 2;
+    if (flush_start == planned + 2 && accepted == planned + 3) begin
+      fail($sformatf("%s: accepted in E+3, while the flush that started in E+2 runs", label));
+    end
+
+    // dc_ready in E+2
+    low_expected = r == planned + 1 || (accepted <= planned + 1 && done >= planned + 2);
+    if (ready_e2 == low_expected) begin
+      fail($sformatf("%s: dc_ready %s in E+2, expected %s%s", label, ready_e2 ? "high" : "low",
+                     low_expected ? "low" : "high", r == planned + 1 ? " with the drain starting in E+2" : ""));
+    end
+
+    // Clear against the command
+    if (accepted <= r && done >= rise) begin
+      fail($sformatf("%s: accepted %s, up to r, but dc_done %s is not before pm_sw_off_ack %s", label,
+                     relative(accepted, planned, "E"), relative(done, planned, "E"), relative(rise, planned, "E")));
+    end
+    else if (accepted > r && done < rise) begin
+      fail($sformatf("%s: accepted %s, after r, but dc_done %s comes before pm_sw_off_ack %s", label,
+                     relative(accepted, planned, "E"), relative(done, planned, "E"), relative(rise, planned, "E")));
+    end
+    // Up to E the change is not yet in effect in r, so with no command running the clear is due by r+16.
+    if (rise < r + 2) begin
+      fail($sformatf("%s: pm_sw_off_ack %s, expected r+2 or later", label, relative(rise, planned, "E")));
+    end
+    else if (r <= planned && (accepted > r || done < r) && rise > r + 17) begin
+      fail($sformatf("%s: pm_sw_off_ack in r+%0d with no command running in r, expected by r+17", label, rise - r));
+    end
+
+    // STATUS bit 2 and the ready outputs
+    status = 32'h4;
+    for (int attempt = 0; attempt < 40 && status[2] !== 1'b0; attempt++) begin
+      read_register(STATUS, status);
+    end
+    if (status[2] !== 1'b0) begin
+      fail($sformatf("%s: STATUS bit 2 still set in E+%0d, after the acknowledge and dc_done", label,
+                     cycle - planned));
+    end
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("%s: STATUS bit 0 clear with pm_sw_off_ack high", label));
+    end
+    waited = 0;
+    while (!(fe_req_ready === 1'b1 && dc_ready === 1'b1) && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (fe_req_ready !== 1'b1 || dc_ready !== 1'b1) begin
+      fail($sformatf("%s: fe_req_ready %b and dc_ready %b after the sequence, expected both high", label,
+                     fe_req_ready, dc_ready));
+    end
+
+    // Lookups after the sequence
+    // With the upper group off, N goes to way 0 again.
+    expect_lookup(address, 4'd1, 1'b0, line, {"L after ", label}, "(flushed)");
+    new_line = random_line();
+    new_line_address = new_address(RACE_SET);
+    install(new_line_address, 4'd1, new_line, "N");
+    settle("the fill of N");
+    expect_lookup(new_line_address, 4'd1, 1'b1, new_line, {"N after ", label}, "in way 0");
+    expect_register(occupancy(1), 1, "OCC[1]", {"(N alone) after ", label});
+
+    if (done_cycles.size() != 1) begin
+      fail($sformatf("%s: %0d dc_done pulses, expected exactly one", label, done_cycles.size()));
+    end
+  endtask
+
+  // The combination of the fault comes first for each command, so that a hang there leads the report.
+  task automatic test_drain_race();
+    int request_offset;
+    int command_offset;
+
+    begin_test("drain_race");
+    for (int command = 0; command < 2; command++) begin
+      for (int index = -1; index < 49; index++) begin
+        request_offset = index < 0 ? 0 : index / 7 - 3;
+        command_offset = index < 0 ? 1 : index % 7 - 3;
+        if (index >= 0 && request_offset == 0 && command_offset == 1) begin
+          continue;
+        end
+        if (command > 0 || index >= 0) begin
+          restart();
+        end
+        race_case(command == 1, request_offset, command_offset);
+      end
+    end
+    end_test();
+  endtask
+
   // Run
   initial begin
     string selected;
@@ -1025,6 +1232,10 @@ module order_tb;
     end
     if (selected == "all" || selected == "beat_slot") begin
       test_beat_slot();
+      known = 1'b1;
+    end
+    if (selected == "all" || selected == "drain_race") begin
+      test_drain_race();
       known = 1'b1;
     end
     if (!known) begin
