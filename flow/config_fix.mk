@@ -1,5 +1,5 @@
-# Layout settings of release 2.4: those of release 2.3, with the buffers at the clamps free to be sized and
-# the switched domain's cells named under u_wg_hi
+# Layout settings of release 2.4: those of release 2.3, with the buffers at the clamps free to be sized,
+# the switched domain's cells named under u_wg_hi and the spares' sizes taken from the data logic
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config_ar.mk
 
@@ -8,3 +8,6 @@ export CLAMP_BUFFERS_FREE = 1
 
 # Cells and nets on VDD_SW under u_wg_hi (domain_names.tcl, from spares.tcl)
 export DOMAIN_NAMES = 1
+
+# Spare sizes from cells that drive no clock net (spares.tcl)
+export SPARE_DATA_SIZES = 1

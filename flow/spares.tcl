@@ -30,10 +30,25 @@ set flop_radius [expr {[info exists ::env(SPARE_FLOP_RADIUS)] ? round($::env(SPA
 # Sizes barred from repair (xp and x1p) are left out, so that a fix never uses a cell the flow would not.
 set gate_kinds {inv INV buf BUF nand2 NAND2 nor2 NOR2 and2 AND2 or2 OR2 xor2 XOR2 aoi21 AOI21 oai21 OAI21 \
   ao21 AO21 oa21 OA21 ao22 AO22}
+# With SPARE_DATA_SIZES set (2.4's settings), cells that drive a clock net are not counted, since the
+# clock tree's BUFx12 would otherwise set the size of the data buffer once hold repair uses few buffers.
+set data_sizes [expr {[info exists ::env(SPARE_DATA_SIZES)] && $::env(SPARE_DATA_SIZES)}]
 set uses [dict create]
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^([A-Z0-9]+)x[0-9]+f?_ASAP7_75t_L$} $name -> function]} {
+  if {![regexp {^([A-Z0-9]+)x[0-9]+f?_ASAP7_75t_L$} $name -> function]} {
+    continue
+  }
+  set drives_clock 0
+  if {$data_sizes} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set drives_clock 1
+      }
+    }
+  }
+  if {!$drives_clock} {
     dict incr uses $name
   }
 }
