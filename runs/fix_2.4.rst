@@ -2,10 +2,13 @@ Release 2.4: order of drains and flushes
 ========================================
 
 Release 2.4 mends three faults of 2.2's RTL, which 2.3 keeps, and a hand-off UPF that did not describe
-the hand-off netlist (review rows OR-1 to OR-4). The RTL change is ``eco/order_fix.patch`` on top of
-2.2's patches, with its interface text in ``eco/order_spec.patch``, and the layout is 2.3's flow with two
-settings of its own (``flow/config_fix.mk``). The figures below come from the working build of commit
-``4040da7`` (``make fix``) and ``make fix-signoff SIGNOFF_ARGS=--record`` on it; there is no release run.
+the hand-off netlist (review rows OR-1 to OR-4), and a fourth fault of order that its own first RTL had
+(row OR-5). The RTL change is ``eco/order_fix.patch`` with ``eco/order_drain_fix.patch`` on top of 2.2's
+patches, with its interface text in ``eco/order_spec.patch``, and the layout is 2.3's flow with three
+settings of its own (``flow/config_fix.mk``). The sections up to Layout describe the first RTL and its
+working build of commit ``4040da7``; the section "The drain race" and those after it describe the
+present working build of commit ``df56b2b`` (``make fix``, ``make fix-signoff SIGNOFF_ARGS=--record``).
+There is no release run.
 
 The faults on 2.2's RTL
 -----------------------
@@ -155,18 +158,158 @@ on RTL and netlist, power-down on the final netlist, clamps (530 of 530), the UP
    FAIL a. PD_SW members: module instances none; elements {u_wg_hi} hold 0 cells ... 4273 cells whose
         domain's supplies differ from theirs in the DEF                  (flat netlist, present UPF)
 
+The drain race
+--------------
+
+After the first working build, one order of inputs still hung the block (review row OR-5): with nothing
+in flight, a WAY_DISABLE change taking effect in E+1, ``pm_sw_off_req`` raised in E+1 (r = E+1) and a
+domain command presented in E+2. The flush of the change was pending from E+2 and would have started
+there, but a command handshake in the flush's first cycle goes first, so the command took the engine.
+Its handshake came after r, so it was behind the drain and waited in its drain state for the clear. The
+clear waited for the flush, which was ahead of the drain (``pending_behind`` was loaded in E+1, before
+the drain ran), and the flush can start only from an idle engine. The new test ``drain_race`` in
+``tests/cases/order_tb.sv`` shows it on the first RTL of 2.4 (``make order-bench-on-first-fix``, which
+applies every patch of 2.4 but ``eco/order_drain_fix.patch``):
+
+.. code-block:: text
+
+   drain_race: domain switch, request in E+1, command presented in E+2: accepted in E+2,
+        pm_sw_off_ack never, dc_done never, dc_ready in E+2 1
+   drain_race: flush-all, request in E+1, command presented in E+2: accepted in E+2,
+        pm_sw_off_ack never, dc_done never, dc_ready in E+2 1
+   FAIL drain_race: domain switch, request in E+1, command presented in E+2: the block hangs, in E+400
+        pm_sw_off_ack is 0, the command accepted in E+2 has no dc_done, fe_req_ready 0 and dc_ready 0,
+        expected the acknowledge, one dc_done and both ready again (8 errors in all)
+
+Two rules could end it: the command never passes a flush that the drain waits for, or the clear stops
+waiting for a flush that a command behind the drain has passed. The second would let the clear come
+before the flush of a change made up to r, against the Power handshake's step 2, so we took the first.
+The engine holds one operation at a time and a pending flush starts in its first idle cycle, so E+2 is
+the only cycle in which a command can take the engine from a pending flush. With the request in E or
+earlier the change and the command are both behind the drain, and with it in E+2 or later both are
+ahead of it, so only r = E+1 needs the rule. ``eco/order_drain_fix.patch`` keeps ``dc_ready`` low in E+2
+when the drain starts in E+2 (``flush_open & power_drain_next & ~power_draining`` in the cycle before),
+and an assertion holds that no command is accepted while a flush ahead of a running drain is pending.
+The interface text states the rule once, in Domain commands. On the fixed RTL the same cases end as the
+text gives:
+
+.. code-block:: text
+
+   drain_race: domain switch, request in E+1, command presented in E+2: accepted in E+5,
+        pm_sw_off_ack in E+5, dc_done in E+75, dc_ready in E+2 0
+   drain_race: flush-all, request in E+1, command presented in E+2: accepted in E+5,
+        pm_sw_off_ack in E+5, dc_done in E+7, dc_ready in E+2 0
+   drain_race: domain switch, request in E+2, command presented in E+2: accepted in E+2,
+        pm_sw_off_ack in E+75, dc_done in E+72, dc_ready in E+2 1
+
+``drain_race`` runs both commands with the request and the command's first cycle each at E-2 to E+4
+(98 cases) and checks, within the bench's wait limit, the acknowledge, one ``dc_done``, the handshake
+cycle, ``dc_ready`` in E+2, the command's ``dc_done`` against the acknowledge, STATUS bit 2 clearing, and
+lookups and an install afterwards. ``make order-bench`` passes 6 of 6 tests on the fixed RTL; on the
+first RTL ``drain_race`` fails 8 checks (the two hangs, and ``dc_ready`` high in E+2 with r = E+1 in six
+other cases), and on 2.2 it fails 25. The locked bench at 833 ps passes 15 of 15 and the ECO 1 corner
+bench 370 of 370 on the fixed RTL.
+
+Layout of the drain fix
+-----------------------
+
+The fix changes two RTL files, so 2.4 went through the whole flow again with its settings. The first
+layout (``2bf1cb5``) passed sign-off (30 passed, setup +54.2 ps, hold +2.7 ps), but ``make fix-checks``
+failed its spare check:
+
+.. code-block:: text
+
+   spares: buf takes BUFx12_ASAP7_75t_L, used 2962 times
+   spares: 1097 cells (6 clamps and 6 cells beside them), 124.630 um^2
+   FAIL cost: spares take 124.630 um^2, over the budget of 124.615 um^2 by 0.015
+
+The spare stage gives each gate kind the size that the layout uses most. With only 1,039 hold buffers
+left, the clock tree's BUFx12 outnumbered every data buffer, so each of the 68 clusters got two BUFx12
+as its plain buffers (2.2, with 23,300 hold buffers, took BUFx2). A spare buffer stands in for a data
+cell in a metal fix, each cluster already holds a BUFx4 for drive, and the clock has spare buffers of
+its own, so 2.4's settings add ``SPARE_DATA_SIZES``: cells that drive a clock net are left out of the
+count. The buffer is then BUFx2 (2,170 uses), and the spares take 113.724 um2 in the same 68 clusters
+(15 in PD_SW). Every logic cell has a spare of each gate kind within 24.6 um, and every spare flop and
+clock gate stands within 48.4 um of a free-running leaf. The spares are 1.020% of the standard-cell
+area, since 2.4 has fewer cells than 2.2 (0.894%): the budget since 2.2 is 2.1's 124.6 um2, and 2.1's
+rule of at most 1% is no longer met. 2.2 and 2.3 leave the setting unset.
+
+.. list-table:: Sign-off of 2.4's layouts
+   :header-rows: 1
+
+   * - figure
+     - first RTL (``4040da7``)
+     - drain fix, working build (``df56b2b``)
+   * - verdict
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
+   * - synthesized cells
+     - 49,131
+     - 48,978
+   * - standard-cell area (goal at most 12,000 um2)
+     - 10,923.1 um2
+     - 11,151.7 um2
+   * - logic power (goal at most 20.0 mW), in all
+     - 19.04 mW, 102.95 mW
+     - 19.64 mW, 103.54 mW
+   * - setup at SS; router's final report
+     - +43.0 ps; +23.4 ps
+     - +54.3 ps; +36.9 ps
+   * - hold at FF; router's final report
+     - +1.9 ps (``fl_uops[310]``); +9.9 ps
+     - +4.0 ps (``fl_uops[314]`` into ``u_fill.entry_uops[314]``); +10.0 ps
+   * - port skew, ``scan_shift`` and ``func``
+     - 30.6 ps, 16.8 ps
+     - 22.4 ps, 22.2 ps
+   * - clock skew (sign-off's figure)
+     - 58.1 ps
+     - 40.4 ps
+   * - static drop, VDD / VDD_SW / VSS
+     - 0.98 / 0.99 / 1.45%
+     - 1.00 / 1.00 / 1.46%
+   * - hold buffers (``make fix-hold-repair``)
+     - 1,639, 132.4 um2
+     - 1,039, 90.2 um2
+   * - spares
+     - within budget (area not recorded)
+     - 113.724 um2, 68 clusters
+   * - leakage of the final netlist, TT / SS; SLVT cells
+     - 132.3 / 1,180.0 uW; 2,401
+     - 124.0 / 1,167.2 uW; 715 (1.2%), which leak 9.4 uW more at TT than as LVT
+   * - mutants; coverage of lines and branches
+     - 28 of 30, 20 of 20; 100%
+     - 28 of 30, 20 of 20 (the same two survivors); 100%, 632 lines and 244 branches
+   * - LVS; DRC
+     - 0 of 64,068 nets open; 0 on 141 windows
+     - 0 of 64,536 nets open, 0 shorts; 0 on 141 windows (one draw)
+
+No change in the flow aimed at skew or hold. The port and clock skew of the working build are within
+2.2's 25.7 ps and 45.5 ps, and its hold at FF is still short of 2.2's +7.8 ps. Sign-off's equivalence
+proves the final netlist equal to 2.4's RTL, the frozen check finds 0 changes of pins, pin order and
+outline against 2.2's final DEF, and ``make fix-equiv`` and ``make fix-handoff-equiv`` pass.
+``make fix-handoff`` writes the 17 views (``runs/handoff_manifest_2.4.tsv``), with 4,080 cells in
+``larkana_uoc_wg_hi``; ``check-views`` passes 35 items and reads the netlist back with 59,782 instances
+and 64,533 nets, as the flat one. ``make fix-checks`` passes 53 items of the floorplan check and every
+other check (scan shift of 18 chains in 2,314 cycles, four-state reset, power-down on the final netlist,
+clamps 530 of 530, the strict UPF check 4 of 4, targets, routed gates, spares), each with its run on a
+bad input. ``make fix-early`` passes.
+
 What is missed or not checked
 -----------------------------
 
-- Hold at FF is +1.9 ps and port skew in ``scan_shift`` 30.6 ps, both under sign-off's limits but short
-  of 2.3's aims (at least 2.2's +7.8 ps and at most its 25.7 ps), and clock skew is 58.1 ps against 2.2's
-  45.5 ps. The worst hold is again a ``fl_uops`` input captured straight into the fill entries, where the
-  router reads about 8 ps more than sign-off. Listed in ``signoff/pending`` (rows fix-hold and fix-skew);
-  no attempt was made on them for 2.4.
+- Hold at FF is +4.0 ps on the working build, under sign-off's limit but short of 2.3's aim of at least
+  2.2's +7.8 ps. The worst hold is again a ``fl_uops`` input captured straight into the fill entries,
+  where the router reads about 6 ps more than sign-off. Listed in ``signoff/pending`` (row fix-hold); no
+  attempt was made on it for 2.4.
 - No release run of 2.4, and one DRC draw (141 of 704 windows).
-- Repair took SLVT for 2,401 cells (2.3: 895), which leak 26.3 uW more at TT than the same cells in LVT.
+- The spares take 1.020% of the standard-cell area, within their budget of 124.6 um2 but above 2.1's
+  rule of 1%, which the budget replaced from 2.2 on.
+- That no order of a WAY_DISABLE change, a power-down request and a domain command can hang the block
+  rests on the reasoning above and on ``drain_race``, which covers the three within three cycles of each
+  other with nothing else in flight. No model check or formal proof of it was made, and no case with
+  beats or lookups in flight at the same time was run for it.
 - The hand-off UPF has been read only by the project's check; no UPF-aware tool here read it. IEEE 1801
   has no clamp value for a gate with an enable, so the clamp value 0 follows from the cell's function,
   which the check computes from Liberty.
-- The mutants' draw did not fall on the new logic, and the locked bench has no case of the three faults;
+- The mutants' draw did not fall on the new logic, and the locked bench has no case of the four faults;
   the order bench is the only test of them.

@@ -55,3 +55,5 @@ ar_lead30,build/ar/synth 49206 cells (LVT; 219 clock gates),4_cts,,,,,,,2.3 tria
 ar_048a529,build/ar/synth 49206 cells (LVT; 219 clock gates; sign-off counts 49188),6_final,39.8,0,5.5,,0,39191,2.3 working build: make ar-signoff --record; SIGNOFF PASS 30 passed; cell_area_um2 10941 (goal 12000); logic power 19.155 mW (goal 20.0) and 103.06 mW in all; 2123 hold buffers (171.4 um2); port skew 40.3 ps (40.1 ps in func); IR 0.98% VDD 1.05% VDD_SW 1.45% VSS; DRC clean on 141 of 704 windows; not a release run
 fix_first,build/fix/synth 49131 cells (LVT; 219 clock gates),6_final,-3.7,-3.7,10.1,,0,,2.4 first layout (ed6bbdf, 2.3's settings): router's final report -3.7 ps at scan_out[16] behind the dont-touch BUFx2 port buffer of u_clamp; check-routed failed; sign-off stopped during DRC after slack 54 of 54 passed
 fix_4040da7,build/fix/synth 49131 cells (LVT; 219 clock gates; sign-off counts 49013),6_final,43.0,0,1.9,,0,10923,2.4 working build (CLAMP_BUFFERS_FREE and DOMAIN_NAMES): router's final +23.4/+9.9 ps; make fix-signoff --record SIGNOFF PASS 30 passed; logic power 19.04 mW; 1639 hold buffers (132.4 um2); port skew 30.6 ps (16.8 ps in func); clock skew 58.1 ps; IR 0.98/0.99/1.45%; DRC clean on 141 windows; not a release run
+fix_2bf1cb5,build/fix/synth 48978 cells (LVT; 219 clock gates),6_final,54.2,0,2.7,,0,11163,2.4 with the drain fix (eco/order_drain_fix.patch): router's final +39.9 ps setup; make fix-signoff --record SIGNOFF PASS 30 passed; logic power 19.64 mW; 1039 hold buffers (90.2 um2); port skew 22.3 ps; clock skew 41.0 ps; make fix-checks failed check-spares: 124.630 um2 of spares against 124.615 (each cluster's buffer took BUFx12 from the clock tree's count); not kept
+fix_df56b2b,build/fix/synth 48978 cells (LVT; 219 clock gates),6_final,54.3,0,4.0,,0,11152,2.4 working build (SPARE_DATA_SIZES): router's final +36.9/+10.0 ps; make fix-signoff --record SIGNOFF PASS 30 passed; logic power 19.64 mW; 1039 hold buffers (90.2 um2); spares 113.724 um2; port skew 22.4 ps (22.2 ps in func); clock skew 40.4 ps; IR 1.00/1.00/1.46%; DRC clean on 141 windows; make fix-checks passed; not a release run

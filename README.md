@@ -11,9 +11,10 @@ respin of its base layers: a functional fix (ECO 2) and spare cells for later fi
 Release 2.2 is 2.1 rebuilt from RTL with clock gates by structure, which cut the logic's power on the
 peak workload from 42.7 mW to 19.2 mW with the same function cycle for cycle. Release 2.3, in progress, is
 2.2 rebuilt from the same RTL with its hold repair brought down from 23,300 buffers to about 2,100.
-Release 2.4, in progress, is 2.3's flow on 2.2's RTL with three faults of order mended (a power-down
+Release 2.4, in progress, is 2.3's flow on 2.2's RTL with four faults of order mended (a power-down
 that could hang behind a command, a WAY_DISABLE change whose flush let later traffic run first, a beat
-slot lost to a power-down request) and a hand-off netlist and UPF that name the same switched domain.
+slot lost to a power-down request, a command that could pass the flush that a starting power-down waits
+for) and a hand-off netlist and UPF that name the same switched domain.
 
 ![Routed layout of release 2.0](runs/routed_1g2.png)
 
@@ -116,23 +117,24 @@ run (record in `runs/area_2.3.rst`).
 
 Release 2.4 is held to the targets of 2.3 and to those below; its column is from `make fix-signoff
 SIGNOFF_ARGS=--record`, `make fix-checks` and `make fix-handoff` on the working build of commit
-`4040da7`, not from a release run (record in `runs/fix_2.4.rst`).
+`df56b2b`, not from a release run (record in `runs/fix_2.4.rst`).
 
 | target (2.4) | required | 2.3, working build | 2.4, working build |
 |---|---|---|---|
 | sign-off, modes `func`, `func_sw_off`, `scan_shift` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed, 4 not applicable |
-| order of a power-down drain, a WAY_DISABLE flush and a beat's slot | as "Larkana-UOC interface" of 2.4, sections Flow control, Domain commands, Where requests meet, Register timing, Power handshake | 5 of 5 order tests fail (one hangs) | 5 of 5 pass (`make order-bench`); the locked bench 15 of 15, the ECO 1 corner bench 370 of 370 |
-| hand-off netlist and UPF | PD_SW names the instance that holds every cell on VDD_SW; the clamp cell declared | flat netlist; PD_SW names no instance | `u_wg_hi` kept as module `larkana_uoc_wg_hi` (4,273 cells), clamp cell declared; strict UPF check 4 of 4, fails on the flat pair; hand-off netlist equivalent to the RTL |
-| standard-cell area | at most 12,000 um2 | 10,941.4 um2 | 10,923.1 um2 |
-| logic power on the workload | at most 20.0 mW, macros at least 82.28 mW | 19.16 mW | 19.04 mW, macros 83.90 mW (102.95 mW in all) |
-| hold buffers | at most 900 um2 | 2,123, 171.4 um2 | 1,639, 132.4 um2 |
-| setup at SS | beside 2.2's +40.1 ps | +39.8 ps | +43.0 ps |
-| hold at FF | at least 2.2's +7.8 ps | +5.5 ps (missed) | +1.9 ps, `fl_uops[310]` into the fill entries (missed, `signoff/pending` row fix-hold) |
-| port and clock skew | at most 2.2's 25.7 ps and 45.5 ps | port 40.3 ps, clock 61.9 ps (missed) | port 30.6 ps in `scan_shift`, 16.8 ps in `func`; clock 58.1 ps (missed, row fix-skew) |
-| static IR drop, VDD / VDD_SW / VSS | at most 2.4%, VSS at most 2.06% | 0.98% / 1.05% / 1.45% | 0.98% / 0.99% / 1.45% |
+| order of a power-down drain, a WAY_DISABLE flush and a beat's slot | as "Larkana-UOC interface" of 2.4, sections Flow control, Domain commands, Where requests meet, Register timing, Power handshake | 6 of 6 order tests fail (one hangs) | 6 of 6 pass (`make order-bench`), among them drain_race, 98 cases of a command, a WAY_DISABLE change and a power-down request within three cycles, which hangs without `eco/order_drain_fix.patch`; the locked bench 15 of 15, the ECO 1 corner bench 370 of 370 |
+| hand-off netlist and UPF | PD_SW names the instance that holds every cell on VDD_SW; the clamp cell declared | flat netlist; PD_SW names no instance | `u_wg_hi` kept as module `larkana_uoc_wg_hi` (4,080 cells), clamp cell declared; strict UPF check 4 of 4, fails on the flat pair; hand-off netlist equivalent to the RTL |
+| standard-cell area | at most 12,000 um2 | 10,941.4 um2 | 11,151.7 um2 |
+| logic power on the workload | at most 20.0 mW, macros at least 82.28 mW | 19.16 mW | 19.64 mW, macros 83.90 mW (103.54 mW in all) |
+| hold buffers | at most 900 um2 | 2,123, 171.4 um2 | 1,039, 90.2 um2 |
+| setup at SS | beside 2.2's +40.1 ps | +39.8 ps | +54.3 ps |
+| hold at FF | at least 2.2's +7.8 ps | +5.5 ps (missed) | +4.0 ps, `fl_uops[314]` into the fill entries (missed, `signoff/pending` row fix-hold) |
+| port and clock skew | at most 2.2's 25.7 ps and 45.5 ps | port 40.3 ps, clock 61.9 ps (missed) | port 22.4 ps in `scan_shift`, 22.2 ps in `func`; clock 40.4 ps |
+| static IR drop, VDD / VDD_SW / VSS | at most 2.4%, VSS at most 2.06% | 0.98% / 1.05% / 1.45% | 1.00% / 1.00% / 1.46% |
 | drop-in | pins, pin order and outline of 2.2 | 0 changes | 0 changes against 2.2's final DEF |
-| leakage of the final netlist, TT / SS | reported | 118.4 / 1,106.2 uW, SLVT 895 cells | 132.3 / 1,180.0 uW, SLVT 2,401 cells (4.0%) |
-| DRC, LVS, mutants, coverage | as every release | | 0 violations on 141 windows (one draw); 0 opens of 64,068 nets; 28 of 30 and 20 of 20; 100% of lines and branches |
+| spares | 2.2's kinds and reach, at most 124.6 um2 | 107.9 um2, 65 clusters | 113.7 um2 (1.020% of the cells' area), 68 clusters, the gates' sizes taken from cells that drive no clock net |
+| leakage of the final netlist, TT / SS | reported | 118.4 / 1,106.2 uW, SLVT 895 cells | 124.0 / 1,167.2 uW, SLVT 715 cells (1.2%) |
+| DRC, LVS, mutants, coverage | as every release | | 0 violations on 141 windows (one draw); 0 opens of 64,536 nets; 28 of 30 and 20 of 20; 100% of lines and branches |
 
 The DRC deck of this kit runs on sample windows of the die, a fifth of them in each run, weighted toward
 the windows with more wires; for 1.1 the release run and two further draws together checked 263 of the
@@ -151,17 +153,23 @@ build folder: 1.1 and 2.0 apply `eco1_test.patch` and `eco1_fix.patch`, 2.1 adds
 every release builds from one checkout.
 
 Release 2.4 is in progress and not released: it has no release run. It is 2.2's RTL with
-`eco/order_fix.patch`, and its specification is that of 2.3 with `eco/order_spec.patch`. The power-down
+`eco/order_fix.patch` and `eco/order_drain_fix.patch`, and its specification is that of 2.3 with
+`eco/order_spec.patch`. The power-down
 drain waits only for the command and the WAY_DISABLE flush that came up to its request, and those that
 come while it runs wait for its clear; a WAY_DISABLE change holds lookups and beats, and shows in STATUS
-bit 2, from E+2 until its flush is done; a beat marked in the drain's first cycle keeps its slot
-(`doc/plan.rst`, section Release 2.4, review rows OR-1 to OR-4). `tests/cases/order_tb.sv` tests each
-fault (`make order-bench`, and `make order-bench-on-2.2`, where every test must fail). `make fix` lays it
-out with 2.3's rules (`flow/fix.mk` runs those of `flow/ar.mk` with 2.4's names) and two settings of
-its own (`flow/config_fix.mk`): the buffers of the clamps may be sized, and the switched domain's cells
-and nets are named under `u_wg_hi`. Its hand-off netlist keeps `u_wg_hi` as a module holding every cell
+bit 2, from E+2 until its flush is done; a beat marked in the drain's first cycle keeps its slot;
+`dc_ready` is low in E+2 when a drain starts then, so that a command never passes the flush that the
+drain waits for (`doc/plan.rst`, section Release 2.4, review rows OR-1 to OR-5).
+`tests/cases/order_tb.sv` tests each fault (`make order-bench`, `make order-bench-on-2.2`, where every
+test must fail, and `make order-bench-on-first-fix`, where drain_race must fail on 2.4 without
+`eco/order_drain_fix.patch`). `make fix` lays it
+out with 2.3's rules (`flow/fix.mk` runs those of `flow/ar.mk` with 2.4's names) and three settings of
+its own (`flow/config_fix.mk`): the buffers of the clamps may be sized, the switched domain's cells
+and nets are named under `u_wg_hi`, and the spares take their sizes from cells that drive no clock net. Its hand-off netlist keeps `u_wg_hi` as a module holding every cell
 on VDD_SW, and its hand-off UPF, `upf/larkana_uoc_handoff.upf`, declares the clamp cell
-(`runs/handoff_manifest_2.4.tsv`). The design commit of the working build is `4040da7`.
+(`runs/handoff_manifest_2.4.tsv`). The design commit of the working build is `df56b2b`; the first
+working build, `4040da7`, had the RTL without `eco/order_drain_fix.patch`. No ECO or metal-only script
+was made for 2.4, since each change went through the whole flow.
 
 Release 2.3 is in progress and not released: its release run passed (`make release-2.3` on `b57b4fd`),
 and two of its aims stay open. It is 2.2 built again from
@@ -276,9 +284,13 @@ new timing exception was needed. `tb/pending` holds no row of the project's, and
 row of a project's own check, the ECO 1 corner bench (EC-2 below), which no sign-off check reads.
 
 Open or not checked, with the reason:
-- Release 2.4 is not released: it has no release run and one DRC draw. Its hold at FF (+1.9 ps) and its
-  port and clock skew (30.6 ps, 58.1 ps) miss 2.3's aims as 2.3 does (`signoff/pending` rows fix-hold
-  and fix-skew); no attempt was made on them for 2.4. Its hand-off UPF has been read only by the
+- Release 2.4 is not released: it has no release run and one DRC draw. Its hold at FF (+4.0 ps) misses
+  2.3's aim of 2.2's +7.8 ps (`signoff/pending` row fix-hold); no attempt was made on it for 2.4. Its
+  port and clock skew (22.4 ps, 40.4 ps) are within 2.2's, with no change aimed at them. Its spares are
+  1.020% of the cells' area, within their budget of 124.6 um2 but above 2.1's rule of 1%. That no order
+  of a WAY_DISABLE change, a power-down request and a command can hang the block rests on the reasoning
+  in `doc/plan.rst` and on drain_race, which covers the three within three cycles with nothing else in
+  flight; no model check or proof of it was made. Its hand-off UPF has been read only by the
   project's check, and IEEE 1801 gives no clamp value for a gate with an enable, so the check takes the
   value from the cell's Liberty function. Releases up to 2.3 keep their flat hand-off netlist and the
   UPF that names no instance of it.
@@ -419,7 +431,7 @@ Other targets:
 | `make ar`, `make ar-synth`, `make ar-routed` | release 2.3 (in progress): 2.2's sources in a copy of their own, their synthesis and the layout with less hold repair, with its DEF, GDS and netlist in `build/ar/final/` |
 | `make ar-src-check`, `ar-equiv`, `ar-early`, `ar-checks`, `ar-handoff`, `ar-signoff` | 2.3's sources against 2.2's, equivalence, early check, own checks, hand-off views and sign-off of 2.3's layout |
 | `make fix`, `fix-signoff`, `fix-checks`, `fix-handoff`, `fix-handoff-equiv`, and every other `fix-` target | release 2.4 (in progress): the rules of 2.3 with 2.4's sources, settings and names, in `build/fix/` |
-| `make order-bench`, `order-bench-on-2.2` | the order tests on 2.4's RTL, and on 2.2's, where each must fail |
+| `make order-bench`, `order-bench-on-2.2`, `order-bench-on-first-fix` | the order tests on 2.4's RTL, on 2.2's, where each must fail, and drain_race on 2.4 without the drain fix, where it must fail |
 | `make release-2.3`, `ar-corners`, `ar-leakage` | the release run of 2.3: the rebuild of 1.0 to 2.2 against their manifests, then 2.3's benches, views, checks, leakage and sign-off |
 | `make ar-hold-repair`, `ar-crossings`, `ar-picture` | hold buffers by class and stage with every endpoint's hold slack (2.2's with `HOLD_RESULTS` and `HOLD_FINAL`), skew by gate crossing, and the picture |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
@@ -440,7 +452,7 @@ step. `build/` is meant to be a link to a cache folder; CI makes it a plain fold
 | `model/` | the reference model and the protocol models |
 | `tb/` | the self-checking top-level testbench |
 | `tests/cases/` | unit testbenches and the project's own checks |
-| `eco/` | the patches of release 1.1, which 2.0 to 2.2 apply too, those of ECO 2 in 2.1 and 2.2 (the settled specification, with the model and test for 1.1, and the RTL fix), the clock gates of 2.2, and the order fix of 2.4 with its interface text |
+| `eco/` | the patches of release 1.1, which 2.0 to 2.2 apply too, those of ECO 2 in 2.1 and 2.2 (the settled specification, with the model and test for 1.1, and the RTL fix), the clock gates of 2.2, and the order fixes of 2.4 with their interface text |
 | `constraints/` | SDC by clock, interface and mode, the grades' periods and budgets, and the 1.2 GHz grade's modes |
 | `flow/` | floorplan, power grid, scan, clock tree, ECO and hand-off scripts and settings, the 1.2 GHz grade's settings and pins, and the respin of 2.1 (ECO 2, spares, metal-only dry run) |
 | `upf/` | the power intent, and the hand-off UPF of 2.4 with the clamp cell declared |
