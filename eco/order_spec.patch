@@ -49,12 +49,12 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 -as a flush-all accepted in that cycle, without ``dc_done``. A command whose handshake falls in that cycle
 -goes first.
 +as a flush-all accepted in that cycle, without ``dc_done``. A command whose handshake falls in E+2 goes
-+first, unless a power-down drain starts in E+2, that is with ``pm_sw_off_req`` raised in E+1 (see
-+`Power handshake`_). Then ``dc_ready`` is low in E+2 and the flush goes first, because the drain waits
-+for the flush and a command accepted after r waits for the drain. For example, with the change taking
-+effect in E+1 and ``pm_sw_off_req`` rising in E+1, a command presented from E+2 on is accepted after
-+the flush, and it runs after the clear of ways 4-7. With the request in E+2 or later the command goes
-+first, and it is ahead of the drain.
++first, unless a power-down drain starts in E+2, as it does when ``pm_sw_off_req`` rises in E+1 with the
++upper group on (see `Power handshake`_). Then ``dc_ready`` is low in E+2 and the flush goes first,
++because the drain waits for the flush and a command accepted after r waits for the drain. For example,
++with the change taking effect in E+1 and ``pm_sw_off_req`` rising in E+1, a command presented from E+2
++on is accepted after the flush, and it runs after the clear of ways 4-7. With the request in E+2 or
++later the command goes first, and it is ahead of the drain.
  
  Neither command touches the pseudo-LRU state or the counters.
  
