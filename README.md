@@ -356,10 +356,11 @@ Open or not checked, with the reason:
   `runs/eco2.rst`. Reach is measured in a straight line from centre to centre. 2.2's dry run used two
   spare flops on free-running leaves and two spare inverters; it was not timed by sign-off's timing group,
   and no spare clock buffer, clock gate or clamp of 2.2 was used.
-- CI builds two layouts since 2.4: a dry run of `.ci/run` on a fresh clone of `b57b4fd` with an empty
-  HOME and environment passed 45 steps, 0 failed, in 34.5 minutes, beside the release run of 2.3 and
+- CI builds two layouts since 2.4: a dry run of `.ci/run` on a fresh clone of `a20bafe` with an empty
+  HOME and environment passed 46 steps, 0 failed, in 22.1 minutes on an otherwise idle machine. One on
+  `b57b4fd` passed 45 steps, 0 failed, in 34.5 minutes, beside the release run of 2.3 and
   four DRC draws on the same machine (build folder 13 GB), so it runs past the aim of 30 minutes when the
-  machine is shared; it was not timed alone. CI now checks for 20 GB free. Before 2.4: a dry run of
+  machine is shared. CI now checks for 20 GB free. Before 2.4: a dry run of
   `.ci/run` on a fresh clone of `eea5390`, which builds 2.3's
   layout, passed 31 steps in 13.5 minutes with an empty HOME and environment, beside a sign-off run of 2.3
   (build folder 6.6 GB), and one on `0d64f24` passed 31 steps in 14.7 minutes. Before them, a dry run of `.ci/run` on a fresh clone of `d76d404` (the records of 2.2's
