@@ -281,7 +281,7 @@ rule of at most 1% is no longer met. 2.2 and 2.3 leave the setting unset.
      - 28 of 30, 20 of 20 (the same two survivors); 100%, 632 lines and 244 branches
    * - LVS; DRC
      - 0 of 64,068 nets open; 0 on 141 windows
-     - 0 of 64,536 nets open, 0 shorts; 0 on 141 windows (one draw)
+     - 0 of 64,536 nets open, 0 shorts; 0 on 280 of 704 windows (four draws)
 
 No change in the flow aimed at skew or hold. The port and clock skew of the working build are within
 2.2's 25.7 ps and 45.5 ps, and its hold at FF is still short of 2.2's +7.8 ps. Sign-off's equivalence
@@ -292,7 +292,9 @@ outline against 2.2's final DEF, and ``make fix-equiv`` and ``make fix-handoff-e
 and 64,533 nets, as the flat one. ``make fix-checks`` passes 53 items of the floorplan check and every
 other check (scan shift of 18 chains in 2,314 cycles, four-state reset, power-down on the final netlist,
 clamps 530 of 530, the strict UPF check 4 of 4, targets, routed gates, spares), each with its run on a
-bad input. ``make fix-early`` passes.
+bad input. ``make fix-early`` passes. Three further DRC draws on the same GDS (``signoff run --only drc
+--seed 1`` to ``--seed 3``) found no violation, and with sign-off's own draw checked 280 of the 704
+windows (39.8%, ``runs/drc_windows_2.4.csv``).
 
 What is missed or not checked
 -----------------------------
@@ -301,7 +303,8 @@ What is missed or not checked
   2.2's +7.8 ps. The worst hold is again a ``fl_uops`` input captured straight into the fill entries,
   where the router reads about 6 ps more than sign-off. Listed in ``signoff/pending`` (row fix-hold); no
   attempt was made on it for 2.4.
-- No release run of 2.4, and one DRC draw (141 of 704 windows).
+- No release run of 2.4. Four DRC draws checked 280 of the 704 windows; the rest of the die was not
+  checked.
 - The spares take 1.020% of the standard-cell area, within their budget of 124.6 um2 but above 2.1's
   rule of 1%, which the budget replaced from 2.2 on.
 - That no order of a WAY_DISABLE change, a power-down request and a domain command can hang the block

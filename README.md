@@ -134,7 +134,7 @@ SIGNOFF_ARGS=--record`, `make fix-checks` and `make fix-handoff` on the working 
 | drop-in | pins, pin order and outline of 2.2 | 0 changes | 0 changes against 2.2's final DEF |
 | spares | 2.2's kinds and reach, at most 124.6 um2 | 107.9 um2, 65 clusters | 113.7 um2 (1.020% of the cells' area), 68 clusters, the gates' sizes taken from cells that drive no clock net |
 | leakage of the final netlist, TT / SS | reported | 118.4 / 1,106.2 uW, SLVT 895 cells | 124.0 / 1,167.2 uW, SLVT 715 cells (1.2%) |
-| DRC, LVS, mutants, coverage | as every release | | 0 violations on 141 windows (one draw); 0 opens of 64,536 nets; 28 of 30 and 20 of 20; 100% of lines and branches |
+| DRC, LVS, mutants, coverage | as every release | | 0 violations on 280 of 704 windows (four draws, `runs/drc_windows_2.4.csv`); 0 opens of 64,536 nets; 28 of 30 and 20 of 20; 100% of lines and branches |
 
 The DRC deck of this kit runs on sample windows of the die, a fifth of them in each run, weighted toward
 the windows with more wires; for 1.1 the release run and two further draws together checked 263 of the
@@ -284,7 +284,8 @@ new timing exception was needed. `tb/pending` holds no row of the project's, and
 row of a project's own check, the ECO 1 corner bench (EC-2 below), which no sign-off check reads.
 
 Open or not checked, with the reason:
-- Release 2.4 is not released: it has no release run and one DRC draw. Its hold at FF (+4.0 ps) misses
+- Release 2.4 is not released: it has no release run, and its four DRC draws checked 280 of the 704
+  windows. Its hold at FF (+4.0 ps) misses
   2.3's aim of 2.2's +7.8 ps (`signoff/pending` row fix-hold); no attempt was made on it for 2.4. Its
   port and clock skew (22.4 ps, 40.4 ps) are within 2.2's, with no change aimed at them. Its spares are
   1.020% of the cells' area, within their budget of 124.6 um2 but above 2.1's rule of 1%. That no order
