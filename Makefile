@@ -144,7 +144,8 @@ CI_LANE_2 ?= synth-check bench eco1-bench-on-1.0 eco1-synth eco1-bench eco1-corn
 	grade-1g2-synth grade-1g2-bench eco2-synth eco2-bench eco2-corners lp-cosim lp-cosim-fault lp-seq-equiv
 CI_LANE_3 ?= eco2-src mutants lp-bench lp-corners lp-units lp-units-fault lp-seq-equiv-fault
 CI_LANE_4 ?= fix-src fix-synth fix fix-early fix-equiv fix-handoff-views fix-handoff-equiv fix-checks fix-check-manifest \
-	fix-check-manifest-fault fix-bench fix-corners order-bench order-bench-on-2.2 order-bench-on-first-fix
+	fix-check-manifest-fault fix-bench fix-corners order-bench order-bench-on-2.2 order-bench-on-first-fix \
+	order-bench-on-drain-fix
 CI_LAST   ?=
 CI_STEPS   = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LANE_4) $(CI_LAST)
 CI_DIR    := $(BUILD)/ci

@@ -2,7 +2,7 @@
 # eco/order_spec.patch is the interface text of the fix, and eco/order_fix.patch with eco/order_drain_fix.patch
 # its RTL. Every rule of 2.3 (flow/ar.mk) runs here with 2.4's names, so that make fix-TARGET is make
 # ar-TARGET for the copy in build/fix and the flow variants fix and fix_final.
-FIX_PATCHES  := eco/order_spec.patch eco/order_fix.patch eco/order_drain_fix.patch
+FIX_PATCHES  := eco/order_spec.patch eco/order_fix.patch eco/order_drain_fix.patch eco/order_beat_fix.patch
 FIX_DIR      := $(BUILD)/fix
 FIX_VARS      = AR_DIR=$(FIX_DIR) AR_EXTRA_PATCHES="$(FIX_PATCHES)" AR_CONFIG=signoff/$(TOP)_1g2_fix.toml \
 	AR_RELEASE=2.4 AR_MANIFEST=runs/handoff_manifest_2.4.tsv AR_PICTURE=runs/fix_2.4.png \

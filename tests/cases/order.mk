@@ -2,18 +2,20 @@
 
 # order-bench runs every test in one run on the RTL copy in ORDER_SRC, the fixed release by default.
 # order-bench-on-2.2 runs each test alone on 2.2's copy, where each must fail with a FAIL line of its own.
-# order-bench-on-first-fix runs drain_race on 2.4 as it stood before the fix of the drain race, which must
+# order-bench-on-first-fix runs drain_race on 2.4 as it stood before the fix of the drain race, and
+# order-bench-on-drain-fix runs change_beat on 2.4 as it stood before the fix of the beat marks. Each must
 # fail there too.
 ORDER_DIR   := $(BUILD)/order
 ORDER_SRC   ?= $(BUILD)/fix/src
-ORDER_TESTS := drain_order drain_deadlock flush_order flush_status beat_slot drain_race
+ORDER_TESTS := drain_order drain_deadlock flush_order flush_status beat_slot drain_race change_beat
 ORDER_FIRST_FIX := $(BUILD)/fix_first
+ORDER_DRAIN_FIX := $(BUILD)/fix_drain
 
 order_run = $(SIM_RUN) $(SIM_GATE_OPTS) -I $(CHECKS_CASES) --top order_tb $(CHECKS_DIR)/cells.v \
 	$(CHECKS_CASES)/clock_gate_models.v $(1)/sim/fakeram7_64x256.sv $(addprefix $(1)/,$(RTL_FILES)) \
 	$(CHECKS_CASES)/order_tb.sv +test=$(2)
 
-.PHONY: order-bench order-bench-on-2.2 order-bench-on-first-fix
+.PHONY: order-bench order-bench-on-2.2 order-bench-on-first-fix order-bench-on-drain-fix
 
 order-bench: $(CHECKS_DIR)/cells.v
 	@test -d $(ORDER_SRC)/rtl || { echo "order-bench: no RTL in $(ORDER_SRC)/rtl"; exit 1; }
@@ -38,11 +40,18 @@ order-bench-on-2.2: $(LP_DESIGN) $(CHECKS_DIR)/cells.v
 	done; \
 	exit $$status
 
+# One test on an earlier copy of 2.4: target, copy folder, its patches, test
+define order_earlier
+	@$(MAKE) --no-print-directory ar-src AR_DIR=$(2) AR_EXTRA_PATCHES="$(3)" AR_FLOW_CONFIG=flow/config_fix.mk > /dev/null
+	@mkdir -p $(ORDER_DIR)/$(notdir $(2))
+	@log=$(ORDER_DIR)/$(notdir $(2))/$(4).log; \
+	$(call check_fault,$(call order_run,$(2)/src,$(4)),$$log,$(1): $(4)); \
+	grep -q "^FAIL $(4): " $$log || { echo "$(1): $(4) gave no FAIL line of its own, see $$log"; exit 1; }; \
+	grep -q "^BENCH FAIL" $$log || { echo "$(1): $(4) did not end in BENCH FAIL, see $$log"; exit 1; }
+endef
+
 order-bench-on-first-fix: $(CHECKS_DIR)/cells.v
-	@$(MAKE) --no-print-directory ar-src AR_DIR=$(ORDER_FIRST_FIX) \
-	  AR_EXTRA_PATCHES="eco/order_spec.patch eco/order_fix.patch" AR_FLOW_CONFIG=flow/config_fix.mk > /dev/null
-	@mkdir -p $(ORDER_DIR)/first_fix
-	@log=$(ORDER_DIR)/first_fix/drain_race.log; \
-	$(call check_fault,$(call order_run,$(ORDER_FIRST_FIX)/src,drain_race),$$log,order-bench-on-first-fix: drain_race); \
-	grep -q "^FAIL drain_race: " $$log || { echo "order-bench-on-first-fix: drain_race gave no FAIL line of its own, see $$log"; exit 1; }; \
-	grep -q "^BENCH FAIL" $$log || { echo "order-bench-on-first-fix: drain_race did not end in BENCH FAIL, see $$log"; exit 1; }
+	$(call order_earlier,$@,$(ORDER_FIRST_FIX),eco/order_spec.patch eco/order_fix.patch,drain_race)
+
+order-bench-on-drain-fix: $(CHECKS_DIR)/cells.v
+	$(call order_earlier,$@,$(ORDER_DRAIN_FIX),eco/order_spec.patch eco/order_fix.patch eco/order_drain_fix.patch,change_beat)

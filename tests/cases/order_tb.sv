@@ -1000,6 +1000,35 @@ module order_tb;
     end_test();
   endtask
 
+  // Change of WAY_DISABLE
+  // E is planned at least four cycles ahead, so that aclk_en is high in E-1.
+  function automatic int plan_edge();
+    int planned;
+    planned = cycle + 4;
+    if ((aclk_en === 1'b1) != (((planned - 1 - cycle) % 2) == 0)) begin
+      planned++;
+    end
+    return planned;
+  endfunction
+
+  // A command held by hand from its cycle up to the limit rather than by send_command, so that a hang is
+  // reported with the case that caused it.
+  task automatic present_command(bit flush_all, int presented, int limit, output int accepted);
+    accepted = -1;
+    wait_until_cycle(presented);
+    dc_op = flush_all;
+    dc_dom = 4'd2;
+    dc_valid = 1'b1;
+    while (dc_ready !== 1'b1 && cycle < limit) begin
+      @(negedge clk);
+    end
+    if (dc_ready === 1'b1) begin
+      accepted = cycle;
+      @(negedge clk);
+    end
+    dc_valid = 1'b0;
+  endtask
+
   // Test drain_race
   // A change of WAY_DISABLE takes effect in E+1, with nothing in flight and no beat held. The power-down
   // request rises in r and the command is first presented in p, each of them three cycles either side of
@@ -1037,11 +1066,7 @@ module order_tb;
     expect_lookup(address, 4'd1, 1'b1, line, "L before the write", "in way 0");
     settle("the lookup of L");
 
-    // E is planned so that aclk_en is high in E-1.
-    planned = cycle + 4;
-    if ((aclk_en === 1'b1) != (((planned - 1 - cycle) % 2) == 0)) begin
-      planned++;
-    end
+    planned = plan_edge();
     r = planned + 1 + request_offset;
     presented = planned + 1 + command_offset;
     limit = planned + WAIT_LIMIT;
@@ -1049,9 +1074,6 @@ module order_tb;
                       relative(r, planned, "E"), relative(presented, planned, "E"));
 
     // Write, request and command
-    // The command is held by hand up to the case's limit rather than with send_command, so that a hang is
-    // reported with its combination.
-    accepted = -1;
     fork
       begin
         wait_until_cycle(planned - 1);
@@ -1063,18 +1085,7 @@ module order_tb;
         pm_sw_off_req = 1'b1;
       end
       begin
-        wait_until_cycle(presented);
-        dc_op = flush_all;
-        dc_dom = 4'd2;
-        dc_valid = 1'b1;
-        while (dc_ready !== 1'b1 && cycle < limit) begin
-          @(negedge clk);
-        end
-        if (dc_ready === 1'b1) begin
-          accepted = cycle;
-          @(negedge clk);
-        end
-        dc_valid = 1'b0;
+        present_command(flush_all, presented, limit, accepted);
       end
       begin
         wait_until_cycle(planned + 2);
@@ -1207,6 +1218,208 @@ module order_tb;
     end_test();
   endtask
 
+  // Test change_beat
+  // A change of WAY_DISABLE takes effect in E+1 with nothing in flight, and a single-beat window of domain 1
+  // is accepted in b. A beat accepted up to E+1 is held when the change starts to hold the pipeline in E+2,
+  // so it runs ahead of the flush, which then removes its line. A beat accepted in E+2 runs after the flush
+  // and keeps its line, unless a flush-all command accepted after it removes it. Alone, the beat of E+1 enters in E+3 and its first micro-op is on rn_uop in E+9.
+  // Some cases add a command of domain 2 presented in p, or also a power-down request rising in r, and are
+  // judged by the rules of the command and the request as well.
+  localparam int BEAT_SET = 34;
+  localparam int NO_COMMAND = -1;
+  localparam int NO_REQUEST = 99;
+
+  task automatic beat_case(int command, int beat_offset, int command_offset, int request_offset);
+    string       label;
+    line_t       line;
+    logic [47:0] address;
+    logic [31:0] status;
+    int          edge_e;
+    int          edge_b;
+    int          planned;
+    int          b;
+    int          presented;
+    int          r;
+    int          limit;
+    int          beat_accepted;
+    int          accepted;
+    int          first;
+    int          done;
+    int          rise;
+    int          waited;
+    bit          ahead;
+    bit          removed;
+
+    line = random_line();
+    address = new_address(BEAT_SET);
+    planned = plan_edge();
+    b = planned + 1 + beat_offset;
+    presented = planned + 1 + command_offset;
+    r = planned + 1 + request_offset;
+    limit = planned + WAIT_LIMIT;
+    ahead = b <= planned + 1;
+    label = {"beat ", relative(b, planned, "E")};
+    if (command != NO_COMMAND) begin
+      label = {label, ", ", command == 1 ? "flush-all" : "domain switch", " presented ", relative(presented, planned, "E")};
+    end
+    if (request_offset != NO_REQUEST) begin
+      label = {label, ", request ", relative(r, planned, "E")};
+    end
+
+    // Write, beat, command and request
+    accepted = -1;
+    beat_accepted = -1;
+    fork
+      begin
+        wait_until_cycle(planned - 1);
+        axi_write(WAY_DISABLE, 32'h80, edge_e);
+        axi_write_response(edge_b);
+      end
+      begin
+        wait_until_cycle(b);
+        send_beat(address, 4'd1, line, 8, 1'b1, 1'b1, label, beat_accepted);
+      end
+      begin
+        if (command != NO_COMMAND) begin
+          present_command(command == 1, presented, limit, accepted);
+        end
+      end
+      begin
+        if (request_offset != NO_REQUEST) begin
+          wait_until_cycle(r);
+          pm_sw_off_req = 1'b1;
+        end
+      end
+    join
+    if (edge_e != planned || beat_accepted != b) begin
+      fail($sformatf("bench: %s: the write's transfer was at %0d and the beat accepted in %0d, planned for %0d and %0d",
+                     label, edge_e, beat_accepted, planned, b));
+      return;
+    end
+
+    while (!uop_cycle.exists(line[0]) && cycle < limit) begin
+      @(negedge clk);
+    end
+    first = uop_cycle.exists(line[0]) ? uop_cycle[line[0]] : -1;
+    done = -1;
+    if (accepted >= 0) begin
+      wait_for_done(accepted, limit, done);
+    end
+    rise = -1;
+    if (request_offset != NO_REQUEST) begin
+      wait_for_ack(limit, rise);
+    end
+    $display("change_beat: %s: first micro-op %s, command accepted %s, dc_done %s, pm_sw_off_ack %s", label,
+             relative(first, planned, "E"), relative(accepted, planned, "E"), relative(done, planned, "E"),
+             relative(rise, planned, "E"));
+
+    // Hang
+    if (first < 0 || (command != NO_COMMAND && done < 0) || (request_offset != NO_REQUEST && rise < 0)) begin
+      fail($sformatf("%s: the block hangs, in E+%0d the beat %s, the command %s, pm_sw_off_ack %b, fe_req_ready %b and dc_ready %b",
+                     label, cycle - planned, first < 0 ? "has not entered" : "has entered",
+                     command == NO_COMMAND ? "was not sent" : accepted < 0 ? "was never accepted" :
+                     done < 0 ? "has no dc_done" : "is done", pm_sw_off_ack, fe_req_ready, dc_ready));
+      return;
+    end
+
+    // Slot and handshake
+    // A beat ahead of the flush and of any command enters in b+2, and its line register in k+2 puts the
+    // first micro-op on rn_uop in k+6. A beat accepted in or after a command's handshake enters in e+1 at
+    // the earliest, and one ahead of the command enters before e.
+    if (ahead && (command == NO_COMMAND || b < accepted) && request_offset == NO_REQUEST && first != b + 8) begin
+      fail($sformatf("%s: first micro-op on rn_uop %s (slot %s), expected %s (slot %s)", label,
+                     relative(first, planned, "E"), relative(first - 6, planned, "E"), relative(b + 8, planned, "E"),
+                     relative(b + 2, planned, "E")));
+    end
+    if (command != NO_COMMAND && b >= accepted && first - 6 < done + 1) begin
+      fail($sformatf("%s: slot %s, before e+1 of the command accepted %s with dc_done %s", label,
+                     relative(first - 6, planned, "E"), relative(accepted, planned, "E"), relative(done, planned, "E")));
+    end
+    if (command != NO_COMMAND && b < accepted && first - 6 >= done) begin
+      fail($sformatf("%s: slot %s, not before dc_done %s of the command accepted %s after the beat", label,
+                     relative(first - 6, planned, "E"), relative(done, planned, "E"), relative(accepted, planned, "E")));
+    end
+    if (command != NO_COMMAND && request_offset == NO_REQUEST && presented <= planned + 2 && accepted != presented) begin
+      fail($sformatf("%s: command accepted %s, expected in the cycle it was presented", label,
+                     relative(accepted, planned, "E")));
+    end
+    if (command != NO_COMMAND && request_offset != NO_REQUEST) begin
+      if (accepted <= r && done >= rise) begin
+        fail($sformatf("%s: accepted %s, up to r, but dc_done %s is not before pm_sw_off_ack %s", label,
+                       relative(accepted, planned, "E"), relative(done, planned, "E"), relative(rise, planned, "E")));
+      end
+      else if (accepted > r && done < rise) begin
+        fail($sformatf("%s: accepted %s, after r, but dc_done %s comes before pm_sw_off_ack %s", label,
+                       relative(accepted, planned, "E"), relative(done, planned, "E"), relative(rise, planned, "E")));
+      end
+    end
+
+    // STATUS bit 2 and the ready outputs
+    status = 32'h4;
+    for (int attempt = 0; attempt < 40 && status[2] !== 1'b0; attempt++) begin
+      read_register(STATUS, status);
+    end
+    if (status[2] !== 1'b0) begin
+      fail($sformatf("%s: STATUS bit 2 still set in E+%0d", label, cycle - planned));
+    end
+    waited = 0;
+    while (!(fe_req_ready === 1'b1 && dc_ready === 1'b1) && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (fe_req_ready !== 1'b1 || dc_ready !== 1'b1) begin
+      fail($sformatf("%s: fe_req_ready %b and dc_ready %b after the sequence, expected both high", label,
+                     fe_req_ready, dc_ready));
+    end
+    if (done_cycles.size() != (command == NO_COMMAND ? 0 : 1)) begin
+      fail($sformatf("%s: %0d dc_done pulses, expected %0d", label, done_cycles.size(), command == NO_COMMAND ? 0 : 1));
+    end
+
+    // The beat's line after the flush
+    // A flush-all command accepted after the beat removes the line as well.
+    removed = ahead || (command == 1 && b < accepted);
+    settle({"the beat of ", label});
+    expect_lookup(address, 4'd1, !removed, line, {"the beat's line after ", label},
+                  ahead ? "(removed by the flush of the change)" : removed ? "(removed by the flush-all)" :
+                  "(installed after the flushes)");
+  endtask
+
+  // The cases of the fault come first, so that a hang there leads the report. Then the neighbouring cycles
+  // of beat and command for both commands, the beat alone in E to E+2, and the request three cycles either
+  // side of E+1 with the beat in E+1 and the command in E+2.
+  task automatic test_change_beat();
+    int cases [$][4];
+
+    begin_test("change_beat");
+    cases.push_back('{0, 0, 1, NO_REQUEST});
+    cases.push_back('{1, 0, 1, NO_REQUEST});
+    cases.push_back('{NO_COMMAND, 0, 0, NO_REQUEST});
+    for (int command = 0; command < 2; command++) begin
+      for (int beat_offset = -1; beat_offset <= 1; beat_offset++) begin
+        for (int command_offset = 0; command_offset <= 2; command_offset++) begin
+          if (beat_offset != 0 || command_offset != 1) begin
+            cases.push_back('{command, beat_offset, command_offset, NO_REQUEST});
+          end
+        end
+      end
+    end
+    cases.push_back('{NO_COMMAND, -1, 0, NO_REQUEST});
+    cases.push_back('{NO_COMMAND, 1, 0, NO_REQUEST});
+    for (int command = 0; command < 2; command++) begin
+      for (int request_offset = -3; request_offset <= 3; request_offset++) begin
+        cases.push_back('{command, 0, 1, request_offset});
+      end
+    end
+
+    foreach (cases[index]) begin
+      if (index > 0) begin
+        restart();
+      end
+      beat_case(cases[index][0], cases[index][1], cases[index][2], cases[index][3]);
+    end
+    end_test();
+  endtask
+
   // Run
   initial begin
     string selected;
@@ -1236,6 +1449,10 @@ module order_tb;
     end
     if (selected == "all" || selected == "drain_race") begin
       test_drain_race();
+      known = 1'b1;
+    end
+    if (selected == "all" || selected == "change_beat") begin
+      test_change_beat();
       known = 1'b1;
     end
     if (!known) begin
