@@ -741,7 +741,7 @@ Release 2.4: order of drains and flushes
 
 Three faults of 2.2's RTL, which 2.3 keeps, show at the ports, and the hand-off UPF did not describe the
 hand-off netlist. They were found after release 2.2, and release 2.4 mends all four in one layout. The
-fifth fault is one of 2.4's first RTL, found after its first layout.
+fifth and sixth faults are ones of 2.4's own RTL, each found after a layout of it.
 
 .. list-table::
    :header-rows: 1
@@ -799,3 +799,15 @@ fifth fault is one of 2.4's first RTL, found after its first layout.
      - ``make order-bench`` (test drain_race: both commands, the request and the command each three
        cycles either side of E+1, 98 cases), which hangs without the fix (``make
        order-bench-on-first-fix``)
+   * - OR-6
+     - With nothing in flight, a WAY_DISABLE change taking effect in E+1, a single-beat window accepted
+       in E+1 and a command accepted in E+2, the beat lost its mark ahead of the flush, since the
+       buffer's load of a new entry cleared it. The beat waited for the flush, the command was let
+       ahead of the flush and waited for the beat, and the block hung with ``fe_req_ready`` and
+       ``dc_ready`` low, for both commands, also with a power-down request in E-2 to E+4 but E+1. Alone,
+       the beat entered in E+5 and its line outlived the flush.
+     - high
+     - A beat accepted in the cycle in which a change takes effect is marked ahead of its flush.
+     - ``make order-bench`` (test change_beat: the beat in E to E+2 and the command in E+1 to E+3 for
+       both commands, the beat alone, and the request in E-2 to E+4, 35 cases), which hangs without the
+       fix (``make order-bench-on-drain-fix``)

@@ -1011,9 +1011,9 @@ Release 2.4: order of drains and flushes
 ========================================
 
 Release 2.4 is 2.2's RTL with one change to the order in which the invalidate engine, the power
-controller and the fill buffer let work through (``eco/order_fix.patch`` and
-``eco/order_drain_fix.patch``), laid out by 2.3's flow and settings. The outline, pins, pin order, macro
-places, region, bump sites, grade, modes and uncertainty are 2.3's, and the interface text of the
+controller and the fill buffer let work through (``eco/order_fix.patch``, ``eco/order_drain_fix.patch``
+and ``eco/order_beat_fix.patch``), laid out by 2.3's flow and settings. The outline, pins, pin order,
+macro places, region, bump sites, grade, modes and uncertainty are 2.3's, and the interface text of the
 change is ``eco/order_spec.patch``.
 
 The invalidate engine holds at most one running operation and one pending WAY_DISABLE flush. When a
@@ -1025,10 +1025,14 @@ after r waited for a beat accepted after r, which waited for the clear, so the t
 
 A WAY_DISABLE change holds the pipeline like a running command from E+2, the cycle after its write,
 until its flush is done: ``fe_req_ready`` is low, STATUS bit 2 is set and beats accepted after the change
-wait. The beats held in the fill buffer when the change takes effect are marked ahead of its flush at that
-moment, and the flush takes those marks when it starts, which is later when a command runs. In 2.2 the
-flush marked the beats held at its start, which were the beats accepted after the write during a walk,
-and the lookups accepted in the walk's last cycle ran ahead of it.
+wait. The beats held in the fill buffer at the end of the cycle in which the change takes effect, one
+accepted in that cycle included, are marked ahead of its flush, and the flush takes those marks when it
+starts, which is later when a command runs. For example, with the block idle, a beat accepted in E+1
+enters in E+3, ahead of the flush, and the flush then removes its line. A command accepted in E+2 waits
+only for beats accepted up to E+1, and each of them is ahead of the flush as well, so with such a beat
+the order is the beat, the command and then the flush. In 2.2 the flush marked the beats held at its
+start, which were the beats accepted after the write during a walk, and the lookups accepted in the
+walk's last cycle ran ahead of it.
 
 The engine runs one operation at a time, so an operation ahead of the drain must never wait behind one
 that is behind it. A command that arrives during a running command or flush is not accepted until that
@@ -1070,7 +1074,9 @@ Besides sign-off, the project's own scripts check the following:
   on it reads the hand-off netlist and UPF and takes each cell's domain from the UPF's elements alone,
 * the directed tests of the order of drains, WAY_DISABLE flushes and beat slots (``make order-bench``),
   each of which fails on 2.2's RTL, and the test of a command, a WAY_DISABLE change and a power-down
-  request within three cycles of each other, which also fails without ``eco/order_drain_fix.patch``,
+  request within three cycles of each other, which also fails without ``eco/order_drain_fix.patch``, and
+  the test of a beat accepted around a change's cycle with a command after it, which also fails without
+  ``eco/order_beat_fix.patch``,
 * utilization, keep-outs, pin sides, macro orientation, chains and routing layers against this plan,
 * the SLVT share (at most 35% of cells), port-register skew and insertion delay, and the outline,
 * in 2.1, the reach and cost of the spare cells on the final DEF and the final utilization against 2.0's

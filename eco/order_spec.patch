@@ -1,24 +1,26 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -363,10 +363,13 @@
+@@ -363,10 +363,14 @@
  * every older beat has entered, no lookup was accepted in cycles k-4 to k-2, and no other beat entered
    in k-3 to k-1,
  * at least eight queue entries were free at the start of cycle k-1,
 -* no domain command, WAY_DISABLE flush or power-down drain holds the pipeline, unless the beat was
 -  already held in the buffer when it started.
+-
+-A beat held by a domain command enters in e+1 at the earliest, and one held by a power-down drain in d+2.
 +* no domain command, WAY_DISABLE change or power-down drain holds the pipeline, unless the beat was
 +  already held in the buffer when it started. A WAY_DISABLE change holds it from cycle E+2, where E is
 +  the aclk edge of the write's later transfer (see `Register timing`_), until its flush is done in some
 +  cycle f, whether the flush waits for a command or not.
- 
--A beat held by a domain command enters in e+1 at the earliest, and one held by a power-down drain in d+2.
++
 +A beat held by a domain command enters in e+1 at the earliest, one held by a WAY_DISABLE change in f+2,
-+and one held by a power-down drain in d+2.
++and one held by a power-down drain in d+2. A beat accepted in E+1 is already held when the change starts,
++so with nothing else in flight it enters in E+3, ahead of the flush, and the flush then removes its line.
  So slots are at least four cycles apart, and a beat that meets an idle pipeline enters in b+2, or in
  b+5 if a lookup was accepted in b as well.
  
-@@ -383,8 +386,9 @@
+@@ -383,8 +387,9 @@
  hold in cycle x:
  
  * ``rst_n`` is high and the core is not in reset (see `Resets`_),
@@ -30,7 +32,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  * no power-down drain is running or starting, so it is low from r+1 to d (see `Power handshake`_),
  * no beat is held in the fill buffer at the end of x, and no beat has its slot k in cycle x-1, x or x+1,
    so it is low from the cycle after a beat's acceptance to its slot k+2,
-@@ -398,8 +402,9 @@
+@@ -398,8 +403,9 @@
  ``fl_ready`` is high in cycle x+1 when the core is not in reset and fewer than two beats are held at
  the end of x. A beat is held from its acceptance to the end of its slot k+2. Beats are accepted during
  domain commands and power-downs and wait in the buffer. ``dc_ready`` is low from the cycle after a
@@ -42,7 +44,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Domain commands
  ===============
-@@ -418,8 +423,13 @@
+@@ -418,8 +424,13 @@
  
  A write that changes WAY_DISABLE, whose later transfer is at aclk edge E (see `Register timing`_), starts a
  flush-all of its own. It starts in E+2, or in the ``dc_done`` cycle of a command that runs then, and runs
@@ -58,7 +60,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Neither command touches the pseudo-LRU state or the counters.
  
-@@ -599,7 +609,10 @@
+@@ -599,7 +610,10 @@
  #. When they have finished, the block clears the valid bits of ways 4-7 and the occupancy of every
     domain in those ways in one cycle d, stops the upper clock, holds the domain's reset and raises
     ``pm_sw_off_ack`` in d+1. Cycle d is at least r+1. It comes later while a command runs or beats wait,
