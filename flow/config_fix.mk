@@ -11,3 +11,6 @@ export DOMAIN_NAMES = 1
 
 # Spare sizes from cells that drive no clock net (spares.tcl)
 export SPARE_DATA_SIZES = 1
+
+# A spare clock buffer more than 20 um from its tap gets a feed buffer at the tap (spares.tcl)
+export SPARE_CLOCK_STUB = 20

@@ -9,6 +9,10 @@
 # region's edge. Every cell of the layout keeps its place.
 # Where SPARE_CLOCK_REACH is set (um), a cluster with a flop and a clock gate that lies farther than that
 # from a free-running leaf of its domain's clock also gets a spare clock buffer hung on the nearest one.
+# Where SPARE_CLOCK_STUB is set (um) as well, a spare clock buffer farther than that from its tap is fed by
+# a buffer placed at the tap, so that the tree's net carries a short stub rather than the wire to the
+# cluster. An 85 um stub on one leaf of 2.4 put a register's clock slew at 62 ps at TT, over the 60 ps
+# that sign-off allows.
 
 set here [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -193,6 +197,8 @@ proc tie_inputs {inst net} {
 set clock_reach [expr {[info exists ::env(SPARE_CLOCK_REACH)] ? round($::env(SPARE_CLOCK_REACH) * 1000) : 0}]
 set clock_spread 8000
 set clock_buffers 0
+set clock_stub [expr {[info exists ::env(SPARE_CLOCK_STUB)] ? round($::env(SPARE_CLOCK_STUB) * 1000) : 0}]
+set clock_feeds 0
 set leaf_pins [dict create always_on {} switched {}]
 proc free_running_nets {root} {
   set found {}
@@ -227,15 +233,19 @@ proc free_running_nets {root} {
 proc nearest_pin {pins x y} {
   set best ""
   set best_distance 0
+  set best_x 0
+  set best_y 0
   foreach entry $pins {
     lassign $entry net pin_x pin_y
     set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
+      set best_x $pin_x
+      set best_y $pin_y
     }
   }
-  return [list $best $best_distance]
+  return [list $best $best_distance $best_x $best_y]
 }
 set tap_pins [dict create always_on {} switched {}]
 if {$clock_reach > 0} {
@@ -302,9 +312,21 @@ foreach site $sites {
   if {$clock_reach > 0 && [lsearch -exact $flop_sites $site] >= 0} {
     lassign [nearest_pin [dict get $leaf_pins $domain] $x $y] leaf distance
     if {$distance > $clock_reach - $clock_spread} {
-      lassign [nearest_pin [dict get $tap_pins $domain] $x $y] tap tap_distance
+      lassign [nearest_pin [dict get $tap_pins $domain] $x $y] tap tap_distance tap_x tap_y
       set clock_buffer [spare_cell $block $db ${stem}_clkbuf [dict get $kind_master buf4] $x $y $switched]
-      [$clock_buffer findITerm A] connect $tap
+      set clock_input $tap
+      if {$clock_stub > 0 && $tap_distance > $clock_stub} {
+        set feed [spare_cell $block $db ${stem}_clkfeed [dict get $kind_master buf4] $tap_x $tap_y $switched]
+        [$feed findITerm A] connect $tap
+        set clock_input [odb::dbNet_create $block ${stem}_clkfeed]
+        $clock_input setSigType CLOCK
+        [$feed findITerm Y] connect $clock_input
+        lappend kept $feed
+        puts [format "spares: %s at %.1f um from its tap, fed by %s placed at the tap" ${stem}_clkbuf \
+          [expr {$tap_distance / 1000.0}] ${stem}_clkfeed]
+        incr clock_feeds
+      }
+      [$clock_buffer findITerm A] connect $clock_input
       set clock_net [odb::dbNet_create $block ${stem}_clk]
       $clock_net setSigType CLOCK
       [$clock_buffer findITerm Y] connect $clock_net
@@ -318,7 +340,7 @@ foreach site $sites {
 }
 
 if {$clock_reach > 0} {
-  puts "spares: $clock_buffers spare clock buffers on the free-running tree"
+  puts "spares: $clock_buffers spare clock buffers on the free-running tree, $clock_feeds of them fed at their tap"
 }
 
 # Spare clamps

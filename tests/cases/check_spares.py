@@ -15,6 +15,7 @@ import report_leakage  # noqa: E402
 SPARE = re.compile(r"^(?:(u_wg_hi)/)?spare_c(\d+)_\w+$")
 SPARE_CLAMP = re.compile(r"^spare_clamp_\d+(_\w+)?$")
 SPARE_CLOCK_BUFFER = re.compile(r"^(?:u_wg_hi/)?spare_c\d+_clkbuf$")
+SPARE_CLOCK_FEED = re.compile(r"^(?:u_wg_hi/)?spare_c\d+_clkfeed$")
 SPARE_LIKE = re.compile(r"(^|/)spare_")
 CLAMP_MASTER = "AND2x2_ASAP7_75t_R"
 ECO = re.compile(r"^eco2_")
@@ -209,6 +210,8 @@ def classify(layout, sizes, classes):
             cluster = f"{prefix + '/' if prefix else ''}c{number}"
             if SPARE_CLOCK_BUFFER.match(name):
                 kind = "clkbuf"
+            elif SPARE_CLOCK_FEED.match(name):
+                kind = "clkfeed"
         elif SPARE_LIKE.search(name):
             reader.error(f"{name}: a spare name that is neither spare_cNN_KIND nor spare_clamp_N[_SUFFIX]")
         elif master.startswith(TIES):
@@ -422,7 +425,8 @@ def check_clock(records, path, limit, directions):
                             f"where it must have no load")
             continue
         points[domain].append((*record["centre"], f"{name} output"))
-    print(f"spare clock buffers: {len(buffers)}")
+    print(f"spare clock buffers: {len(buffers)}, "
+          f"{sum(1 for record in records if record['kind'] == 'clkfeed')} of them fed by a buffer at their tap")
 
     # Clock pins of the spares
     sequential = [record for record in records if record["role"] == "spare" and record["kind"] in SEQUENTIAL]
