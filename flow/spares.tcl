@@ -318,7 +318,7 @@ foreach site $sites {
       if {$clock_stub > 0 && $tap_distance > $clock_stub} {
         set feed [spare_cell $block $db ${stem}_clkfeed [dict get $kind_master buf4] $tap_x $tap_y $switched]
         [$feed findITerm A] connect $tap
-        set clock_input [odb::dbNet_create $block ${stem}_clkfeed]
+        set clock_input [odb::dbNet_create $block ${stem}_clkin]
         $clock_input setSigType CLOCK
         [$feed findITerm Y] connect $clock_input
         lappend kept $feed
