@@ -11,10 +11,11 @@ respin of its base layers: a functional fix (ECO 2) and spare cells for later fi
 Release 2.2 is 2.1 rebuilt from RTL with clock gates by structure, which cut the logic's power on the
 peak workload from 42.7 mW to 19.2 mW with the same function cycle for cycle. Release 2.3, in progress, is
 2.2 rebuilt from the same RTL with its hold repair brought down from 23,300 buffers to about 2,100.
-Release 2.4, in progress, is 2.3's flow on 2.2's RTL with four faults of order mended (a power-down
+Release 2.4, in progress, is 2.3's flow on 2.2's RTL with five faults of order mended (a power-down
 that could hang behind a command, a WAY_DISABLE change whose flush let later traffic run first, a beat
 slot lost to a power-down request, a command that could pass the flush that a starting power-down waits
-for) and a hand-off netlist and UPF that name the same switched domain.
+for, a beat accepted as a WAY_DISABLE change takes effect that lost its place ahead of the flush) and a
+hand-off netlist and UPF that name the same switched domain.
 
 ![Routed layout of release 2.0](runs/routed_1g2.png)
 
@@ -433,7 +434,7 @@ Other targets:
 | `make ar`, `make ar-synth`, `make ar-routed` | release 2.3 (in progress): 2.2's sources in a copy of their own, their synthesis and the layout with less hold repair, with its DEF, GDS and netlist in `build/ar/final/` |
 | `make ar-src-check`, `ar-equiv`, `ar-early`, `ar-checks`, `ar-handoff`, `ar-signoff` | 2.3's sources against 2.2's, equivalence, early check, own checks, hand-off views and sign-off of 2.3's layout |
 | `make fix`, `fix-signoff`, `fix-checks`, `fix-handoff`, `fix-handoff-equiv`, and every other `fix-` target | release 2.4 (in progress): the rules of 2.3 with 2.4's sources, settings and names, in `build/fix/` |
-| `make order-bench`, `order-bench-on-2.2`, `order-bench-on-first-fix` | the order tests on 2.4's RTL, on 2.2's, where each must fail, and drain_race on 2.4 without the drain fix, where it must fail |
+| `make order-bench`, `order-bench-on-2.2`, `order-bench-on-first-fix`, `order-bench-on-drain-fix` | the order tests on 2.4's RTL, on 2.2's, where each must fail, drain_race on 2.4 without the drain fix and change_beat on 2.4 without the beat fix, where each must fail |
 | `make release-2.3`, `ar-corners`, `ar-leakage` | the release run of 2.3: the rebuild of 1.0 to 2.2 against their manifests, then 2.3's benches, views, checks, leakage and sign-off |
 | `make ar-hold-repair`, `ar-crossings`, `ar-picture` | hold buffers by class and stage with every endpoint's hold slack (2.2's with `HOLD_RESULTS` and `HOLD_FINAL`), skew by gate crossing, and the picture |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
