@@ -63,19 +63,19 @@ larkana_uoc_1g2_eco2,wire_length_um,1.16144e+06
 larkana_uoc_1g2_fix,bench_hit_uops_per_cycle,8
 larkana_uoc_1g2_fix,bench_peak_end_ns,1457.83
 larkana_uoc_1g2_fix,bench_peak_start_ns,678.042
-larkana_uoc_1g2_fix,cell_area_um2,11151.7
+larkana_uoc_1g2_fix,cell_area_um2,10943.6
 larkana_uoc_1g2_fix,core_area_um2,63937.8
 larkana_uoc_1g2_fix,die_area_um2,66187.8
 larkana_uoc_1g2_fix,excepted_endpoints,0
 larkana_uoc_1g2_fix,exceptions,9
-larkana_uoc_1g2_fix,hold_slack_ns,0.004031
-larkana_uoc_1g2_fix,logic_power_mw,19.6382
+larkana_uoc_1g2_fix,hold_slack_ns,0.004016
+larkana_uoc_1g2_fix,logic_power_mw,19.1339
 larkana_uoc_1g2_fix,period_ns,0.833
-larkana_uoc_1g2_fix,power_mw,103.538
-larkana_uoc_1g2_fix,setup_slack_ns,0.054289
-larkana_uoc_1g2_fix,synth_cells,48978
+larkana_uoc_1g2_fix,power_mw,103.037
+larkana_uoc_1g2_fix,setup_slack_ns,0.032323
+larkana_uoc_1g2_fix,synth_cells,49227
 larkana_uoc_1g2_fix,timed_endpoints,140335
-larkana_uoc_1g2_fix,wire_length_um,1.189e+06
+larkana_uoc_1g2_fix,wire_length_um,1.14072e+06
 larkana_uoc_1g2_lp,bench_hit_uops_per_cycle,8
 larkana_uoc_1g2_lp,bench_peak_end_ns,1457.83
 larkana_uoc_1g2_lp,bench_peak_start_ns,678.042
