@@ -853,6 +853,33 @@ What 2.3 changes for the core:
 * Area and power. About 21,000 fewer hold buffers, about 1,780 um2 fewer standard cells; the block's
   leakage and logic power fall with them (see the run record for sign-off's figures).
 
+Release 2.4: order of drains and flushes (in progress)
+======================================================
+
+Release 2.4 is 2.2's RTL with the order of power-down drains, WAY_DISABLE flushes, domain commands and
+fill beats corrected, laid out by 2.3's flow. It is not released yet: the figures here are from the
+working build of commit ``98e496f`` (run record "Release 2.4: order of drains and flushes"). The outline,
+pins and pin order, macro places, VDD_SW region, bump sites, clocks, budgets and modes are those of 2.2,
+and its views are written by ``make fix-handoff`` to ``build/fix/handoff/``
+(``runs/handoff_manifest_2.4.tsv``).
+
+What 2.4 changes for the core:
+
+* Order. The cycle-level rules are in "Larkana-UOC interface" of 2.4, sections Flow control, Domain
+  commands and Power handshake. A power-down drain no longer waits for a command accepted after its
+  request, a WAY_DISABLE change holds lookups and beats from E+2 until its flush is done (STATUS bit 2),
+  a beat accepted up to E+1 runs ahead of that flush, and ``dc_ready`` is low in E+2 when a drain starts
+  in E+2. In 2.2 a command accepted after a drain's request, with beats waiting, could hang the block
+  until a core reset.
+* Hand-off netlist and UPF. The netlist keeps ``u_wg_hi`` as an instance of ``larkana_uoc_wg_hi``
+  (4,188 cells), which holds every cell on VDD_SW, and the hand-off UPF
+  (``upf/larkana_uoc_handoff.upf``) names that instance in PD_SW and declares the clamp cell.
+* Test. The 18 chains keep their ports, clamps, domains and lengths, and follow the clock tree as in
+  2.3, so patterns must be generated again from 2.4's netlist.
+* Spares. 72 clusters (16 in the region) with 2.2's kinds and rules, 118.6 um2. One spare clock buffer,
+  ``spare_c52_clkbuf``, is fed by ``spare_c52_clkfeed`` at its tap, so a metal fix that clocks a spare flop
+  from it goes through two buffers.
+
 Known limits
 ============
 

@@ -1053,9 +1053,14 @@ cell on VDD_SW, the tree's and repair's buffers included, and the flow names tho
 inside the domain under ``u_wg_hi`` before the views are written, so that the netlist, DEF and SPEF agree.
 The hand-off UPF (``upf/larkana_uoc_handoff.upf``) is the power intent of ``upf/larkana_uoc.upf`` with the
 clamp cell declared as an ordinary gate used for isolation, and the UPF check of 2.4 takes each cell's
-domain from that UPF over the netlist's hierarchy alone. Two layout settings differ from 2.3's
-(``flow/config_fix.mk``): the buffers in ``u_clamp`` are free to be sized, since in the first layout the
-dont-touch port buffer of ``scan_out[16]`` kept the routed repair 3.7 ps short there, and the names above.
+domain from that UPF over the netlist's hierarchy alone. Four layout settings differ from 2.3's
+(``flow/config_fix.mk``). The buffers in ``u_clamp`` are free to be sized, since in the first layout the
+dont-touch port buffer of ``scan_out[16]`` kept the routed repair 3.7 ps short there. The flow names the
+cells above. The spares take their gate sizes from cells that drive no clock net, because with little
+hold repair the tree's BUFx12 is the most used buffer. A spare clock buffer more than 20 um from its tap
+on the tree is fed by a BUFx4 at the tap (``spare_cNN_clkfeed``), so that the tree's net carries a short
+stub, since an 85 um stub on one leaf took a register's clock slew to 62 ps at TT, over the limit of
+60 ps.
 
 Checks of our own
 =================
