@@ -57,3 +57,6 @@ fix_first,build/fix/synth 49131 cells (LVT; 219 clock gates),6_final,-3.7,-3.7,1
 fix_4040da7,build/fix/synth 49131 cells (LVT; 219 clock gates; sign-off counts 49013),6_final,43.0,0,1.9,,0,10923,2.4 working build (CLAMP_BUFFERS_FREE and DOMAIN_NAMES): router's final +23.4/+9.9 ps; make fix-signoff --record SIGNOFF PASS 30 passed; logic power 19.04 mW; 1639 hold buffers (132.4 um2); port skew 30.6 ps (16.8 ps in func); clock skew 58.1 ps; IR 0.98/0.99/1.45%; DRC clean on 141 windows; not a release run
 fix_2bf1cb5,build/fix/synth 48978 cells (LVT; 219 clock gates),6_final,54.2,0,2.7,,0,11163,2.4 with the drain fix (eco/order_drain_fix.patch): router's final +39.9 ps setup; make fix-signoff --record SIGNOFF PASS 30 passed; logic power 19.64 mW; 1039 hold buffers (90.2 um2); port skew 22.3 ps; clock skew 41.0 ps; make fix-checks failed check-spares: 124.630 um2 of spares against 124.615 (each cluster's buffer took BUFx12 from the clock tree's count); not kept
 fix_df56b2b,build/fix/synth 48978 cells (LVT; 219 clock gates),6_final,54.3,0,4.0,,0,11152,2.4 working build (SPARE_DATA_SIZES): router's final +36.9/+10.0 ps; make fix-signoff --record SIGNOFF PASS 30 passed; logic power 19.64 mW; 1039 hold buffers (90.2 um2); spares 113.724 um2; port skew 22.4 ps (22.2 ps in func); clock skew 40.4 ps; IR 1.00/1.00/1.46%; DRC clean on 141 windows; make fix-checks passed; not a release run
+fix_9049a2b,build/fix/synth 49227 cells (LVT; 219 clock gates),6_final,32.3,0,4.0,,0,10944,2.4 with the beat fix (eco/order_beat_fix.patch): make fix-signoff --record SIGNOFF FAIL clocks: register clock slew 62.065 ps at TT (limit 60) at u_queue.head_row[17] on a leaf that also fed spare_c52_clkbuf 85.4 um away; logic power 19.13 mW; make fix-checks passed; not kept
+fix_19cb547,build/fix/synth 49227 cells (LVT; 219 clock gates),6_final,32.3,0,4.0,,0,10944,2.4 with SPARE_CLOCK_STUB (feed buffer at a far tap): signoff --only clocks slack electrical passed (clock slew within 60 ps); make fix-signoff stopped at the gate-level build (cell and net spare_c52_clkfeed of one name); not kept
+fix_98e496f,build/fix/synth 49227 cells (LVT; 219 clock gates),6_final,32.3,0,4.0,,0,10944,2.4 working build: router's final +23.3/+5.9 ps; make fix-signoff --record SIGNOFF PASS 30 passed; logic power 19.13 mW; 1787 hold buffers (145.0 um2); spares 118.579 um2 72 clusters; port skew 27.8 ps (20.5 ps in func); clock skew 51.4 ps; clock slew 38.2 ps at TT; IR 0.98/0.74/1.46%; make fix-checks passed; not a release run
