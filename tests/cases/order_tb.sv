@@ -1029,6 +1029,40 @@ module order_tb;
     dc_valid = 1'b0;
   endtask
 
+  // After a sequence, STATUS bit 2 must clear and both ready outputs return.
+  task automatic check_settled(string label, int planned, output logic [31:0] status);
+    int waited;
+    status = 32'h4;
+    for (int attempt = 0; attempt < 40 && status[2] !== 1'b0; attempt++) begin
+      read_register(STATUS, status);
+    end
+    if (status[2] !== 1'b0) begin
+      fail($sformatf("%s: STATUS bit 2 still set in E+%0d, after the sequence", label,
+                     cycle - planned));
+    end
+    waited = 0;
+    while (!(fe_req_ready === 1'b1 && dc_ready === 1'b1) && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (fe_req_ready !== 1'b1 || dc_ready !== 1'b1) begin
+      fail($sformatf("%s: fe_req_ready %b and dc_ready %b after the sequence, expected both high", label,
+                     fe_req_ready, dc_ready));
+    end
+  endtask
+
+  // A command accepted up to r finishes before the clear, and one accepted later after it.
+  function automatic void check_clear_order(string label, int planned, int r, int accepted, int done, int rise);
+    if (accepted <= r && done >= rise) begin
+      fail($sformatf("%s: accepted %s, up to r, but dc_done %s is not before pm_sw_off_ack %s", label,
+                     relative(accepted, planned, "E"), relative(done, planned, "E"), relative(rise, planned, "E")));
+    end
+    else if (accepted > r && done < rise) begin
+      fail($sformatf("%s: accepted %s, after r, but dc_done %s comes before pm_sw_off_ack %s", label,
+                     relative(accepted, planned, "E"), relative(done, planned, "E"), relative(rise, planned, "E")));
+    end
+  endfunction
+
   // Test drain_race
   // A change of WAY_DISABLE takes effect in E+1, with nothing in flight and no beat held. The power-down
   // request rises in r and the command is first presented in p, each of them three cycles either side of
@@ -1055,7 +1089,6 @@ module order_tb;
     int          flush_start;
     int          rise;
     int          done;
-    int          waited;
     bit          ready_e2;
     bit          low_expected;
 
@@ -1143,14 +1176,7 @@ module order_tb;
     end
 
     // Clear against the command
-    if (accepted <= r && done >= rise) begin
-      fail($sformatf("%s: accepted %s, up to r, but dc_done %s is not before pm_sw_off_ack %s", label,
-                     relative(accepted, planned, "E"), relative(done, planned, "E"), relative(rise, planned, "E")));
-    end
-    else if (accepted > r && done < rise) begin
-      fail($sformatf("%s: accepted %s, after r, but dc_done %s comes before pm_sw_off_ack %s", label,
-                     relative(accepted, planned, "E"), relative(done, planned, "E"), relative(rise, planned, "E")));
-    end
+    check_clear_order(label, planned, r, accepted, done, rise);
     // Up to E the change is not yet in effect in r, so with no command running the clear is due by r+16.
     if (rise < r + 2) begin
       fail($sformatf("%s: pm_sw_off_ack %s, expected r+2 or later", label, relative(rise, planned, "E")));
@@ -1159,26 +1185,10 @@ module order_tb;
       fail($sformatf("%s: pm_sw_off_ack in r+%0d with no command running in r, expected by r+17", label, rise - r));
     end
 
-    // STATUS bit 2 and the ready outputs
-    status = 32'h4;
-    for (int attempt = 0; attempt < 40 && status[2] !== 1'b0; attempt++) begin
-      read_register(STATUS, status);
-    end
-    if (status[2] !== 1'b0) begin
-      fail($sformatf("%s: STATUS bit 2 still set in E+%0d, after the acknowledge and dc_done", label,
-                     cycle - planned));
-    end
+    // STATUS bits 0 and 2 and the ready outputs
+    check_settled(label, planned, status);
     if (status[0] !== 1'b1) begin
       fail($sformatf("%s: STATUS bit 0 clear with pm_sw_off_ack high", label));
-    end
-    waited = 0;
-    while (!(fe_req_ready === 1'b1 && dc_ready === 1'b1) && waited < 40) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (fe_req_ready !== 1'b1 || dc_ready !== 1'b1) begin
-      fail($sformatf("%s: fe_req_ready %b and dc_ready %b after the sequence, expected both high", label,
-                     fe_req_ready, dc_ready));
     end
 
     // Lookups after the sequence
@@ -1246,7 +1256,6 @@ module order_tb;
     int          first;
     int          done;
     int          rise;
-    int          waited;
     bit          ahead;
     bit          removed;
 
@@ -1344,33 +1353,11 @@ module order_tb;
                      relative(accepted, planned, "E")));
     end
     if (command != NO_COMMAND && request_offset != NO_REQUEST) begin
-      if (accepted <= r && done >= rise) begin
-        fail($sformatf("%s: accepted %s, up to r, but dc_done %s is not before pm_sw_off_ack %s", label,
-                       relative(accepted, planned, "E"), relative(done, planned, "E"), relative(rise, planned, "E")));
-      end
-      else if (accepted > r && done < rise) begin
-        fail($sformatf("%s: accepted %s, after r, but dc_done %s comes before pm_sw_off_ack %s", label,
-                       relative(accepted, planned, "E"), relative(done, planned, "E"), relative(rise, planned, "E")));
-      end
+      check_clear_order(label, planned, r, accepted, done, rise);
     end
 
     // STATUS bit 2 and the ready outputs
-    status = 32'h4;
-    for (int attempt = 0; attempt < 40 && status[2] !== 1'b0; attempt++) begin
-      read_register(STATUS, status);
-    end
-    if (status[2] !== 1'b0) begin
-      fail($sformatf("%s: STATUS bit 2 still set in E+%0d", label, cycle - planned));
-    end
-    waited = 0;
-    while (!(fe_req_ready === 1'b1 && dc_ready === 1'b1) && waited < 40) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (fe_req_ready !== 1'b1 || dc_ready !== 1'b1) begin
-      fail($sformatf("%s: fe_req_ready %b and dc_ready %b after the sequence, expected both high", label,
-                     fe_req_ready, dc_ready));
-    end
+    check_settled(label, planned, status);
     if (done_cycles.size() != (command == NO_COMMAND ? 0 : 1)) begin
       fail($sformatf("%s: %0d dc_done pulses, expected %0d", label, done_cycles.size(), command == NO_COMMAND ? 0 : 1));
     end
