@@ -2,13 +2,15 @@ Release 2.4: order of drains and flushes
 ========================================
 
 Release 2.4 mends three faults of 2.2's RTL, which 2.3 keeps, and a hand-off UPF that did not describe
-the hand-off netlist (review rows OR-1 to OR-4), and a fourth fault of order that its own first RTL had
-(row OR-5). The RTL change is ``eco/order_fix.patch`` with ``eco/order_drain_fix.patch`` on top of 2.2's
-patches, with its interface text in ``eco/order_spec.patch``, and the layout is 2.3's flow with three
-settings of its own (``flow/config_fix.mk``). The sections up to Layout describe the first RTL and its
-working build of commit ``4040da7``; the section "The drain race" and those after it describe the
-present working build of commit ``df56b2b`` (``make fix``, ``make fix-signoff SIGNOFF_ARGS=--record``).
-There is no release run.
+the hand-off netlist (review rows OR-1 to OR-4), and two further faults of order that its own RTL had
+(rows OR-5 and OR-6). The RTL change is ``eco/order_fix.patch`` with ``eco/order_drain_fix.patch`` and
+``eco/order_beat_fix.patch`` on top of 2.2's patches, with its interface text in
+``eco/order_spec.patch``, and the layout is 2.3's flow with four settings of its own
+(``flow/config_fix.mk``). The sections up to Layout describe the first RTL and its working build of
+commit ``4040da7``, and the sections "The drain race" and "Layout of the drain fix" the working build of
+commit ``df56b2b``. The section "The beat in the change's cycle" and those after it describe the present
+working build of commit ``98e496f`` (``make fix``, ``make fix-signoff SIGNOFF_ARGS=--record``). There is
+no release run.
 
 The faults on 2.2's RTL
 -----------------------
@@ -294,25 +296,166 @@ other check (scan shift of 18 chains in 2,314 cycles, four-state reset, power-do
 clamps 530 of 530, the strict UPF check 4 of 4, targets, routed gates, spares), each with its run on a
 bad input. ``make fix-early`` passes. Three further DRC draws on the same GDS (``signoff run --only drc
 --seed 1`` to ``--seed 3``) found no violation, and with sign-off's own draw checked 280 of the 704
-windows (39.8%, ``runs/drc_windows_2.4.csv``).
+windows (39.8%; ``runs/drc_windows_2.4.csv`` now lists the draws on the present working build).
+
+The beat in the change's cycle
+------------------------------
+
+With ``df56b2b``, one more order hung the block (review row OR-6), and it needs no power-down request:
+with nothing in flight, a WAY_DISABLE change taking effect in E+1, a single-beat window accepted in E+1
+and a domain command accepted in E+2. The fill buffer's load of a new entry cleared
+``entry_ahead_flush``, so the beat accepted in the cycle of ``flush_open`` lost the mark that every beat
+held at that moment gets. ``fill_allowed`` then held it behind the pending flush. The command's handshake
+in E+2 marked it ahead of the command, the command took the engine ahead of the flush as a handshake in
+E+2 does, and it waited in its drain state for the beat. So the beat waited for the flush, the flush for
+the command and the command for the beat. Alone, the beat entered in E+5 and its line outlived the flush.
+The new test ``change_beat`` shows it on 2.4 without the new patch (``make order-bench-on-drain-fix``):
+
+.. code-block:: text
+
+   change_beat: beat in E+1, domain switch presented in E+2: first micro-op never, command accepted in E+2,
+        dc_done never, pm_sw_off_ack never
+   ERROR change_beat: beat in E+1, domain switch presented in E+2: the block hangs, in E+400 the beat has
+        not entered, the command has no dc_done, pm_sw_off_ack 0, fe_req_ready 0 and dc_ready 0
+   change_beat: beat in E+1: first micro-op in E+11, command accepted never, dc_done never
+   ERROR change_beat: beat in E+1: first micro-op on rn_uop in E+11 (slot in E+5), expected in E+9
+        (slot in E+3)
+   ERROR change_beat: lookup of the beat's line after beat in E+1: hit with count 8, expected a miss
+        (removed by the flush of the change)
+
+``eco/order_beat_fix.patch`` loads the mark with ``flush_open`` when an entry is loaded, so a beat
+accepted as the change takes effect is ahead of its flush, as Flow control has it (the change holds the
+pipeline from E+2). A command accepted in E+2 waits only for beats accepted up to E+1, which are now all
+ahead of the flush too, so the order is the beat, the command and then the flush. On the fixed RTL:
+
+.. code-block:: text
+
+   change_beat: beat in E+1, domain switch presented in E+2: first micro-op in E+9, command accepted in E+2,
+        dc_done in E+76
+   change_beat: beat in E+1, flush-all presented in E+2: first micro-op in E+9, command accepted in E+2,
+        dc_done in E+8
+   change_beat: beat in E+1: first micro-op in E+9
+
+``change_beat`` has 35 cases: the beat in E to E+2 with the command presented in E+1 to E+3, for both
+commands; the beat alone in E to E+2; and the beat in E+1 with the command in E+2 and a power-down
+request in E-2 to E+4, for both commands. Each checks, within the bench's wait limit of 400 cycles, that
+nothing hangs, the beat's slot (E+3 for the beat of E+1 alone or ahead of a command, e+1 or later for a
+beat taken in or after a command's handshake, before ``dc_done`` for one ahead of it), the handshake
+cycle, ``dc_done`` against the acknowledge when a request is made, STATUS bit 2 clearing, the ready
+outputs, the count of ``dc_done`` pulses and a lookup of the beat's line afterwards, which misses when the
+flush of the change or a later flush-all removed it. Without the patch, 21 of the 35 cases fail and 14
+hang (the two of the issue and twelve with the request, all but r = E+1). On 2.2, 6 cases fail and none
+hangs. ``make order-bench`` passes 7 of 7 tests on the fixed RTL, the locked bench at 833 ps 15 of 15
+(``make fix-bench``) and the ECO 1 corner bench 370 of 370 (``make fix-corners``).
+
+Layout of the beat fix
+----------------------
+
+The patch changes one RTL file, so 2.4 went through the whole flow again. Synthesis gives 49,227 cells
+(48,978 for ``df56b2b``). The first layout (``9049a2b``) routed clean, but sign-off failed its clocks
+group on one register's clock slew at TT:
+
+.. code-block:: text
+
+   FAIL  clocks       18 of 21 items passed
+           fail slew/func/TT: 62.065 ps (at most 60), u_queue.head_row[17]$_DFFE_PP_/CLK; 1 of 17696 pins over
+
+The leaf ``clknet_leaf_157_clk`` (a BUFx12 and 24 register pins with slews of 36 to 54 ps) also fed
+``spare_c52_clkbuf``, the spare clock buffer of a cluster at the die's south edge, 85.4 um from the
+nearest net of the tree. Its stub's wire raised the leaf's slew, 62 ps at the register on the stub's way
+and 81 ps at the spare's input. With ``SPARE_CLOCK_STUB`` (20 um, 2.4's settings only) the spare stage
+places a BUFx4 feed at the tap when a spare clock buffer lies farther away, so the leaf carries a short
+stub. One of the four spare clock buffers gets one, and the spare check counts the feed as a spare of its
+own kind. The second layout (``19cb547``) passed clocks, slack and electrical (``signoff run --only``),
+but sign-off's gate-level build stopped, because the feed cell and its output net had the same name in
+the Verilog netlist. The net is now ``spare_cNN_clkin``; a scan of the final netlist finds no name used
+by both a net and an instance. The third layout (``98e496f``) is the working build.
+
+.. list-table:: Sign-off of the drain fix and the beat fix
+   :header-rows: 1
+
+   * - figure
+     - drain fix (``df56b2b``)
+     - beat fix, working build (``98e496f``)
+   * - verdict
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
+   * - synthesized cells
+     - 48,978
+     - 49,227
+   * - standard-cell area (goal at most 12,000 um2)
+     - 11,151.7 um2
+     - 10,943.6 um2
+   * - logic power (goal at most 20.0 mW), in all
+     - 19.64 mW, 103.54 mW
+     - 19.13 mW, 103.04 mW
+   * - setup at SS; router's final report
+     - +54.3 ps; +36.9 ps
+     - +32.3 ps (``fl_count[2]`` into ``u_fill.entry_deliver_count[4]``); +23.3 ps
+   * - hold at FF; router's final report
+     - +4.0 ps (``fl_uops[314]``); +10.0 ps
+     - +4.0 ps (``u_wg_hi/g_data_stage[4].stage[0]`` into ``u_data_w0_h1`` ``wd_in[0]``); +5.9 ps
+   * - port skew, ``scan_shift`` and ``func``
+     - 22.4 ps, 22.2 ps
+     - 27.8 ps (``u_wg_hi/set_q[0]``, 27.8 ps early), 20.5 ps
+   * - clock skew (sign-off's figure)
+     - 40.4 ps
+     - 51.4 ps
+   * - register clock slew at TT (at most 60 ps)
+     - passed (figure not recorded)
+     - 38.2 ps
+   * - static drop, VDD / VDD_SW / VSS
+     - 1.00 / 1.00 / 1.46%
+     - 0.98 / 0.74 / 1.46%
+   * - hold buffers (``make fix-hold-repair``)
+     - 1,039, 90.2 um2
+     - 1,787, 145.0 um2
+   * - spares
+     - 113.724 um2, 68 clusters
+     - 118.579 um2, 72 clusters, 4 spare clock buffers, 1 feed
+   * - leakage of the final netlist, TT / SS; SLVT cells
+     - 124.0 / 1,167.2 uW; 715
+     - 117.5 / 1,101.0 uW; 819 (1.4%)
+   * - mutants; coverage of lines and branches
+     - 28 of 30, 20 of 20; 100%
+     - 28 of 30, 20 of 20 (the same two survivors); 100%, 632 lines and 244 branches
+   * - LVS; DRC
+     - 0 of 64,536 nets open; 0 on 280 of 704 windows (four draws)
+     - 0 of 64,549 nets open, 0 shorts; 0 on 280 of 704 windows (four draws)
+
+No change in the flow aimed at skew, hold or setup, and the new netlist's tree came out wider than
+``df56b2b``'s: port skew in ``scan_shift`` and clock skew are over 2.2's 25.7 ps and 45.5 ps (row fix-skew
+in ``signoff/pending``), and setup is 7.8 ps under 2.2's +40.1 ps. Sign-off's equivalence proves the final
+netlist equal to 2.4's RTL, the frozen check finds 0 changes of pins, pin order and outline against
+2.2's final DEF, and ``make fix-equiv``, ``make fix-handoff-equiv`` and ``make fix-early`` pass.
+``make fix-handoff`` writes the 17 views (``runs/handoff_manifest_2.4.tsv``), with 4,188 cells in
+``larkana_uoc_wg_hi``, and ``check-views`` reads the netlist back with 59,845 instances and 64,546 nets,
+as the flat one. ``make fix-checks`` passes 53 items of the floorplan check and every other check (scan
+shift of 18 chains in 2,314 cycles, four-state reset, power-down on the final netlist, clamps 530 of 530,
+the strict UPF check 4 of 4, targets, routed gates, spares), each with its run on a bad input.
 
 What is missed or not checked
 -----------------------------
 
 - Hold at FF is +4.0 ps on the working build, under sign-off's limit but short of 2.3's aim of at least
-  2.2's +7.8 ps. The worst hold is again a ``fl_uops`` input captured straight into the fill entries,
-  where the router reads about 6 ps more than sign-off. Listed in ``signoff/pending`` (row fix-hold); no
-  attempt was made on it for 2.4.
-- No release run of 2.4. Four DRC draws checked 280 of the 704 windows; the rest of the die was not
-  checked.
-- The spares take 1.020% of the standard-cell area, within their budget of 124.6 um2 but above 2.1's
+  2.2's +7.8 ps, now at a staging register into a data macro of the region, where the router reads 5.9 ps.
+  Listed in ``signoff/pending`` (row fix-hold); no attempt was made on it for 2.4.
+- Port skew (27.8 ps in ``scan_shift``, at ``u_wg_hi/set_q[0]``) and clock skew (51.4 ps) are over 2.2's
+  25.7 ps and 45.5 ps, which ``df56b2b`` met with the same flow; listed in ``signoff/pending`` (row
+  fix-skew). No attempt was made on them, and their cause in the new tree was not traced.
+- Setup at SS is +32.3 ps, 7.8 ps under 2.2's +40.1 ps.
+- No release run of 2.4. Sign-off's DRC draw and three further ones on the working build's GDS
+  (``signoff run --only drc --seed 1`` to ``--seed 3``) found no violation and checked 280 of the 704
+  windows (39.8%, ``runs/drc_windows_2.4.csv``); the rest of the die was not checked.
+- The spares take 1.084% of the standard-cell area, within their budget of 124.6 um2 but above 2.1's
   rule of 1%, which the budget replaced from 2.2 on.
-- That no order of a WAY_DISABLE change, a power-down request and a domain command can hang the block
-  rests on the reasoning above and on ``drain_race``, which covers the three within three cycles of each
-  other with nothing else in flight. No model check or formal proof of it was made, and no case with
-  beats or lookups in flight at the same time was run for it.
+- That no order of a WAY_DISABLE change, a power-down request, a domain command and a beat can hang the
+  block rests on the reasoning in the plan and on ``drain_race`` and ``change_beat``, which cover them
+  within three cycles of each other with at most one beat and nothing else in flight. Two such hangs were
+  found after layout, each in a case that the tests did not have then. No model check or formal proof of it was
+  made, and no case with lookups, two beats or a multi-beat window in flight was run for it.
 - The hand-off UPF has been read only by the project's check; no UPF-aware tool here read it. IEEE 1801
   has no clamp value for a gate with an enable, so the clamp value 0 follows from the cell's function,
   which the check computes from Liberty.
-- The mutants' draw did not fall on the new logic, and the locked bench has no case of the four faults;
+- The mutants' draw did not fall on the new logic, and the locked bench has no case of the five faults;
   the order bench is the only test of them.

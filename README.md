@@ -118,24 +118,25 @@ run (record in `runs/area_2.3.rst`).
 
 Release 2.4 is held to the targets of 2.3 and to those below; its column is from `make fix-signoff
 SIGNOFF_ARGS=--record`, `make fix-checks` and `make fix-handoff` on the working build of commit
-`df56b2b`, not from a release run (record in `runs/fix_2.4.rst`).
+`98e496f`, not from a release run (record in `runs/fix_2.4.rst`).
 
 | target (2.4) | required | 2.3, working build | 2.4, working build |
 |---|---|---|---|
 | sign-off, modes `func`, `func_sw_off`, `scan_shift` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed, 4 not applicable |
-| order of a power-down drain, a WAY_DISABLE flush and a beat's slot | as "Larkana-UOC interface" of 2.4, sections Flow control, Domain commands, Where requests meet, Register timing, Power handshake | 6 of 6 order tests fail (one hangs) | 6 of 6 pass (`make order-bench`), among them drain_race, 98 cases of a command, a WAY_DISABLE change and a power-down request within three cycles, which hangs without `eco/order_drain_fix.patch`; the locked bench 15 of 15, the ECO 1 corner bench 370 of 370 |
-| hand-off netlist and UPF | PD_SW names the instance that holds every cell on VDD_SW; the clamp cell declared | flat netlist; PD_SW names no instance | `u_wg_hi` kept as module `larkana_uoc_wg_hi` (4,080 cells), clamp cell declared; strict UPF check 4 of 4, fails on the flat pair; hand-off netlist equivalent to the RTL |
-| standard-cell area | at most 12,000 um2 | 10,941.4 um2 | 11,151.7 um2 |
-| logic power on the workload | at most 20.0 mW, macros at least 82.28 mW | 19.16 mW | 19.64 mW, macros 83.90 mW (103.54 mW in all) |
-| hold buffers | at most 900 um2 | 2,123, 171.4 um2 | 1,039, 90.2 um2 |
-| setup at SS | beside 2.2's +40.1 ps | +39.8 ps | +54.3 ps |
-| hold at FF | at least 2.2's +7.8 ps | +5.5 ps (missed) | +4.0 ps, `fl_uops[314]` into the fill entries (missed, `signoff/pending` row fix-hold) |
-| port and clock skew | at most 2.2's 25.7 ps and 45.5 ps | port 40.3 ps, clock 61.9 ps (missed) | port 22.4 ps in `scan_shift`, 22.2 ps in `func`; clock 40.4 ps |
-| static IR drop, VDD / VDD_SW / VSS | at most 2.4%, VSS at most 2.06% | 0.98% / 1.05% / 1.45% | 1.00% / 1.00% / 1.46% |
+| order of a power-down drain, a WAY_DISABLE flush and a beat's slot | as "Larkana-UOC interface" of 2.4, sections Flow control, Domain commands, Where requests meet, Register timing, Power handshake | 7 of 7 order tests fail (one hangs) | 7 of 7 pass (`make order-bench`), among them drain_race, 98 cases of a command, a WAY_DISABLE change and a power-down request within three cycles, which hangs without `eco/order_drain_fix.patch`, and change_beat, 35 cases of a beat around the change with a command and a request, which hangs without `eco/order_beat_fix.patch`; the locked bench 15 of 15, the ECO 1 corner bench 370 of 370 |
+| hand-off netlist and UPF | PD_SW names the instance that holds every cell on VDD_SW; the clamp cell declared | flat netlist; PD_SW names no instance | `u_wg_hi` kept as module `larkana_uoc_wg_hi` (4,188 cells), clamp cell declared; strict UPF check 4 of 4, fails on the flat pair; hand-off netlist equivalent to the RTL |
+| standard-cell area | at most 12,000 um2 | 10,941.4 um2 | 10,943.6 um2 |
+| logic power on the workload | at most 20.0 mW, macros at least 82.28 mW | 19.16 mW | 19.13 mW, macros 83.90 mW (103.04 mW in all) |
+| hold buffers | at most 900 um2 | 2,123, 171.4 um2 | 1,787, 145.0 um2 |
+| setup at SS | beside 2.2's +40.1 ps | +39.8 ps | +32.3 ps, 7.8 ps under 2.2's |
+| hold at FF | at least 2.2's +7.8 ps | +5.5 ps (missed) | +4.0 ps, a staging register into a data macro of the region (missed, `signoff/pending` row fix-hold) |
+| port and clock skew | at most 2.2's 25.7 ps and 45.5 ps | port 40.3 ps, clock 61.9 ps (missed) | port 27.8 ps in `scan_shift`, 20.5 ps in `func`; clock 51.4 ps (missed, `signoff/pending` row fix-skew) |
+| register clock slew at TT | at most 60 ps | | 38.2 ps, with a feed buffer at the tap of the one spare clock buffer that lay 85.4 um from the tree |
+| static IR drop, VDD / VDD_SW / VSS | at most 2.4%, VSS at most 2.06% | 0.98% / 1.05% / 1.45% | 0.98% / 0.74% / 1.46% |
 | drop-in | pins, pin order and outline of 2.2 | 0 changes | 0 changes against 2.2's final DEF |
-| spares | 2.2's kinds and reach, at most 124.6 um2 | 107.9 um2, 65 clusters | 113.7 um2 (1.020% of the cells' area), 68 clusters, the gates' sizes taken from cells that drive no clock net |
-| leakage of the final netlist, TT / SS | reported | 118.4 / 1,106.2 uW, SLVT 895 cells | 124.0 / 1,167.2 uW, SLVT 715 cells (1.2%) |
-| DRC, LVS, mutants, coverage | as every release | | 0 violations on 280 of 704 windows (four draws, `runs/drc_windows_2.4.csv`); 0 opens of 64,536 nets; 28 of 30 and 20 of 20; 100% of lines and branches |
+| spares | 2.2's kinds and reach, at most 124.6 um2 | 107.9 um2, 65 clusters | 118.6 um2 (1.084% of the cells' area), 72 clusters, the gates' sizes taken from cells that drive no clock net |
+| leakage of the final netlist, TT / SS | reported | 118.4 / 1,106.2 uW, SLVT 895 cells | 117.5 / 1,101.0 uW, SLVT 819 cells (1.4%) |
+| DRC, LVS, mutants, coverage | as every release | | 0 violations on 280 of 704 windows (four draws, `runs/drc_windows_2.4.csv`); 0 opens of 64,549 nets, 0 shorts; 28 of 30 and 20 of 20; 100% of lines and branches |
 
 The DRC deck of this kit runs on sample windows of the die, a fifth of them in each run, weighted toward
 the windows with more wires; for 1.1 the release run and two further draws together checked 263 of the
@@ -154,23 +155,25 @@ build folder: 1.1 and 2.0 apply `eco1_test.patch` and `eco1_fix.patch`, 2.1 adds
 every release builds from one checkout.
 
 Release 2.4 is in progress and not released: it has no release run. It is 2.2's RTL with
-`eco/order_fix.patch` and `eco/order_drain_fix.patch`, and its specification is that of 2.3 with
-`eco/order_spec.patch`. The power-down
-drain waits only for the command and the WAY_DISABLE flush that came up to its request, and those that
-come while it runs wait for its clear; a WAY_DISABLE change holds lookups and beats, and shows in STATUS
-bit 2, from E+2 until its flush is done; a beat marked in the drain's first cycle keeps its slot;
-`dc_ready` is low in E+2 when a drain starts then, so that a command never passes the flush that the
-drain waits for (`doc/plan.rst`, section Release 2.4, review rows OR-1 to OR-5).
-`tests/cases/order_tb.sv` tests each fault (`make order-bench`, `make order-bench-on-2.2`, where every
-test must fail, and `make order-bench-on-first-fix`, where drain_race must fail on 2.4 without
-`eco/order_drain_fix.patch`). `make fix` lays it
-out with 2.3's rules (`flow/fix.mk` runs those of `flow/ar.mk` with 2.4's names) and three settings of
-its own (`flow/config_fix.mk`): the buffers of the clamps may be sized, the switched domain's cells
-and nets are named under `u_wg_hi`, and the spares take their sizes from cells that drive no clock net. Its hand-off netlist keeps `u_wg_hi` as a module holding every cell
-on VDD_SW, and its hand-off UPF, `upf/larkana_uoc_handoff.upf`, declares the clamp cell
-(`runs/handoff_manifest_2.4.tsv`). The design commit of the working build is `df56b2b`; the first
-working build, `4040da7`, had the RTL without `eco/order_drain_fix.patch`. No ECO or metal-only script
-was made for 2.4, since each change went through the whole flow.
+`eco/order_fix.patch`, `eco/order_drain_fix.patch` and `eco/order_beat_fix.patch`, and its
+specification is that of 2.3 with `eco/order_spec.patch`. The power-down drain waits only for the
+command and the WAY_DISABLE flush that came up to its request, and those that come while it runs wait
+for its clear. A WAY_DISABLE change holds lookups and beats, and shows in STATUS bit 2, from E+2 until
+its flush is done, and a beat accepted up to E+1 runs ahead of the flush. A beat marked in the drain's
+first cycle keeps its slot, and `dc_ready` is low in E+2 when a drain starts then, so that a command
+never passes the flush that the drain waits for (`doc/plan.rst`, section Release 2.4, review rows OR-1
+to OR-6). `tests/cases/order_tb.sv` tests each fault (`make order-bench`; `make order-bench-on-2.2`,
+where every test must fail; `make order-bench-on-first-fix` and `make order-bench-on-drain-fix`, where
+drain_race and change_beat must fail on 2.4 without the drain fix and without the beat fix). `make fix`
+lays it out with 2.3's rules (`flow/fix.mk` runs those of `flow/ar.mk` with 2.4's names) and four
+settings of its own (`flow/config_fix.mk`): the buffers of the clamps may be sized, the switched
+domain's cells and nets are named under `u_wg_hi`, the spares take their sizes from cells that drive no
+clock net, and a spare clock buffer more than 20 um from its tap is fed by a buffer at the tap. Its
+hand-off netlist keeps `u_wg_hi` as a module holding every cell on VDD_SW, and its hand-off UPF,
+`upf/larkana_uoc_handoff.upf`, declares the clamp cell (`runs/handoff_manifest_2.4.tsv`). The design
+commit of the working build is `98e496f`. The earlier working builds, `4040da7` and `df56b2b`, had the
+RTL without the drain fix and without the beat fix. No ECO or metal-only script was made for 2.4, since
+each change went through the whole flow.
 
 Release 2.3 is in progress and not released: its release run passed (`make release-2.3` on `b57b4fd`),
 and two of its aims stay open. It is 2.2 built again from
@@ -286,16 +289,19 @@ row of a project's own check, the ECO 1 corner bench (EC-2 below), which no sign
 
 Open or not checked, with the reason:
 - Release 2.4 is not released: it has no release run, and its four DRC draws checked 280 of the 704
-  windows. Its hold at FF (+4.0 ps) misses
-  2.3's aim of 2.2's +7.8 ps (`signoff/pending` row fix-hold); no attempt was made on it for 2.4. Its
-  port and clock skew (22.4 ps, 40.4 ps) are within 2.2's, with no change aimed at them. Its spares are
-  1.020% of the cells' area, within their budget of 124.6 um2 but above 2.1's rule of 1%. That no order
-  of a WAY_DISABLE change, a power-down request and a command can hang the block rests on the reasoning
-  in `doc/plan.rst` and on drain_race, which covers the three within three cycles with nothing else in
-  flight; no model check or proof of it was made. Its hand-off UPF has been read only by the
-  project's check, and IEEE 1801 gives no clamp value for a gate with an enable, so the check takes the
-  value from the cell's Liberty function. Releases up to 2.3 keep their flat hand-off netlist and the
-  UPF that names no instance of it.
+  windows. Its hold at FF
+  (+4.0 ps) misses 2.3's aim of 2.2's +7.8 ps (`signoff/pending` row fix-hold), and its port skew
+  (27.8 ps in `scan_shift`) and clock skew (51.4 ps) miss 2.2's 25.7 ps and 45.5 ps, which the build
+  before the beat fix met with the same flow (row fix-skew). Setup at SS (+32.3 ps) is 7.8 ps under
+  2.2's. No attempt was made on these for 2.4, and the cause of the wider tree was not traced. Its spares
+  are 1.084% of the cells' area, within their budget of 124.6 um2 but above 2.1's rule of 1%. That no
+  order of a WAY_DISABLE change, a power-down request, a command and a beat can hang the block rests on
+  the reasoning in `doc/plan.rst` and on drain_race and change_beat, which cover them within three cycles
+  with at most one beat and nothing else in flight; two hangs were found after layout in cases that the
+  tests did not have then, and no model check or proof of it was made. Its hand-off UPF has been read
+  only by the project's check, and IEEE 1801 gives no clamp value for a gate with an enable, so the check
+  takes the value from the cell's Liberty function. Releases up to 2.3 keep their flat hand-off netlist
+  and the UPF that names no instance of it.
 - Release 2.3 had its release run, `make release-2.3` on a fresh clone of `b57b4fd`: 1.0 to 2.2 rebuilt
   to every hash of their manifests, 2.3's views to every hash of its working build's, its checks passed
   and SIGNOFF PASS with the working build's figures (`runs/area_2.3.rst`); three further DRC draws found
@@ -358,8 +364,10 @@ Open or not checked, with the reason:
   `runs/eco2.rst`. Reach is measured in a straight line from centre to centre. 2.2's dry run used two
   spare flops on free-running leaves and two spare inverters; it was not timed by sign-off's timing group,
   and no spare clock buffer, clock gate or clamp of 2.2 was used.
-- CI builds two layouts since 2.4: a dry run of `.ci/run` on a fresh clone of `a20bafe` with an empty
-  HOME and environment passed 46 steps, 0 failed, in 22.1 minutes on an otherwise idle machine. One on
+- CI builds two layouts since 2.4: a dry run of `.ci/run` on a fresh clone of `d10c3c3` with an empty
+  HOME and environment passed 47 steps, 0 failed, in 14.0 minutes on an otherwise idle machine (the
+  commits after it change the order bench's shared checks, whose order targets passed again, and
+  documents). One on `a20bafe` passed 46 steps in 22.1 minutes. One on
   `b57b4fd` passed 45 steps, 0 failed, in 34.5 minutes, beside the release run of 2.3 and
   four DRC draws on the same machine (build folder 13 GB), so it runs past the aim of 30 minutes when the
   machine is shared. CI now checks for 20 GB free. Before 2.4: a dry run of
