@@ -171,8 +171,8 @@ domain's cells and nets are named under `u_wg_hi`, the spares take their sizes f
 clock net, and a spare clock buffer more than 20 um from its tap is fed by a buffer at the tap. Its
 hand-off netlist keeps `u_wg_hi` as a module holding every cell on VDD_SW, and its hand-off UPF,
 `upf/larkana_uoc_handoff.upf`, declares the clamp cell (`runs/handoff_manifest_2.4.tsv`). The design
-commit of the working build is `98e496f`. The earlier working builds, `4040da7` and `df56b2b`, had the
-RTL without the drain fix and without the beat fix. No ECO or metal-only script was made for 2.4, since
+commit of the working build is `98e496f`. The earlier working builds had neither the drain fix nor the
+beat fix (`4040da7`) or no beat fix (`df56b2b`). No ECO or metal-only script was made for 2.4, since
 each change went through the whole flow.
 
 Release 2.3 is in progress and not released: its release run passed (`make release-2.3` on `b57b4fd`),
@@ -364,10 +364,9 @@ Open or not checked, with the reason:
   `runs/eco2.rst`. Reach is measured in a straight line from centre to centre. 2.2's dry run used two
   spare flops on free-running leaves and two spare inverters; it was not timed by sign-off's timing group,
   and no spare clock buffer, clock gate or clamp of 2.2 was used.
-- CI builds two layouts since 2.4: a dry run of `.ci/run` on a fresh clone of `d10c3c3` with an empty
-  HOME and environment passed 47 steps, 0 failed, in 14.0 minutes on an otherwise idle machine (the
-  commits after it change the order bench's shared checks, whose order targets passed again, and
-  documents). One on `a20bafe` passed 46 steps in 22.1 minutes. One on
+- CI builds two layouts since 2.4: a dry run of `.ci/run` on a fresh clone of `8a00e9b` with an empty
+  HOME and environment passed 47 steps, 0 failed, in 13.6 minutes on an otherwise idle machine, and one
+  on `d10c3c3` in 14.0 minutes. One on `a20bafe` passed 46 steps in 22.1 minutes. One on
   `b57b4fd` passed 45 steps, 0 failed, in 34.5 minutes, beside the release run of 2.3 and
   four DRC draws on the same machine (build folder 13 GB), so it runs past the aim of 30 minutes when the
   machine is shared. CI now checks for 20 GB free. Before 2.4: a dry run of
